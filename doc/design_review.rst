@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who took no part in it and had only
+the requirements and the plan. Each row gives the failing case that was shown, its
+severity, the fix now in the plan or the interface specification, and the bench run
+(``+test=NAME``) or flow run that covers it. R1 to R15 come from the first review. C1 to C4
+come from a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A full-scale pen left 1.3% to 1.6% after a 2^-21 rebuild and pass 2 found it again at
+       the same frequency and code. Bins 0 and 128 came back inverted.
+     - serious
+     - Gain from the table energy (seven constants by trailing zeros of the bin), bins 1 to
+       127 only, reported (frequency, code) pairs left out of later searches.
+     - ``cancel``: a full-scale pen and one 40 dB down at an odd bin, bin 32 and bin 64, and a
+       model check of the residual for all 127 bins
+   * - R2
+     - With ``rpt_ready`` low for 2,500 to 3,000 cycles after a header, pass 2 rewrote the cube
+       before the report had sent it.
+     - serious
+     - A pass starts only after the cancellation has finished and the report has fetched
+       all 32 entries.
+     - ``stalls``: long random sink stalls, reports equal to the model
+   * - R3
+     - A reset at beat 1,001, a lost beat or a missing ``smp_last`` left later windows
+       misaligned or surveyed unwritten words.
+     - serious
+     - Framing rules of the sample stream: drop to the next ``smp_last`` after a reset or a
+       missing ``smp_last``, survey only complete windows, flag errors in the summary.
+     - ``framing``
+   * - R4
+     - An acknowledge raised just before a core reset reached ``reg_ack`` during it, and a
+       waiting cube read handed its acknowledge to the next access across a ``rst_reg_n``
+       pulse.
+     - serious
+     - The acknowledge synchronizer has no reset and follows the core's acknowledge, the
+       core drops an access whose request falls first, and the clk_reg side is idle only
+       once the synchronized acknowledge is low. The window in which an acknowledge
+       raised before a core reset can still arrive is stated in the interface
+       specification (see C2).
+     - ``core_reset``, ``reg_reset``, ``resets``
+   * - R5
+     - Placement-ordered stitching could end a chain on a synchronizer's first stage.
+     - serious
+     - Synchronizers stitched as fixed pairs, no chain ending on a first stage, a
+       ``shift``-only crossing entry for the reset bypass.
+     - floorplan and scan check in CI; sign-off crossings in both modes
+   * - R6
+     - A macro row spanning the core left about 200 vertical tracks for about 300 signals.
+     - serious
+     - Macro columns on the west and east edges, chip buffers on the north and south edges
+       of the middle region, no row spanning the core.
+     - global route without overflow, congestion map under runs/
+   * - R7
+     - The flop and arithmetic count gave 0.65 to 0.77 mm2 of cells against 0.51 mm2.
+     - serious
+     - Outline sized from the first synthesis, amplitudes fetched from the cube, one word
+       per cycle cancellation, ``LANES`` set from the count.
+     - first synthesis record under runs/, ``workload`` (search cycles)
+   * - R8
+     - At 0.5 ns of SRAM clock advance all data and mask pins failed hold at the slow corner.
+     - serious
+     - Advance of at least 0.9 ns at the slow and 0.35 ns at the fast corner, measured, and
+       delay cells for the rest.
+     - own SRAM clock advance script on the routed layout, sign-off hold at both corners
+   * - R9
+     - Equal maxima met in an order other than their index made model and RTL disagree.
+     - minor
+     - Cube address ``(f*8 + c)*8 + e/4`` in macro ``e % 4``, so scan order is index order.
+     - ``tie``
+   * - R10
+     - IHP holds read data, the sky130 model does not, so a late consumer passed on one kit.
+     - minor
+     - The wrapper's read register loads only after a read and holds.
+     - port equivalence run of the two netlists on the workload
+   * - R11
+     - At 12 lanes the despreader needs 192 cycles per electrode against 176 of mixing.
+     - minor
+     - The sequencer waits for the despreader, and ``LANES`` is set to 6, where mixing takes
+       344 cycles per electrode.
+     - cycle budget in the plan, ``workload``
+   * - R12
+     - The south-east region was overfilled while the cube channel was nearly empty.
+     - minor
+     - Peak search and cube window between the cube channels' mouths, cancellation
+       arithmetic in the middle region.
+     - placement density map under runs/
+   * - R13
+     - A configuration update could be torn across a window start.
+     - minor
+     - Staging registers, a commit write and a whole-set copy at beat 0.
+     - ``commit``
+   * - R14
+     - The MCU could read a torn or undefined cube pair.
+     - minor
+     - An I read captures 64 bits and the Q read that follows is served from it; cube-valid
+       status and zero reads until the first pass.
+     - ``cube_read``
+   * - R15
+     - A core reset in mid-report left the sink out of frame.
+     - minor
+     - ``rpt_last`` on every packet's last beat, a reset summary first after a core reset.
+     - ``report_reset``
+   * - C1
+     - Staging writes made after a commit but before beat 0 were copied with the
+       committed set, so a window ran with a set that was never committed.
+     - serious
+     - Any staging write clears the pending mark, and a staging write in the copy's cycle
+       does not reach the copy.
+     - ``commit``
+   * - C2
+     - A core reset that cleared clk_reg state asynchronously could drop the request in
+       its setup window, so neither side held the handshake and the MCU waited forever,
+       or drop ``reg_ack`` in mid-cycle.
+     - serious
+     - The core reset touches no clk_reg register. An acknowledge already on its way
+       completes an access that was performed before the reset, which can happen in the
+       first three clk_reg cycles of the reset; otherwise the request stays and is served
+       after the reset.
+     - ``core_reset``, ``resets``
+   * - C3
+     - A reset summary after 32 beats of a cut report passed as the report's last data beat.
+     - serious
+     - A ``rpt_first`` output on the first beat of every packet.
+     - ``report_reset``
+   * - C4
+     - After an early ``smp_last`` the next good window was dropped whole.
+     - minor
+     - After an early ``smp_last`` the next beat starts a window. Only a reset or a missing
+       ``smp_last`` makes the fill search for a boundary.
+     - ``framing``

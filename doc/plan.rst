@@ -1,0 +1,283 @@
+Grillet-PSE plan
+================
+
+Grillet-PSE is the multi-pen frequency survey engine of the touch controller. Once per
+1.2 ms touch frame it takes a pen window of 256 samples on each of 32 receive channels,
+mixes every channel against eight candidate frequencies, despreads the chip values
+against eight 16-chip pen ID codes, and finds up to four pens by repeated peak search
+and cancellation. It is one flat hard block, ``grillet``, on IHP SG13G2 at 115.2 MHz with
+ten SRAM macros. The same RTL, with the sky130 memory wrappers, clock-gate wrapper and
+constraints, is synthesized for sky130 at 76.8 MHz as the reference netlist of the port.
+
+What the block does at its ports and registers is specified in the interface
+specification (doc/interface.rst). This plan gives the structure, the schedule, the
+memories, the clocks and the floorplan, with the sizes and margins derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - sample input
+     - ``frame_fill``
+     - takes sample beats, checks framing and writes each beat into the frame buffer
+   * - frame buffer
+     - ``frame_buffer``
+     - four 512x64 single-port macros
+   * - sample aligner
+     - ``sample_align``
+     - reads 16 samples of one channel per access and presents ``LANES`` of them per cycle
+   * - mixer array
+     - ``mixer_array``, ``mixer_lane``
+     - each lane multiplies one sample by the 8-bit cosine and sine of the current frequency
+   * - chip integrator
+     - ``chip_integrator``
+     - sums the products of 16 samples into one I and one Q chip value
+   * - chip buffer
+     - ``chip_buffer``
+     - two 256x32 two-port macros, banked by electrode
+   * - despreader
+     - ``despreader``
+     - correlates the 16 chips of each frequency with eight codes
+   * - correlation cube
+     - ``cube``
+     - four 512x64 single-port macros and their access arbiter
+   * - peak search
+     - ``peak_search``
+     - largest ``|I|+|Q|`` and its index
+   * - cancellation
+     - ``cancel_unit``
+     - rebuilds the pen and subtracts it in the frame buffer
+   * - report output
+     - ``report_tx``
+     - pen reports and summaries
+   * - sequencer
+     - ``survey_ctrl``
+     - runs fill, passes, peak searches, cancellations and reports
+   * - register port
+     - ``reg_front`` (clk_reg), ``reg_file`` (clk_core)
+     - handshake, configuration, status and the cube read window
+   * - kit boundary
+     - ``mem_1p_512x64``, ``mem_2p_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - memories, clock gates and synchronizers
+
+Only ``mem_1p_512x64``, ``mem_2p_256x32`` and ``clock_gate`` have a version per kit
+(rtl/kit/ihp and rtl/kit/sky130). Every other file is shared by both builds.
+
+Data flow and schedule
+----------------------
+
+Frame buffer
+~~~~~~~~~~~~
+
+A window is 2,048 beats of four samples. A frame buffer word holds four consecutive
+samples of one channel. Word ``w = n/4`` of channel ``e`` is stored in macro
+``(w + e) % 4`` at address ``e*16 + w/4``. The four channels of one beat share ``w``
+and differ in ``e % 4``, so they fall into four different macros, and each beat is
+written in one cycle with one 16-bit lane of each macro's write mask. One parallel read
+of the four macros at address ``e*16 + q`` returns samples ``16q`` to ``16q + 15`` of
+channel ``e``, which is one chip.
+
+Survey pass
+~~~~~~~~~~~
+
+A pass runs electrode by electrode and, inside an electrode, frequency by frequency. For
+one (electrode, frequency) the aligner presents ``LANES`` consecutive samples per cycle, so
+it takes ``ceil(256/LANES)`` cycles. Each lane holds a quarter-wave ROM of
+``round(127*cos)`` indexed by its phase ``(bin*n) % 256``. The sine is the cosine at the
+phase minus 64. Products are 24 bits and chip values 28 bits. Because ``LANES`` is at most
+12, one cycle's samples straddle at most one chip boundary, so at most one chip value
+completes per cycle.
+
+Chip values of electrode ``e`` are written to chip buffer bank ``e % 2`` (128 entries:
+frequency by 16 chips) while the despreader reads bank ``(e-1) % 2``. For each frequency
+it reads the 16 chips, one a cycle, and updates eight I and eight Q accumulators at once,
+then writes the eight results to the cube, one a cycle. That is 8 x (16 + 8) = 192
+cycles per electrode against ``8*ceil(256/LANES)`` cycles of mixing, which covers it up
+to 11 lanes. The sequencer starts electrode ``e+1`` only after the despreader has
+finished electrode ``e-1``.
+
+Cube and peak search
+~~~~~~~~~~~~~~~~~~~~
+
+Entry (electrode ``e``, frequency ``f``, code ``c``) lies in cube macro ``e % 4`` at
+address ``(f*8 + c)*8 + e/4``, I in bits 63:32 and Q in bits 31:0. A parallel read of the
+four macros at address ``a`` returns the entries of index ``4a`` to ``4a + 3``, so the
+scan order of the peak search is the index order and the first of equal maxima is the
+lowest index. The peak search reads all 512 addresses, forms ``|I|+|Q|`` (33 bits) of
+the four candidates, reduces them in a pipelined tree, and compares the winner with the
+running maximum in one cycle (a 33-bit compare and select). Entries whose bin is 0 or
+whose (frequency, code) pair was reported earlier in the window are masked before the
+tree.
+
+Cancellation
+~~~~~~~~~~~~
+
+The cancellation rebuilds the reported pen electrode by electrode. At the start of each
+electrode it reads that electrode's entry from the idle cube and scales I and Q by the
+bin's gain, so no copy of the 32 amplitudes is kept. It then moves one frame buffer
+word per cycle. It reads word ``w`` while it writes word ``w-6``, and these lie in macros
+two apart (one apart across an electrode boundary), so no single-port macro sees a read
+and a write in one cycle. The gains and rounding are those of the interface
+specification. The table energy ``sum(round(127*cos)^2)`` over a window depends only on
+the number of trailing zeros of the bin, so there are seven gains. A single gain of
+2^-21 would leave 1.3% to 1.6% of a pen, which the next pass would find again.
+
+Sequencing and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass starts only when the previous cancellation has finished and the report output
+has fetched all 32 entries of the previous pen from the cube. A stalled report stream
+therefore stalls the survey and then holds ``smp_ready`` low, and the search time below is
+defined for a sink that is always ready. The fourth pen is not cancelled.
+
+Cycle budget
+~~~~~~~~~~~~
+
+From the window's last beat to the last summary beat, four pens, sink always ready. A
+pass is ``256*ceil(256/LANES)`` cycles of mixing plus about 160 cycles to fill and drain
+the aligner, mixer, integrator and despreader pipelines. A peak search is 512 reads plus
+about 8 cycles of pipeline. A cancellation is 2,048 words plus about 22 cycles for the
+per-electrode amplitude fetch and the pipeline.
+
+=======  ========  ======  ================  ===============
+LANES    pass      peak    three cancels     four-pen total
+=======  ========  ======  ================  ===============
+6        11,168    520     6,210             about 53,000
+7        9,632     520     6,210             about 46,800
+8        8,352     520     6,210             about 41,700
+12       5,792     520     6,210             about 31,500
+=======  ========  ======  ================  ===============
+
+The bound is 55,000 cycles. Six lanes meet it with about 3.5% to spare, and that margin
+is not spent: the cancellation stays at one word per cycle, since two cycles per word
+would give about 59,000 cycles at six lanes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - IHP macro
+     - Count
+     - sky130 reference
+   * - ``u_fb.bank[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - two sky130_sram_2kbyte_1rw1r_32x512_8 each
+   * - ``u_chip.i_mem``, ``u_chip.q_mem``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - sky130_sram_1kbyte_1rw1r_32x256_8 each
+   * - ``u_cube.bank[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - two sky130_sram_2kbyte_1rw1r_32x512_8 each
+
+Every wrapper has the same contract on both kits. Address, enable, write data and mask
+come straight from core registers. The read data is captured by a register in the
+wrapper with no logic in front of it, and the core uses it two cycles after the request.
+That register loads only in the cycle after a read and then holds, on both kits, because
+the sky130 model drives its output unknown shortly after each rising edge. The IHP 512x64
+has a clock-to-output of about 6.5 ns at the slow corner and the 256x32 about 5.3 ns, so
+the capture register must sit at the macro's pins. The sky130 parts give data after the
+falling edge and are captured at the next rising edge, which gives the same latency.
+BIST pins are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1. The core never reads
+and writes one address of a two-port macro in one cycle, and never issues two accesses to
+one single-port macro in one cycle. The wrappers assert both rules.
+
+Clocks, resets and modes
+------------------------
+
+===========  ===========  ==========  ==========  =======================================
+Clock        Port         func        shift       Domain
+===========  ===========  ==========  ==========  =======================================
+clk_core     clk_core     8.68 ns     40 ns       everything but the register front end
+clk_reg      clk_reg      20.83 ns    40 ns       ``reg_front``, asynchronous to clk_core
+===========  ===========  ==========  ==========  =======================================
+
+Each domain has its own active-low reset, asserted asynchronously and released through
+a ``reset_sync``. In test mode the synchronizers are bypassed. The register port crosses
+by a four-phase handshake on two level signals, a request from clk_reg and an
+acknowledge from clk_core, each through a ``sync_2ff``. Address, write flag and data are
+held in clk_reg registers while the request is high, and read data in a clk_core register
+while the acknowledge is high, so both are qualified by the synchronized level. The core
+reset touches no clk_reg register, so it cannot clear part of a running clk_reg
+handshake. The acknowledge synchronizer has no reset, so it always follows the core's
+acknowledge. A request pending at a core reset is therefore served after it, and an
+acknowledge raised before the reset completes its access.
+
+There is one ``clock_gate`` per unit enable: fill, mixers, integrator, despreader, peak
+search, cancellation, report and configuration registers (IHP sg13g2_slgcp_1, sky130
+sdlclkp). The test enable of each gate is ``scan_en``. The SRAM clocks are not gated.
+
+There are two sign-off modes. In ``func`` both clocks run at speed and ``scan_en`` and
+``test_mode`` are 0 by case analysis. In ``shift`` both clock ports carry the 25 MHz shift
+clock and ``scan_en`` and ``test_mode`` are 1. Full scan covers every flop in eight chains,
+chain 7 for the clk_reg domain and chains 0 to 6 for clk_core. No chain mixes domains.
+Each synchronizer is stitched as a fixed pair, and no chain ends on a first stage.
+
+Port budgets
+------------
+
+================  =========  =====================================================
+Group             Budget     Reason
+================  =========  =====================================================
+sample stream     3.5 ns     the decimator adjoins the west edge
+report stream     3.9 ns     the consumer is near the east edge
+register port     10.4 ns    the MCU is across the die (clk_reg, 20.83 ns)
+scan ports        8 ns       shift mode only, 40 ns period
+================  =========  =====================================================
+
+Budgets count from the mean clock arrival at the registers, in ``func``. Every port is
+registered at the boundary, so each budget leaves at least 4 ns of the 8.68 ns period for
+the port's wire and one register.
+
+Floorplan
+---------
+
+The outline is a rectangle near 1.6:1, wide side east-west, at 56% starting utilization
+of macros and cells. The ten macros take 1.393 mm2 (eight of 784.48 x 191.34 um and two
+of 702.83 x 136.97 um).
+
+The frame buffer is a column of four macros on the west edge, in two face-to-face pairs
+(FB0 with its pins south above FB1 with its pins north, and FB2 above FB3 likewise) whose
+pin edges share a channel of about 380 um. FB1 and FB2 are back to back. The cube is the
+same column on the east edge. The middle region, about 890 um wide, holds the aligner
+between the mouths of the two frame-buffer channels, the mixer lanes, the integrators,
+the despreader, the sequencer and the cancellation arithmetic, with chip I against the
+north edge and chip Q against the south edge, their pins facing inward. The peak search
+and the cube read window sit between the mouths of the two cube channels, where all four
+cube macros converge. No row of macros spans the core, so the middle region is open from
+north to south and each channel opens into it.
+
+The sample stream, ``clk_core`` and ``rst_core_n`` enter the west edge within the span of
+channel A. The report stream and the register port leave the east edge within the cube
+channels' spans. The scan ports and ``test_mode`` are on the south edge. Every macro is R0
+or MX, so every pin edge faces its channel or the middle region. Each macro has a
+placement halo, and channel mouths get soft placement blockages where the congestion map
+shows crowding.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 stripes, which cross the macros'
+Metal4 supply pins, and TopMetal1 straps, with the block's supply pins on TopMetal1.
+TopMetal2 is left to the chip. Static IR drop is held to 3% of the supply on each rail.
+
+SRAM clock advance
+------------------
+
+The SRAM clock pins are taken off the register tree and driven from an earlier tap. At
+the slow corner the macro inputs need up to 1.05 ns of hold (data and mask) and 0.85 ns
+(address) against a flop's clock-to-output of about 0.35 ns, with 0.05 ns of hold
+uncertainty. An advance of the macro clock by ``d`` gives a hold slack of about
+``d + 0.35 - 1.05 - 0.05``, so ``d`` must be at least 0.75 ns, and the plan takes 0.9 ns at
+the slow corner and 0.35 ns at the fast corner to leave room for the wire. The same
+advance moves the read path's launch earlier, so the 6.5 ns clock-to-output of the 512x64
+arrives at its capture register with about 2.3 ns of slack. What hold the advance leaves
+is repaired with delay cells at the pin edges. No SRAM is on a port path, so the advance
+does not touch the port skew.
