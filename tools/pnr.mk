@@ -1,0 +1,105 @@
+# Layout from the synthesized netlist through detailed placement, with the
+# OpenROAD-flow-scripts stages run by laypnr. A stage reruns only when the
+# content of its inputs changes, which the stamps under PNR_DIR follow.
+
+PNR_NETLIST ?= $(or $(SYNTH_NETLIST),build/grillet/synth/grillet.v)
+PNR_SDC ?= $(or $(IHP_SDC),constraints/grillet.sdc)
+PNR_DIR ?= build/grillet/pnr
+PNR_CPUS ?= $(or $(CPUS),0-7)
+PNR_THREADS ?= $(or $(THREADS),8)
+PNR_FLOW_ARGS ?=
+PNR_CONFIG := flow/ihp/config.mk
+LAYPNR_EXE ?= $(shell command -v $(or $(LAYPNR),laypnr))
+OPENROAD_EXE_GUI ?= $(shell command -v openroad)
+FLOW_HOME ?= /opt/orfs/flow
+
+PNR_RESULTS := $(PNR_DIR)/results
+PNR_PINNED := taskset -c $(PNR_CPUS)
+PNR_FLOW := $(PNR_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(PNR_DIR)) \
+  RESULTS_DIR=$(abspath $(PNR_RESULTS)) LOG_DIR=$(abspath $(PNR_DIR))/logs \
+  REPORTS_DIR=$(abspath $(PNR_DIR))/reports OBJECTS_DIR=$(abspath $(PNR_DIR))/objects \
+  OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(PNR_THREADS) \
+  SDC_FILE=$(abspath $(PNR_SDC)) SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) $(PNR_FLOW_ARGS)
+PNR_LAYPNR := $(PNR_PINNED) $(LAYPNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+
+PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
+  $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
+PNR_PLACE_INPUTS := $(PNR_CONFIG) \
+  $(addprefix flow/ihp/,scan_stitch.tcl pin_place.tcl scan_enable_tree.tcl report_place.tcl)
+PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
+
+PLACED_DEF := $(PNR_RESULTS)/3_place.def
+PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
+PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
+
+.PHONY: floorplan place check-floorplan check-floorplan-case pnr-stamps clean-pnr
+floorplan: $(PNR_RESULTS)/2_floorplan.odb
+place: $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
+
+# content stamps
+define pnr_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
+	@echo '$(LAYPNR_EXE) PNR_THREADS=$(PNR_THREADS) $(PNR_FLOW_ARGS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(PNR_DIR)/stamps/floorplan.sha256: $(PNR_NETLIST) $(PNR_SDC) pnr-stamps
+	$(call pnr_stamp,$(PNR_FLOORPLAN_INPUTS))
+
+$(PNR_DIR)/stamps/place.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_PLACE_INPUTS))
+
+$(PNR_DIR)/stamps/picture.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_PICTURE_INPUTS))
+
+# stages
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
+	@mkdir -p $(PNR_RESULTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) do-1_synth do-floorplan
+	@if grep -E 'STA-(0349|0471)' $(PNR_DIR)/logs/1_synth.log; then \
+	  echo "floorplan: the constraints name objects that the netlist lacks"; rm -f $@; exit 1; fi
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_RESULTS)/2_floorplan.odb $(PNR_DIR)/stamps/place.sha256
+	$(PNR_FLOW) do-place
+
+$(PLACED_DEF): $(PNR_RESULTS)/3_place.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(PNR_LAYPNR) $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(PNR_DIR)/logs/3_place_def.log 2>&1
+
+$(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb
+	ODB_FILE=$(abspath $<) VERILOG_FILE=$(abspath $@) $(PNR_LAYPNR) $(FLOW_HOME)/scripts/write_verilog.tcl \
+	  > $(PNR_DIR)/logs/3_place_verilog.log 2>&1
+
+$(PLACED_PICTURE): $(PLACED_DEF) $(PNR_DIR)/stamps/picture.sha256
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# floorplan and scan rules
+PNR_CHECK := python3 scripts/check_floorplan.py --config $(PNR_CONFIG) $(addprefix --lef ,$(PNR_KIT_LEFS))
+
+check-floorplan: $(PLACED_DEF)
+	$(PNR_CHECK) $(PLACED_DEF)
+
+check-floorplan-case:
+	@mkdir -p $(PNR_DIR)
+	@$(PNR_CHECK) tests/cases/bad_floorplan.def > $(PNR_DIR)/bad_floorplan.log; status=$$?; \
+	  cat $(PNR_DIR)/bad_floorplan.log; \
+	  test $$status -eq 1 || { echo "check_floorplan: exit $$status on the bad case, expected 1"; exit 1; }; \
+	  while read -r line; do grep -q "^$$line:" $(PNR_DIR)/bad_floorplan.log || \
+	    { echo "check_floorplan: no '$$line' on the bad case"; exit 1; }; done < tests/cases/bad_floorplan.expect; \
+	  echo "check_floorplan: the bad case fails as expected"
+
+clean-pnr:
+	rm -rf $(PNR_DIR)
+
+clean:: clean-pnr
