@@ -64,6 +64,7 @@ module cancel_unit (
     logic signed [3:0][25:0] low_sum;
     logic signed [3:0][21:0] rebuilt;
     logic [63:0]             result;
+    logic [63:0]             sample_word;
 
     assign active = start || amplitude_state != AMPLITUDE_IDLE || reading || stage_valid != 6'd0 || done;
 
@@ -251,16 +252,23 @@ module cancel_unit (
         end
     end
 
+    // The read register of a bank holds a word until that bank's next read four cycles
+    // later, so the word is selected one stage early to keep the bank mux, whose inputs sit
+    // in both frame buffer channels, out of the subtract stage.
+    always_ff @(posedge clk) begin
+        if (stage_valid[3]) begin
+            sample_word <= fb_data[stage_word[3][1:0] + stage_word[3][7:6]];
+        end
+    end
+
     // subtract the coded pen and saturate
     always_comb begin
-        logic [1:0]  bank;
         logic        negate;
-        bank   = stage_word[4][1:0] + stage_word[4][7:6];
         negate = code[stage_word[4][5:2]];
         for (int j = 0; j < 4; j++) begin
             logic signed [15:0] sample;
             logic signed [22:0] difference;
-            sample     = signed'(fb_data[bank][16*j +: 16]);
+            sample     = signed'(sample_word[16*j +: 16]);
             difference = negate ? 23'(sample) + 23'(signed'(rebuilt[j])) : 23'(sample) - 23'(signed'(rebuilt[j]));
             if (difference > 23'sd32767) begin
                 result[16*j +: 16] = 16'h7fff;
