@@ -1,0 +1,47 @@
+export DESIGN_NAME = grillet
+export DESIGN_NICKNAME = grillet
+export PLATFORM = ihp-sg13g2
+
+# memories and corners
+export ADDITIONAL_LEFS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+export CORNERS = slow fast
+
+# floorplan
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macro_place.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_place.tcl
