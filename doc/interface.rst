@@ -46,9 +46,8 @@ and ready are both high at the rising edge. Once ``rpt_valid`` is high it stays 
 ``rpt_data``, ``rpt_first`` and ``rpt_last`` hold, until the beat moves. ``smp_ready`` can
 fall and rise in any cycle, and the sender must hold a beat that was not taken.
 
-In functional mode ``scan_en`` and ``test_mode`` are 0. Each ``scan_out`` bit is the last
-flop of its chain, so in functional mode it moves with that flop and carries no
-meaning.
+In functional mode ``scan_en`` and ``test_mode`` are 0. ``scan_out`` is gated by
+``test_mode``, so it is 0 in functional mode.
 
 Sample stream
 -------------
