@@ -93,3 +93,12 @@ ci-flow: place check-floorplan check-floorplan-case
 
 ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+
+# small copies of the layout pictures for runs/ and the README
+RUN_PICTURES := runs/grillet_placed.png
+
+.PHONY: pictures
+pictures: $(RUN_PICTURES)
+
+runs/grillet_%.png: build/grillet/pnr/grillet_%.png
+	convert $< -resize 800x -colors 64 $@

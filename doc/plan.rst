@@ -157,6 +157,30 @@ The bound is 55,000 cycles. Six lanes meet it with about 3.5% to spare, and that
 is not spent: the cancellation stays at one word per cycle, since two cycles per word
 would give about 59,000 cycles at six lanes.
 
+Size and outline
+----------------
+
+The first synthesis set the size. At the slow corner, with registers kept and before
+scan, the block has 58,704 cells (0.788 mm2 of standard cells) at 8 lanes and 54,084
+(0.737 mm2) at 6. Each lane costs about 2,310 cells, and no setting from 6 to 12 comes
+near the 32,000 cells first estimated, so ``LANES`` is 6, the smallest setting that meets
+the cycle bound. The estimate was low mainly in the cancellation (eight 32x8 products)
+and the despreader (sixteen 32-bit accumulators). The record is in runs/.
+
+The outline is sized from that synthesis at 56% starting utilization:
+
+* macros 1,393,352 um2 and cells 741,533 um2, 2,134,885 um2 in all;
+* core area 2,134,885 / 0.56 = 3,812,000 um2 at 1.6:1, which gives a core of
+  2,472.00 x 1,542.24 um on the row and site grid (408 rows of 5,150 sites);
+* a margin of 10.08 um (x) and 11.34 um (y), which puts the core on the routing tracks,
+  and a die of 2,492.16 x 1,564.92 um (3.900 mm2).
+
+The frame buffer column is then 4 x 191.34 um of macros and two channels of about 380 um,
+which fills the core's height, and the middle region is 2,472.00 - 2 x 784.48 = 903 um
+wide, enough for the 702.83 um chip buffers with room beside them to open the region
+from north to south. Scan flops (about 15 um2 more per flop), the clock tree and repair
+bring the utilization to about 60% after placement.
+
 Memories
 --------
 
