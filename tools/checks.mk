@@ -1,0 +1,166 @@
+# The checks read the netlists that the flow left, and build none of them.
+CHECK_DIR ?= build/checks
+CHECK_CPUS ?= 8-11
+CHECK_THREADS ?= 4
+CHECK_SECONDS ?= 900
+FINAL_NETLIST ?= build/grillet/pnr/final.v
+NETLIST ?=
+
+XPROP_NETLISTS = $(or $(NETLIST),$(SYNTH_NETLIST) $(wildcard $(FINAL_NETLIST)))
+SCAN_NETLIST = $(or $(NETLIST),$(wildcard $(FINAL_NETLIST)),$(PLACED_NETLIST))
+PORT_NETLIST = $(or $(NETLIST),$(wildcard $(FINAL_NETLIST)),$(SYNTH_NETLIST))
+ONESOURCE_ROOT ?= .
+
+# cell and memory models
+IHP_STDCELL_MODEL = $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+IHP_MODELS = $(IHP_STDCELL_MODEL) $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(addprefix $(IHP_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+SKY130_KIT = $(PDK_ROOT)/sky130A/libs.ref
+SKY130_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SKY130_SRAM_COPIES = $(patsubst %,$(CHECK_DIR)/models/%.v,$(SKY130_SRAMS))
+SKY130_MODELS = $(SKY130_KIT)/sky130_fd_sc_hd/verilog/primitives.v \
+	$(SKY130_KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v $(SKY130_SRAM_COPIES)
+
+# Four-state runs of zero-delay netlists. The memory models take the kit's functional view.
+CHECK_SIM = timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(POPPY_SIM) --threads $(CHECK_THREADS) \
+	--timescale 1ns/1ps -nospecify -DFUNCTIONAL
+
+# $(call judge,CHECK,LOG,PASS LINE): the run's exit status stands in $$status
+define judge
+	test $$status -eq 0 && grep -q '^$(3)' $(2) && ! grep -q 'FAIL' $(2) || \
+	  { tail -n 4 $(2); echo "$(1): FAIL (exit $$status), see $(2)"; exit 1; }
+endef
+
+# $(call need,CHECK,FILE)
+define need
+	test -s $(2) || { echo "$(1): FAIL: no $(2)"; exit 1; }
+endef
+
+.PHONY: own-checks check-xprop check-scan check-port check-onesource
+
+own-checks: check-onesource check-xprop check-scan check-port
+
+# no unknown control output after reset
+check-xprop:
+	@for netlist in $(XPROP_NETLISTS); do \
+	  out=$(CHECK_DIR)/xprop/$$(basename $$netlist .v); \
+	  $(call need,check-xprop,$$netlist); \
+	  mkdir -p $$out; \
+	  echo "check-xprop: $$netlist"; \
+	  $(CHECK_SIM) --top xprop_tb tests/xprop_tb.sv $$netlist $(IHP_MODELS) > $$out/sim.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^XPROP' $$out/sim.log | head -n 12; \
+	  $(call judge,check-xprop,$$out/sim.log,XPROP PASS); \
+	done
+
+# scan shift through every chain
+SCAN_OUT = $(CHECK_DIR)/scan/$(basename $(notdir $(SCAN_NETLIST)))
+
+check-scan:
+	@$(call need,check-scan,$(SCAN_NETLIST))
+	@mkdir -p $(SCAN_OUT)
+	@echo "check-scan: $(SCAN_NETLIST)"
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(IHP_STDCELL_MODEL) \
+	  --plusargs $(SCAN_OUT)/chains.args > $(SCAN_OUT)/chains.txt 2>&1; \
+	  status=$$?; cat $(SCAN_OUT)/chains.txt; \
+	  $(call judge,check-scan,$(SCAN_OUT)/chains.txt,scan chains: PASS)
+	@$(CHECK_SIM) --top scan_tb -f $(SCAN_OUT)/chains.args tests/scan_tb.sv $(SCAN_NETLIST) $(IHP_MODELS) \
+	  > $(SCAN_OUT)/sim.log 2>&1; \
+	  status=$$?; grep -E '^SCAN' $(SCAN_OUT)/sim.log; \
+	  $(call judge,check-scan,$(SCAN_OUT)/sim.log,SCAN PASS)
+
+# port equivalence of the sky130 reference and the IHP netlist
+PORT_OUT = $(CHECK_DIR)/port/$(basename $(notdir $(PORT_NETLIST)))
+
+# The sky130 memory models print a line for each access unless VERBOSE is 0.
+$(CHECK_DIR)/models/%.v: FORCE
+	@mkdir -p $(@D)
+	@sed 's/parameter VERBOSE = 1 *;/parameter VERBOSE = 0 ;/' $(SKY130_KIT)/sky130_sram_macros/verilog/$*.v > $@
+	@grep -q 'parameter VERBOSE = 0 ;' $@ || { echo "check-port: FAIL: VERBOSE not found in $*"; rm -f $@; exit 1; }
+
+check-port: $(SKY130_SRAM_COPIES)
+	@$(call need,check-port,$(REF_NETLIST))
+	@$(call need,check-port,$(PORT_NETLIST))
+	@mkdir -p $(CHECK_DIR)/port/sky130 $(PORT_OUT)
+	@echo "check-port: $(REF_NETLIST) against $(PORT_NETLIST)"
+	@$(CHECK_SIM) -DUNIT_DELAY= --top port_tb tests/port_tb.sv $(REF_NETLIST) $(SKY130_MODELS) \
+	  > $(CHECK_DIR)/port/sky130/sim.log 2>&1; \
+	  status=$$?; grep -E '^PORT' $(CHECK_DIR)/port/sky130/sim.log; \
+	  $(call judge,check-port,$(CHECK_DIR)/port/sky130/sim.log,PORT PASS)
+	@$(CHECK_SIM) --top port_tb tests/port_tb.sv $(PORT_NETLIST) $(IHP_MODELS) > $(PORT_OUT)/sim.log 2>&1; \
+	  status=$$?; grep -E '^PORT' $(PORT_OUT)/sim.log; \
+	  $(call judge,check-port,$(PORT_OUT)/sim.log,PORT PASS)
+	@python3 scripts/port_compare.py $(CHECK_DIR)/port/sky130/sim.log $(PORT_OUT)/sim.log
+
+# kit code only in the kit wrappers
+check-onesource:
+	@python3 scripts/check_onesource.py --root $(ONESOURCE_ROOT) \
+	  --kit-models '$(IHP_KIT)/*/verilog/*.v' --kit-models '$(SKY130_KIT)/*/verilog/*.v' \
+	  --kit-prefix sg13g2_ --kit-prefix RM_IHPSG13_ --kit-prefix sky130_
+
+# Each check runs once more on a planted fault, from a make of its own, and must fail
+# with the lines that the fault's .expect file gives.
+FAULT_DIR = $(CHECK_DIR)/faults
+FAULT_NETLIST = python3 tests/faults/break_netlist.py
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(call expect_failure,NAME,MAKE ARGUMENTS)
+define expect_failure
+	@mkdir -p $(FAULT_DIR)/$(1)
+	@$(CHECKS_MAKE) $(2) CHECK_DIR=$(FAULT_DIR)/$(1) > $(FAULT_DIR)/$(1)/make.log 2>&1; status=$$?; \
+	  test $$status -ne 0 || { tail -n 20 $(FAULT_DIR)/$(1)/make.log; echo "faults: $(1) passed"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(FAULT_DIR)/$(1)/make.log || \
+	    { tail -n 20 $(FAULT_DIR)/$(1)/make.log; echo "faults: $(1) failed without '$$line'"; exit 1; }; \
+	  done < tests/faults/$(1).expect; \
+	  grep -m 3 -hF -f tests/faults/$(1).expect $(FAULT_DIR)/$(1)/make.log; \
+	  echo "faults: $(1) fails as expected"
+endef
+
+.PHONY: own-checks-faults faults-missing faults-crash faults-xprop faults-scan faults-port faults-onesource
+
+own-checks-faults: faults-missing faults-crash faults-onesource faults-xprop faults-scan faults-port
+
+faults-missing:
+	$(call expect_failure,missing,-k check-xprop check-scan check-port check-onesource \
+	  NETLIST=$(FAULT_DIR)/missing/none.v REF_NETLIST=$(FAULT_DIR)/missing/none.v \
+	  ONESOURCE_ROOT=$(FAULT_DIR)/missing)
+
+# a netlist cut off in the middle of a statement
+faults-crash:
+	@$(call need,faults-crash,$(SCAN_NETLIST))
+	@mkdir -p $(FAULT_DIR)/crash
+	@head -n 20000 $(SCAN_NETLIST) > $(FAULT_DIR)/crash/grillet.v
+	$(call expect_failure,crash,-k check-xprop check-scan check-port NETLIST=$(FAULT_DIR)/crash/grillet.v)
+
+faults-onesource:
+	@sh tests/faults/break_sources.sh $(FAULT_DIR)/onesource/tree
+	$(call expect_failure,onesource,check-onesource ONESOURCE_ROOT=$(FAULT_DIR)/onesource/tree)
+
+faults-xprop:
+	@$(call need,faults-xprop,$(SYNTH_NETLIST))
+	@mkdir -p $(FAULT_DIR)/xprop
+	@$(FAULT_NETLIST) unreset $(SYNTH_NETLIST) $(FAULT_DIR)/xprop/grillet.v --models $(IHP_STDCELL_MODEL) \
+	  --port rpt_valid
+	$(call expect_failure,xprop,check-xprop NETLIST=$(FAULT_DIR)/xprop/grillet.v)
+
+faults-scan:
+	@$(call need,faults-scan,$(SCAN_NETLIST))
+	@mkdir -p $(FAULT_DIR)/scan-cut $(FAULT_DIR)/scan-enable
+	@$(FAULT_NETLIST) scan-cut $(SCAN_NETLIST) $(FAULT_DIR)/scan-cut/grillet.v --models $(IHP_STDCELL_MODEL) \
+	  --chain 5 --position 300
+	$(call expect_failure,scan-cut,check-scan NETLIST=$(FAULT_DIR)/scan-cut/grillet.v)
+	@$(FAULT_NETLIST) scan-enable-off $(SCAN_NETLIST) $(FAULT_DIR)/scan-enable/grillet.v \
+	  --models $(IHP_STDCELL_MODEL) --chain 3 --position 400
+	$(call expect_failure,scan-enable,check-scan NETLIST=$(FAULT_DIR)/scan-enable/grillet.v)
+
+faults-port:
+	@$(call need,faults-port,$(PORT_NETLIST))
+	@mkdir -p $(FAULT_DIR)/port
+	@$(FAULT_NETLIST) swap $(PORT_NETLIST) $(FAULT_DIR)/port/grillet.v --models $(IHP_STDCELL_MODEL) \
+	  --port 'rpt_data[0]' --port 'rpt_data[63]'
+	$(call expect_failure,port,check-port NETLIST=$(FAULT_DIR)/port/grillet.v)
+
+clean::
+	rm -rf $(CHECK_DIR)
