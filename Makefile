@@ -21,6 +21,7 @@ listed = $(filter-out +% -%,$(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(1) 2>/dev/
 HEADERS := $(wildcard rtl/*.svh rtl/*/*.svh rtl/*.vh rtl/*/*.vh)
 
 -include tools/pnr.mk
+-include tools/checks.mk
 
 # The layout, where it exists, gives the last netlist of the flow.
 EQ_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
