@@ -238,7 +238,10 @@ Each access is a four-phase handshake in the clk_reg domain:
 4. The block drops ``reg_ack``. The MCU raises the next request only after that.
 
 The access is started at the first rising clk_reg edge ``R0`` at which ``reg_req`` is
-high and the port is idle. The core performs it at the third rising clk_core edge after
+high and the port is idle. After ``reg_ack`` falls, the port waits for the core's
+acknowledge to fall too, and is idle again from the fourth rising clk_reg edge after
+the edge at which ``reg_ack`` fell. A request raised earlier waits, so an MCU that needs
+to know ``R0`` exactly raises the next request no earlier than that. The core performs it at the third rising clk_core edge after
 ``R0`` (the cycle that ends at that edge), unless it is in reset or the access is a cube
 read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles.
 Registers have no read side effects, and writing a value twice has the same effect as
@@ -297,8 +300,9 @@ is performed.
   is served, from the last pass or the current one. Which one is free.
 * A read of ``CUBE_I`` of entry i captures both halves. A read of ``CUBE_Q`` of entry i
   that directly follows it, with no other cube read between, returns the captured ``Q``,
-  so an I and Q pair read in that order is never torn. Any other ``CUBE_Q`` read reads the
-  macro.
+  so an I and Q pair read in that order is never torn. An I read while
+  ``STATUS.cube_valid`` is 0 captures a pair of zeros in the same way. Any other
+  ``CUBE_Q`` read reads the macro. A core reset clears the capture.
 
 Resets and modes
 ----------------

@@ -149,14 +149,18 @@ module reg_file (
         end else if (served_q) begin
             pair_valid <= !entry_q;
         end else if (perform && !hold_write && cube_access) begin
-            pair_valid <= 1'b0;
+            pair_valid <= !cube_valid && !entry_q;
         end
     end
 
+    // an I read before the first pass captures a zero pair, so its Q stays 0 too
     always_ff @(posedge clk) begin
         if (served_q) begin
             pair_entry <= entry;
             pair_data  <= cube_data[served_bank][31:0];
+        end else if (perform && !hold_write && cube_access && !cube_valid) begin
+            pair_entry <= entry;
+            pair_data  <= 32'd0;
         end
     end
 
