@@ -72,7 +72,8 @@
       "+test=cube_read",
       "+test=report_reset",
       "+test=limits"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/grillet_model.sv",

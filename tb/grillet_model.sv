@@ -62,26 +62,23 @@ package grillet_model;
   } fill_event_t;
 
   // cosine table
-  int  cos_table[256];
-  bit  tables_ready;
+  int cos_table[256];
 
   function automatic void build_tables();
     real pi;
     real value;
     pi = 3.14159265358979323846;
-    for (int p = 0; p < 256; p++) begin
+    /*verilator unroll_disable*/ for (int p = 0; p < 256; p++) begin
       value = 127.0 * $cos(2.0 * pi * p / 256.0);
       if (value >= 0.0)
         cos_table[p] = $rtoi(value + 0.5);
       else
         cos_table[p] = -$rtoi(0.5 - value);
     end
-    tables_ready = 1;
   endfunction
 
+  // build_tables must have run; self_check starts with it
   function automatic int cos_tab(int phase);
-    if (!tables_ready)
-      build_tables();
     return cos_table[phase & 255];
   endfunction
 
@@ -102,7 +99,7 @@ package grillet_model;
     int b;
     b = 1 << t;
     sum = 0;
-    for (int n = 0; n < SAMPLES; n++)
+    /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++)
       sum += longint'(cos_tab(b * n)) * longint'(cos_tab(b * n));
     return sum;
   endfunction
@@ -116,7 +113,7 @@ package grillet_model;
   function automatic longint bin_energy(int bin);
     longint sum;
     sum = 0;
-    for (int n = 0; n < SAMPLES; n++)
+    /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++)
       sum += longint'(cos_tab(bin * n)) * longint'(cos_tab(bin * n));
     return sum;
   endfunction
@@ -124,7 +121,7 @@ package grillet_model;
   function automatic longint bin_cross(int bin);
     longint sum;
     sum = 0;
-    for (int n = 0; n < SAMPLES; n++)
+    /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++)
       sum += longint'(cos_tab(bin * n)) * longint'(sin_tab(bin * n));
     return sum;
   endfunction
@@ -143,20 +140,10 @@ package grillet_model;
     int base;
     n = k / 8;
     base = 4 * (k % 8);
-    for (int j = 0; j < 4; j++)
+    /*verilator unroll_disable*/ for (int j = 0; j < 4; j++)
       frame_x[base + j][n] = int'($signed(data[16 * j +: 16]));
   endfunction
 
-  function automatic logic [63:0] load_beat(int k);
-    logic [63:0] data;
-    int n;
-    int base;
-    n = k / 8;
-    base = 4 * (k % 8);
-    for (int j = 0; j < 4; j++)
-      data[16 * j +: 16] = 16'(frame_x[base + j][n]);
-    return data;
-  endfunction
 
   // one electrode, one bin, one code
   function automatic void correlate(int e, int bin, logic [15:0] code, output int i_sum, output int q_sum);
@@ -165,10 +152,10 @@ package grillet_model;
     int phase;
     i_sum = 0;
     q_sum = 0;
-    for (int k = 0; k < CHIPS; k++) begin
+    /*verilator unroll_disable*/ for (int k = 0; k < CHIPS; k++) begin
       chip_i = 0;
       chip_q = 0;
-      for (int n = 16 * k; n < 16 * k + 16; n++) begin
+      /*verilator unroll_disable*/ for (int n = 16 * k; n < 16 * k + 16; n++) begin
         phase = (bin * n) & 255;
         chip_i += frame_x[e][n] * cos_tab(phase);
         chip_q += frame_x[e][n] * sin_tab(phase);
@@ -189,12 +176,12 @@ package grillet_model;
     int phase;
     int i_sum;
     int q_sum;
-    for (int e = 0; e < CHANNELS; e++) begin
-      for (int f = 0; f < FREQS; f++) begin
-        for (int k = 0; k < CHIPS; k++) begin
+    /*verilator unroll_disable*/ for (int e = 0; e < CHANNELS; e++) begin
+      /*verilator unroll_disable*/ for (int f = 0; f < FREQS; f++) begin
+        /*verilator unroll_disable*/ for (int k = 0; k < CHIPS; k++) begin
           chip_i[k] = 0;
           chip_q[k] = 0;
-          for (int n = 16 * k; n < 16 * k + 16; n++) begin
+          /*verilator unroll_disable*/ for (int n = 16 * k; n < 16 * k + 16; n++) begin
             phase = (int'(cfg.bin[f]) * n) & 255;
             chip_i[k] += frame_x[e][n] * cos_tab(phase);
             chip_q[k] += frame_x[e][n] * sin_tab(phase);
@@ -203,7 +190,7 @@ package grillet_model;
         for (int c = 0; c < CODES; c++) begin
           i_sum = 0;
           q_sum = 0;
-          for (int k = 0; k < CHIPS; k++) begin
+          /*verilator unroll_disable*/ for (int k = 0; k < CHIPS; k++) begin
             if (cfg.code[c][k]) begin
               i_sum -= chip_i[k];
               q_sum -= chip_q[k];
@@ -237,7 +224,7 @@ package grillet_model;
     longint m;
     best = -1;
     peak_mag = -1;
-    for (int i = 0; i < ENTRIES; i++) begin
+    /*verilator unroll_disable*/ for (int i = 0; i < ENTRIES; i++) begin
       if (cfg.bin[i / 256] == 0)
         continue;
       if (reported[i / 32])
@@ -269,11 +256,11 @@ package grillet_model;
     int idx;
     bin = int'(cfg.bin[f]);
     gain = rebuild_gain(trailing_zeros(bin));
-    for (int e = 0; e < CHANNELS; e++) begin
+    /*verilator unroll_disable*/ for (int e = 0; e < CHANNELS; e++) begin
       idx = entry_index(f, c, e);
       amp_i = (longint'(cube_i[idx]) * gain + 64'sd32768) >>> 16;
       amp_q = (longint'(cube_q[idx]) * gain + 64'sd32768) >>> 16;
-      for (int n = 0; n < SAMPLES; n++) begin
+      /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++) begin
         phase = (bin * n) & 255;
         y = (amp_i * cos_tab(phase) + amp_q * sin_tab(phase) + 64'sd524288) >>> 20;
         if (cfg.code[c][n / 16])
@@ -350,7 +337,7 @@ package grillet_model;
     survey_passes = 0;
     reported = '0;
     limit = active_pen_limit(cfg);
-    for (int p = 0; p < limit; p++) begin
+    /*verilator unroll_disable*/ for (int p = 0; p < limit; p++) begin
       compute_cube(cfg);
       survey_passes = p + 1;
       pass_i[p] = cube_i;
@@ -364,7 +351,7 @@ package grillet_model;
       c = (best / 32) % 8;
       e = best % 32;
       survey_beats.push_back(make_beat(header_word(frame, p, f, c, e, best_mag), 1, 0, BEAT_HEADER));
-      for (int k = 0; k < CHANNELS; k++) begin
+      /*verilator unroll_disable*/ for (int k = 0; k < CHANNELS; k++) begin
         idx = entry_index(f, c, k);
         survey_beats.push_back(make_beat(data_word(cube_i[idx], cube_q[idx]), 0, k == CHANNELS - 1, BEAT_DATA));
       end
@@ -462,18 +449,6 @@ package grillet_model;
     return 0;
   endfunction
 
-  // configuration and identity reads; status, counters and cube are the caller's
-  function automatic logic [31:0] static_read(logic [15:0] addr);
-    if (addr == ADDR_ID)
-      return ID_VALUE;
-    if (addr == ADDR_COMMIT)
-      return 32'(commit_pending);
-    if (addr >= ADDR_BIN && addr <= ADDR_ENABLE)
-      return config_read(staging, addr - ADDR_BIN);
-    if (addr >= ADDR_ACTIVE_BIN && addr <= ADDR_ACTIVE_ENABLE)
-      return config_read(active, addr - ADDR_ACTIVE_BIN);
-    return 0;
-  endfunction
 
   function automatic bit is_cube(logic [15:0] addr);
     return addr[15:12] == 4'h1;
@@ -481,7 +456,7 @@ package grillet_model;
 
   // spectral test signals
   function automatic void clear_frame();
-    for (int e = 0; e < CHANNELS; e++)
+    /*verilator unroll_disable*/ for (int e = 0; e < CHANNELS; e++)
       for (int n = 0; n < SAMPLES; n++)
         frame_x[e][n] = 0;
   endfunction
@@ -490,7 +465,7 @@ package grillet_model;
   function automatic void add_table_pen(int e, int bin, logic [15:0] code, int a, int b, int shift);
     longint value;
     int phase;
-    for (int n = 0; n < SAMPLES; n++) begin
+    /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++) begin
       phase = (bin * n) & 255;
       value = (longint'(a) * cos_tab(phase) + longint'(b) * sin_tab(phase)) >>> shift;
       if (code[n / 16])
@@ -505,7 +480,7 @@ package grillet_model;
     real value;
     longint rounded;
     pi = 3.14159265358979323846;
-    for (int n = 0; n < SAMPLES; n++) begin
+    /*verilator unroll_disable*/ for (int n = 0; n < SAMPLES; n++) begin
       value = amplitude * $cos(2.0 * pi * bin * n / 256.0 + phase);
       if (code[n / 16])
         value = -value;
@@ -532,7 +507,7 @@ package grillet_model;
       add_tone_pen(0, bin, cfg.code[0], amplitude, phase);
     correlate(0, bin, cfg.code[0], i_before, q_before);
     initial_mag = magnitude(i_before, q_before);
-    for (int e = 0; e < CHANNELS; e++) begin
+    /*verilator unroll_disable*/ for (int e = 0; e < CHANNELS; e++) begin
       cube_i[entry_index(0, 0, e)] = 0;
       cube_q[entry_index(0, 0, e)] = 0;
     end
@@ -551,6 +526,7 @@ package grillet_model;
     real worst;
     real r;
     int worst_bin;
+    build_tables();
     spec_energy = '{2066570, 2068740, 2069816, 2073008, 2064288, 2069056, 2064512};
     spec_gain = '{33253, 33218, 33201, 33150, 33290, 33213, 33286};
     faults = 0;
@@ -574,8 +550,8 @@ package grillet_model;
     if (all_bins) begin
       worst = 0.0;
       worst_bin = 0;
-      for (int bin = 1; bin < 128; bin++) begin
-        for (int variant = 0; variant < 4; variant++) begin
+      /*verilator unroll_disable*/ for (int bin = 1; bin < 128; bin++) begin
+        /*verilator unroll_disable*/ for (int variant = 0; variant < 4; variant++) begin
           case (variant)
             0: r = residual(bin, 190, -61, 0.0, 0.0);
             1: r = residual(bin, -37, 195, 0.0, 0.0);
