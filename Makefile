@@ -103,3 +103,32 @@ pictures: $(RUN_PICTURES)
 
 runs/grillet_%.png: build/grillet/pnr/grillet_%.png
 	convert $< -resize 800x -colors 64 $@
+
+# hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+HANDOFF_DIR := build/handoff
+FINAL_ODB ?= build/grillet/pnr/results/6_final.odb
+FINAL_GDS ?= build/grillet/pnr/final.gds
+VIEW_CORNERS := slow typ fast
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/grillet_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+  $(HANDOFF_DIR)/grillet.gds $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet_shift.sdc
+
+$(HANDOFF_DIR)/grillet.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/grillet_%.sdc: $(FINAL_ODB) $(IHP_SDC) flow/ihp/write_mode_sdc.tcl
+	@mkdir -p $(@D)
+	VIEW_MODE=$* VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(IHP_SDC) VIEW_OUT=$@ \
+	  $(LAYPNR_RUN) flow/ihp/write_mode_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/view.sdc: $(IHP_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/grillet_%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc flow/ihp/write_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc \
+	  $(LAYPNR_RUN) flow/ihp/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
