@@ -246,6 +246,9 @@ package grillet_model;
     return int'(value);
   endfunction
 
+  // samples that the last survey's cancellations clipped
+  int cancel_clipped;
+
   function automatic void cancel_pen(config_t cfg, int f, int c);
     int bin;
     longint gain;
@@ -265,6 +268,8 @@ package grillet_model;
         y = (amp_i * cos_tab(phase) + amp_q * sin_tab(phase) + 64'sd524288) >>> 20;
         if (cfg.code[c][n / 16])
           y = -y;
+        if (longint'(frame_x[e][n]) - y != longint'(saturate16(longint'(frame_x[e][n]) - y)))
+          cancel_clipped++;
         frame_x[e][n] = saturate16(longint'(frame_x[e][n]) - y);
       end
     end
@@ -335,6 +340,7 @@ package grillet_model;
     survey_beats.delete();
     survey_pens = 0;
     survey_passes = 0;
+    cancel_clipped = 0;
     reported = '0;
     limit = active_pen_limit(cfg);
     /*verilator unroll_disable*/ for (int p = 0; p < limit; p++) begin

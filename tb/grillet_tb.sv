@@ -15,12 +15,14 @@ module grillet_tb;
   localparam int MAX_ERRORS = 20;
   localparam int DRAIN_LIMIT = 400000;
   localparam int FULL_RATE_GAP = 29;
+  localparam int PORT_IDLE_EDGES = 4;
 
   typedef enum int {
     SINK_READY,
     SINK_RANDOM,
     SINK_HEADER_STALL,
-    SINK_HOLD
+    SINK_HOLD,
+    SINK_PULSE
   } sink_mode_t;
 
   typedef enum int {
@@ -178,6 +180,7 @@ module grillet_tb;
   int         stall_left;
   int         stall_min = 1000;
   int         stall_max = 4000;
+  int         tail_stall = 0;
   bit         hold_armed;
   logic [63:0] hold_data;
   logic        hold_first;
@@ -219,7 +222,7 @@ module grillet_tb;
   bit          acc_start_uncertain;
   bit          traffic_stop;
   realtime     last_reg_edge_time;
-  realtime     last_reg_release_time = -1.0e6;
+  int          port_quiet_edges = 0;
 
   // views of the readable state
   function automatic view_t current_view();
@@ -455,6 +458,12 @@ module grillet_tb;
         if (sink_mode == SINK_HEADER_STALL)
           stall_left = rand_range(stall_min, stall_max);
       end
+      BEAT_DATA: begin
+        if (sink_mode == SINK_HEADER_STALL && tail_stall > 0 && packet_beats == 32) begin
+          stall_left = tail_stall;
+          tail_stall = 0;
+        end
+      end
       BEAT_SUMMARY: summary_moved();
       BEAT_RESET_SUMMARY: reset_summaries++;
       default: ;
@@ -663,6 +672,8 @@ module grillet_tb;
     case (sink_mode)
       SINK_READY: rpt_ready = 1;
       SINK_HOLD: rpt_ready = 0;
+      // one beat moves at the edge before the access is performed
+      SINK_PULSE: rpt_ready = acc_busy && acc_started && acc_countdown == 2;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -700,12 +711,21 @@ module grillet_tb;
       if (!prev_ack && reg_ack === 1'b1)
         ack_rose();
     end
+
+    // edges since reg_ack fell or rst_reg_n rose
+    if (!rst_reg_n || reg_ack === 1'b1)
+      port_quiet_edges = 0;
+    else if (prev_ack)
+      port_quiet_edges = 1;
+    else if (port_quiet_edges < PORT_IDLE_EDGES)
+      port_quiet_edges++;
+
     if (acc_pending && rst_reg_n && reg_req === 1'b1) begin
       acc_pending = 0;
       acc_started = 1;
       acc_r0_time = $realtime;
       acc_countdown = 3;
-      acc_start_uncertain = $realtime - last_reg_release_time < 4.0 * REG_PERIOD;
+      acc_start_uncertain = port_quiet_edges < PORT_IDLE_EDGES;
       if (!acc_we && is_cube(acc_addr))
         start_candidates();
     end
@@ -748,7 +768,8 @@ module grillet_tb;
   task automatic port_access(bit we, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata, output bit done);
     int edges;
     edges = 0;
-    while (!(rst_reg_n && reg_ack === 1'b0 && !acc_busy)) begin
+    // the first edge that samples the request must find the port idle, so R0 is known
+    while (!(rst_reg_n && reg_ack === 1'b0 && !acc_busy && (reg_offer_now || port_quiet_edges >= PORT_IDLE_EDGES - 1))) begin
       @(reg_tick);
       if (++edges > ACK_TIMEOUT) begin
         fail("register port never became idle");
@@ -891,7 +912,6 @@ module grillet_tb;
     reg_reset_asserted();
     #(length);
     rst_reg_n = 1;
-    last_reg_release_time = $realtime;
   endtask
 
   task automatic pulse_both_resets(realtime length);
@@ -902,7 +922,6 @@ module grillet_tb;
     #(length);
     rst_core_n = 1;
     rst_reg_n = 1;
-    last_reg_release_time = $realtime;
   endtask
 
   // offers a sample beat, a report slot and a register access at once
@@ -955,6 +974,18 @@ module grillet_tb;
       end
     end
     wait_core(20);
+  endtask
+
+  task automatic wait_rpt_offered();
+    int cycles;
+    cycles = 0;
+    while (rpt_valid !== 1'b1) begin
+      @(core_tick);
+      if (++cycles > DRAIN_LIMIT) begin
+        fail("no report beat was offered");
+        break;
+      end
+    end
   endtask
 
   task automatic wait_packet_beats(int count);
@@ -1058,7 +1089,6 @@ module grillet_tb;
     checks_on = 1;
     #(70.3);
     rst_reg_n = 1;
-    last_reg_release_time = $realtime;
     #(11.4);
     rst_core_n = 1;
     wait_core(12);
@@ -1096,8 +1126,25 @@ module grillet_tb;
     faults = self_check(1);
     if (faults != 0)
       fail($sformatf("model self-check found %0d faults", faults));
+
+    // a full-scale pen on electrode 0, four chips off its code, so the rebuilt pen overshoots
+    // and the subtraction saturates. Electrode 0 is fetched first by every cancellation, so
+    // stale state in the amplitude fetch shows here.
+    cfg = base_config(2, 32'd1_500_000);
+    scene_clear();
+    add_pen(0, cfg.bin[1], cfg.code[3] ^ 16'h0A06, 32000.0, 0.4);
+    add_noise(3);
+    expect_pens(cfg, 2, "saturated cancellation");
+    note($sformatf("saturated cancellation: %0d samples clipped in the model", cancel_clipped));
+    if (cancel_clipped < 20)
+      fail($sformatf("saturation scene clips only %0d samples in the model", cancel_clipped));
+    if (peak_entry[0] % 32 != 0)
+      fail("saturation scene: the first pen is not on electrode 0");
+    configure(cfg, 1);
+    queue_window(GAP_NONE);
+    wait_drain();
+
     bin_values = '{37, 32, 64};
-    cfg = base_config(4, 32'd1_500_000);
     /*verilator unroll_disable*/ for (int w = 0; w < 3; w++) begin
       cfg = base_config(4, 32'd1_500_000);
       /*verilator unroll_disable*/ for (int f = 0; f < 8; f++)
@@ -1117,6 +1164,7 @@ module grillet_tb;
       wait_drain();
       check_reg(ADDR_LAST_PENS);
     end
+
     check_status_registers();
   endtask
 
@@ -1136,6 +1184,9 @@ module grillet_tb;
     ready_percent = 70;
     stall_min = 1500;
     stall_max = 4000;
+
+    // the last beat of the first pen report waits until the next pass has found and cancelled its pen
+    tail_stall = 25000;
 
     // the second window waits behind the survey of the first
     queue_window(GAP_RANDOM);
@@ -1598,6 +1649,21 @@ module grillet_tb;
     read_cube_pair(peak_entry[1]);
     check_status_registers();
 
+    // reads performed in the cycle in which the report fetches its next entry. The report
+    // moves on by one macro per read, so four reads of one macro meet it once, whatever its phase.
+    cfg.pen_limit = 1;
+    configure(cfg, 1);
+    sink_mode = SINK_HOLD;
+    queue_window(GAP_NONE);
+    wait_sent();
+    wait_rpt_offered();
+    wait_core(40);
+    sink_mode = SINK_PULSE;
+    /*verilator unroll_disable*/ for (int k = 0; k < 8; k++)
+      read_reg(ADDR_CUBE + 16'(2 * ((5 + k % 2) * 256 + 32 * (k % 4) + 8 + k / 4)), data);
+    sink_mode = SINK_READY;
+    wait_drain();
+
     // a window with pen limit 0 leaves the cube alone
     cfg.pen_limit = 0;
     configure(cfg, 1);
@@ -1635,6 +1701,8 @@ module grillet_tb;
 
   task automatic run_limits();
     config_t cfg;
+    config_t second;
+    int started;
     logic [31:0] data;
 
     // pen limit 1 with two pens present
@@ -1646,14 +1714,31 @@ module grillet_tb;
     wait_drain();
     check_status_registers();
 
-    // a threshold that no pen reaches
+    // a threshold that no pen reaches, with the next window streamed as soon as its summary moves
     cfg = base_config(4, 32'hFFFF_FFFF);
+    second = base_config(2, 32'd2_000_000);
+    expect_pens(second, 2, "window behind a survey without pens");
     expect_pens(cfg, 0, "threshold out of reach");
+    configure(cfg, 1);
+    started = windows_started;
+    queue_window(GAP_NONE);
+    queue_window(GAP_NONE);
+    wait (windows_started > started);
+    configure(second, 1);
+    wait_drain();
+    check_status_registers();
+    read_cube_pair(peak_entry[0]);
+
+    // an empty window at threshold 0, whose lowest entries are reported with magnitude 0
+    cfg = base_config(2, 32'd0);
+    scene_clear();
+    expect_pens(cfg, 2, "empty window");
+    if (peak_entry[0] != 0 || peak_value[0] != 0 || peak_entry[1] != 32)
+      fail("empty window: the model did not report entries 0 and 32 with magnitude 0");
     configure(cfg, 1);
     queue_window(GAP_NONE);
     wait_drain();
     check_status_registers();
-    read_cube_pair(peak_entry[0]);
 
     // pen limit 0
     cfg = base_config(0, 32'd1);
@@ -1700,8 +1785,8 @@ module grillet_tb;
     write_reg(ADDR_COMMIT, 0);
     check_reg(ADDR_ID);
     check_reg(ADDR_COMMIT);
-    if (summaries_moved != 4)
-      fail($sformatf("limits: %0d summaries, expected 4", summaries_moved));
+    if (summaries_moved != 6)
+      fail($sformatf("limits: %0d summaries, expected 6", summaries_moved));
   endtask
 
   function automatic realtime watchdog_ns(string name);
