@@ -31,16 +31,36 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
-  $(addprefix flow/ihp/,scan_stitch.tcl pin_place.tcl scan_enable_tree.tcl report_place.tcl)
+  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl scan_enable_tree.tcl report_place.tcl)
 PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
 PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
 
+PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
+  $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl)
+PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl
+PNR_ROUTE_INPUTS := $(PNR_CONFIG)
+PNR_FINAL_INPUTS := $(PNR_CONFIG)
+PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
+
+GRT_DEF := $(PNR_RESULTS)/5_1_grt.def
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_NETLIST := $(PNR_DIR)/final.v
+FINAL_GDS := $(PNR_DIR)/final.gds
+ROUTED_PICTURE := $(PNR_DIR)/grillet_routed.png
+CONGESTION_PICTURE := $(PNR_DIR)/grillet_congestion.png
+
 .PHONY: floorplan place check-floorplan check-floorplan-case pnr-stamps clean-pnr
+.PHONY: cts grt route final gds check-advance check-advance-case
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 place: $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
+cts: $(PNR_RESULTS)/4_cts.odb
+grt: $(PNR_RESULTS)/5_1_grt.odb $(CONGESTION_PICTURE)
+route: $(PNR_RESULTS)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
+gds: $(FINAL_GDS)
 
 # content stamps
 define pnr_stamp
@@ -58,6 +78,21 @@ $(PNR_DIR)/stamps/place.sha256: pnr-stamps
 
 $(PNR_DIR)/stamps/picture.sha256: pnr-stamps
 	$(call pnr_stamp,$(PNR_PICTURE_INPUTS))
+
+$(PNR_DIR)/stamps/cts.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_CTS_INPUTS))
+
+$(PNR_DIR)/stamps/grt.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_GRT_INPUTS))
+
+$(PNR_DIR)/stamps/route.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_ROUTE_INPUTS))
+
+$(PNR_DIR)/stamps/final.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_FINAL_INPUTS))
+
+$(PNR_DIR)/stamps/congestion.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_CONGESTION_INPUTS))
 
 # stages
 $(PNR_RESULTS)/2_floorplan.odb: $(PNR_DIR)/stamps/floorplan.sha256
@@ -83,6 +118,84 @@ $(PLACED_PICTURE): $(PLACED_DEF) $(PNR_DIR)/stamps/picture.sha256
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_DIR)/stamps/cts.sha256
+	$(PNR_FLOW) do-cts
+
+$(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_DIR)/stamps/grt.sha256
+	$(PNR_FLOW) do-5_1_grt
+
+$(GRT_DEF): $(PNR_RESULTS)/5_1_grt.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(PNR_LAYPNR) $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(PNR_DIR)/logs/5_1_grt_def.log 2>&1
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_DIR)/stamps/route.sha256
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/stamps/final.sha256
+	$(PNR_FLOW) do-finish
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
+	$(PNR_FLOW) do-gds
+
+$(FINAL_DEF): $(PNR_RESULTS)/6_final.odb
+	cp $(PNR_RESULTS)/6_final.def $@
+
+$(FINAL_NETLIST): $(PNR_RESULTS)/6_final.odb
+	cp $(PNR_RESULTS)/6_final.v $@
+
+$(FINAL_GDS): $(PNR_RESULTS)/6_final.gds
+	cp $< $@
+
+# pictures
+# The congestion map is the open router's global route of the same placement,
+# with the same layer adjustments, since the router's own draws no picture.
+$(ROUTED_PICTURE): $(FINAL_DEF) $(PNR_DIR)/stamps/picture.sha256
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1
+	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
+
+$(CONGESTION_PICTURE): $(GRT_DEF) $(PNR_DIR)/stamps/congestion.sha256
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init -threads $(PNR_THREADS) flow/ihp/congestion_picture.tcl \
+	  > $(PNR_DIR)/logs/picture_congestion.log 2>&1
+	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_congestion.log; exit 1; }
+
+# memory clock advance, one corner a session
+ADVANCE_DIR := build/route/advance
+ADVANCE_SLOW_LIBS := $(IHP_SLOW_LIBS)
+ADVANCE_FAST_LIBS := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(IHP_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(IHP_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# $(call measure_advance,DEF,FOLDER)
+define measure_advance
+	@mkdir -p $(2)
+	@status=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(ADVANCE_SLOW_LIBS)"; else libs="$(ADVANCE_FAST_LIBS)"; fi; \
+	  ADVANCE_DEF=$(abspath $(1)) ADVANCE_CORNER=$$corner ADVANCE_LIBS="$$libs" ADVANCE_LEFS="$(PNR_KIT_LEFS)" \
+	    ADVANCE_SDC=$(abspath $(PNR_SDC)) ADVANCE_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	    ADVANCE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    ADVANCE_REPORT=$(abspath $(2))/$$corner.rpt \
+	    $(PNR_LAYPNR) scripts/sram_clock_advance.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+	  cat $(2)/$$corner.rpt 2>/dev/null || { tail -n 5 $(2)/$$corner.log; status=1; }; \
+	done; exit $$status
+endef
+
+check-advance: $(FINAL_DEF)
+	$(call measure_advance,$(FINAL_DEF),$(ADVANCE_DIR)/final)
+
+check-advance-case: $(PLACED_DEF)
+	@mkdir -p $(ADVANCE_DIR)
+	@$(MAKE) --no-print-directory measure-advance-placed > $(ADVANCE_DIR)/placed.log 2>&1; status=$$?; \
+	  cat $(ADVANCE_DIR)/placed.log; \
+	  test $$status -ne 0 || { echo "sram_clock_advance: the placed layout passes, expected a failure"; exit 1; }; \
+	  grep -q 'under the limit' $(ADVANCE_DIR)/placed.log || { echo "sram_clock_advance: no pin named under the limit"; exit 1; }; \
+	  echo "sram_clock_advance: the placed layout fails as expected"
+
+.PHONY: measure-advance-placed
+measure-advance-placed:
+	$(call measure_advance,$(PLACED_DEF),$(ADVANCE_DIR)/placed)
 
 # floorplan and scan rules
 PNR_CHECK := python3 scripts/check_floorplan.py --config $(PNR_CONFIG) $(addprefix --lef ,$(PNR_KIT_LEFS))
