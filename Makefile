@@ -132,3 +132,14 @@ $(HANDOFF_DIR)/grillet_%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc flow/ihp/writ
 	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc \
 	  $(LAYPNR_RUN) flow/ihp/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+# whole sign-off of the routed block, then the project's own checks; every step runs,
+# and the target fails if any of them failed
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-faults || status=1; \
+	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
+	exit $$status

@@ -38,6 +38,7 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/mouth_blockages.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
 export PLACE_DENSITY = 0.55
@@ -45,3 +46,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/memory_clock_detach.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_finish.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# timing repair
+# Slack shrinks from the estimates of the tree stage to sign-off's extraction
+# (setup 1.56 ns to 0.65 ns, hold 0.10 ns to 0.03 ns), so repair keeps these
+# margins in hand.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_setup.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
