@@ -167,16 +167,20 @@ near the 32,000 cells first estimated, so ``LANES`` is 6, the smallest setting t
 the cycle bound. The estimate was low mainly in the cancellation (eight 32x8 products)
 and the despreader (sixteen 32-bit accumulators). The record is in runs/.
 
-The outline is sized from that synthesis at 56% starting utilization:
+The outline is sized from the synthesis of the frozen RTL at 56% starting utilization:
 
-* macros 1,393,352 um2 and cells 741,533 um2, 2,134,885 um2 in all;
-* core area 2,134,885 / 0.56 = 3,812,000 um2 at 1.6:1, which gives a core of
-  2,472.00 x 1,542.24 um on the row and site grid (408 rows of 5,150 sites);
+* macros 1,393,352 um2 and cells 742,841 um2, 2,136,193 um2 in all;
+* core area 2,136,193 / 0.56 = 3,814,600 um2 at 1.6:1, which gives a core of
+  2,473.44 x 1,542.24 um on the row and site grid (408 rows of 5,153 sites);
 * a margin of 10.08 um (x) and 11.34 um (y), which puts the core on the routing tracks,
-  and a die of 2,492.16 x 1,564.92 um (3.900 mm2).
+  and a die of 2,493.60 x 1,564.92 um (3,902,305 um2).
+
+The outline was frozen with the RTL at these figures: die 2,493.60 x 1,564.92 um, core
+from (10.08, 11.34) to (2,483.52, 1,553.58) um. The floorplan script still derives the
+outline from each netlist and reports it beside the frozen one.
 
 The frame buffer column is then 4 x 191.34 um of macros and two channels of about 380 um,
-which fills the core's height, and the middle region is 2,472.00 - 2 x 784.48 = 903 um
+which fills the core's height, and the middle region is 2,473.44 - 2 x 784.48 = 904 um
 wide, enough for the 702.83 um chip buffers with room beside them to open the region
 from north to south. Scan flops (about 15 um2 more per flop), the clock tree and repair
 bring the utilization to about 60% after placement.

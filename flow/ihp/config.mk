@@ -24,6 +24,9 @@ export CORNERS = slow fast
 export CORE_UTILIZATION = 56
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 10
+# outline frozen with the RTL (plan, Size and outline)
+export FROZEN_DIE_AREA = 0 0 2493.600 1564.920
+export FROZEN_CORE_AREA = 10.080 11.340 2483.520 1553.580
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl

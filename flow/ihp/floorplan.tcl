@@ -37,6 +37,19 @@ utl::report [format "outline: macros %.0f um2, cells %.0f um2, core %.2f x %.2f 
   $macro_area $cell_area $core_width $core_height $rows $sites $die_width $die_height \
   [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
+# The outline is frozen with the RTL: from then on the frozen figures stand, and the
+# derived ones are only reported beside them.
+if {[info exists ::env(FROZEN_DIE_AREA)]} {
+  set die_width [lindex $::env(FROZEN_DIE_AREA) 2]
+  set die_height [lindex $::env(FROZEN_DIE_AREA) 3]
+  lassign $::env(FROZEN_CORE_AREA) margin_x margin_y core_right core_top
+  set core_width [expr {$core_right - $margin_x}]
+  set core_height [expr {$core_top - $margin_y}]
+  utl::report [format "frozen outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height \
+    [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
+}
+
 # the stock floorplan step takes exactly one way of sizing the core
 unset ::env(CORE_UTILIZATION)
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
