@@ -14,8 +14,9 @@ set link_length [expr {500 * $dbu}]
 set advance_goal {slow 1.1 fast 0.45}
 set chain_limit 16
 
+# cells take a suffix, since a cell and a net of one name break the written netlist
 proc place_buffer {name x y input output} {
-  set inst [odb::dbInst_create [ord::get_db_block] $::memory_clock_buffer $name]
+  set inst [odb::dbInst_create [ord::get_db_block] $::memory_clock_buffer ${name}_buffer]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   $inst setLocation [expr {int($x)}] [expr {int($y)}]

@@ -80,7 +80,7 @@ while {[llength $points] > $fanout} {
   set index 0
   foreach group [split_groups $points $fanout] {
     set name "scan_enable_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block [expr {$level ? $trunk_buffer : $leaf_buffer}] $name]
+    set buffer [odb::dbInst_create $block [expr {$level ? $trunk_buffer : $leaf_buffer}] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm X] connect $net
     set x 0
