@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is func mode at the slow corner
 (1.08 V, 125 C) with 5% derates and the specification's uncertainties, on estimated
-wires before the clock tree. Hold is over both corners. Area is the standard-cell area
+wires before the clock tree for placement runs, and sign-off's extracted timing for
+the routed runs. Hold is over both corners. Area is the standard-cell area
 without the ten macros (1.393 mm2).
 
 .. list-table::
@@ -55,5 +56,35 @@ without the ten macros (1.393 mm2).
      - 0.877
      - `placement.rst`_
 
+   * - route-12
+     - GDS, sign-off subset
+     - +0.655
+     - 0.000
+     - +0.031
+     - 1 gcell edge, 2 tracks
+     - 0
+     - 0.890
+     - `routing.rst`_
+   * - whole-1
+     - whole sign-off (failed on netlist names)
+     - +0.655
+     - 0.000
+     - +0.031
+     - 1 gcell edge, 2 tracks
+     - 0 (drc pass)
+     - 0.890
+     - `signoff.rst`_
+   * - subset-2
+     - sign-off subset on the final layout
+     - +0.655
+     - 0.000
+     - +0.030
+     - 1 gcell edge, 2 tracks
+     - 0
+     - 0.890
+     - `signoff.rst`_
+
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
+.. _routing.rst: routing.rst
+.. _signoff.rst: signoff.rst

@@ -1,0 +1,60 @@
+Sign-off runs
+=============
+
+whole-1
+-------
+
+The first whole run (``make signoff``, layout of commit 92c1624) failed on the written
+final netlist, which Yosys could not read::
+
+    ERROR: Cannot add cell `\memory_clock_0' because a signal with the same name was
+    already created at final.v:45957
+
+The memory clock hook and the scan enable tree named each buffer after the net it drives
+(740 such pairs), which the netlist can hold in the database but not in Verilog. Every
+check that reads that netlist stopped (gatesim on the final netlist, equiv, rtl,
+structure, crossings, power, ir), and ``parasitics`` counted 779 nets as without
+parasitics. ``mutants`` failed only on a pending row that no longer covered a failure, and
+``record`` on the missing runs/signoff.csv. Everything else passed on that layout::
+
+    PASS  bench (12 of 12), coverage, size, placement, macros, grid, routing, antenna
+    PASS  drc, lvs
+    PASS  corners, slack, clocks, electrical, sdc, constrained, exceptions, goals
+
+Fix: buffers take a ``_buffer`` suffix (commit a56be22). The layout was rebuilt from the
+placement stage.
+
+subset-2
+--------
+
+``--only logic,timing,layout,gatesim,project --record`` on the rebuilt layout. Every check
+passed but two:
+
+* ``crossings``: 5,422 crossings with no entry, since the configuration listed none.
+  Commit eeb7b1d lists the request and acknowledge synchronizers, the held access and
+  read data as qualified by them, and both resets in func mode. ``--only crossings``
+  then passed 7 of 7.
+* ``goals``: the subset did not run the bench, so ``bench_search_cycles`` was not
+  measured. whole-1 measured it at 52,571.
+
+================  ===============  ===============
+Figure            whole-1          subset-2
+================  ===============  ===============
+setup slack       +0.655 ns        +0.655 ns
+hold slack        +0.031 ns        +0.030 ns
+clock skew        0.85 ns          0.85 ns
+port skew         0.144 ns         0.144 ns
+power             not measured     25.3 mW
+IR drop           not measured     0.117%
+router markers    0                0
+DRC, LVS          pass             not run
+================  ===============  ===============
+
+After subset-2 the project's own checks were run on the final netlist: the four-state
+reset check, the scan shift through all eight chains, the port equivalence against the
+sky130 reference (134 beats identical, 52,571 cycles each), the one-source check and the
+SRAM clock advance (1.219 ns slow, 0.545 ns fast). All pass.
+
+Not yet run on the final layout: DRC and LVS (whole-1 passed them on the layout before
+the rename), and a whole run that gives one verdict. The IR drop is fed over all 49
+TopMetal1 pin shapes of each rail as ideal sources, as the chip's bumps are not known.

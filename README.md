@@ -7,28 +7,45 @@ eight pen ID codes, and finds up to four pens by repeated peak search and cancel
 is one flat hard block on IHP SG13G2 at 115.2 MHz with ten SRAM macros. The same RTL,
 synthesized for sky130 at 76.8 MHz, is the reference netlist of the port.
 
-![placed layout](runs/grillet_placed.png)
+![routed layout](runs/grillet_routed.png)
 
-The block is **not signed off**. It is placed on its floorplan; the clock tree, routing and
-the whole sign-off run are the next work.
+The block is **not signed off**. It is routed and streamed in its frozen outline (die
+2,493.60 x 1,564.92 um), and the RTL is frozen. No whole sign-off run has passed yet: the
+last whole run (on the layout before commit a56be22) failed only on names in the written
+netlist, which a56be22 mended, and on missing crossing entries, which eeb7b1d added. The
+checks that the fixes touched were then rerun on the final layout (subset run below), and
+pass. DRC and LVS passed on the earlier layout and are being rerun on the final one; see
+runs/signoff.rst for what was run on which layout.
 
 ## Targets and results
 
-Figures from commit d6fc904 unless a row names another, at the slow corner (1.08 V, 125 C).
+Figures from the sign-off subset run on commit eeb7b1d's layout (checks logic, timing,
+layout and gatesim; runs/signoff.rst), the bench and mutants from the whole run on
+commit 92c1624, and the SRAM clock advance from `make check-advance`.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured | Status |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | placed func setup WNS +0.161 ns, TNS 0 | runs/placement.rst, place-2 |
-| register port clock | 48 MHz, uncertainty 0.62 ns | placed setup WNS +7.415 ns | place-2 |
-| hold | 50 ps uncertainty, slow and fast | -0.646 ns on SRAM inputs (no clock tree yet) | place-2 |
-| port budgets | 3.5 / 3.9 / 10.4 ns | constrained; judged only after routing | |
-| search cycles, four pens | at most 55,000 | see tb/pending | |
-| outline | near 1.6:1 at 56% starting utilization | core 2,472.00 x 1,542.24 um (1.60:1) at 56.0% | place-2 |
-| cells | planned 64,000 (limit file) | 54,084 synthesized at 6 lanes | runs/first-synthesis.rst |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held by the floorplan check | place-2 |
-| static IR drop | 3% per rail | not yet measured on a routed layout | |
-| port equivalence | bit-identical reports, sky130 against IHP | not yet run | |
-| sign-off | SIGNOFF PASS | not yet run whole | |
+| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns, slow corner, 5% OCV | setup slack +0.655 ns (func and shift) | met |
+| hold | 50 ps uncertainty, slow and fast corners | hold slack +0.030 ns (fast) | met |
+| register port clock | 48 MHz, uncertainty 0.62 ns, asynchronous | within the setup slack above; crossings listed and passed | met |
+| port budgets | sample 3.5 ns, report 3.9 ns, register 10.4 ns, from the mean clock arrival | sdc and slack pass; port skew 0.144 ns | met |
+| modes | func and shift, full scan, clock gating | both modes timed; 8 chains of 833 to 834 flops and 87 on clk_reg shift through (`make check-scan`) | met |
+| search cycles, four pens | at most 55,000 | 52,571 (`+test=workload`) | met |
+| outline | near 1.6:1, 56% starting utilization | core 2,473.44 x 1,542.24 um (1.60:1) at 56.0%, 59.9% after routing | met |
+| edges | samples west, reports and register port east | held by the floorplan check | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing passes with top layer Metal5 | met |
+| static IR drop | 3% per rail | 0.117% (1.40 mV) at 25.3 mW, fed over the TopMetal1 pins | met, see note |
+| SRAM clock advance | at least 0.9 ns slow, 0.35 ns fast | 1.219 ns slow, 0.545 ns fast | met |
+| port equivalence | bit-identical reports, sky130 reference against the routed IHP netlist | 134 beats identical, 52,571 cycles each (`make check-port`) | met |
+| one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | met |
+| coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | met |
+| DRC and LVS | no marker | passed on the layout before a56be22; rerun on the final layout open | open |
+| global route before detailed routing | no overflow | one gcell edge 2 tracks over its adjusted capacity | open |
+| sign-off | SIGNOFF PASS in one whole run | not yet | open |
+
+The IR figure feeds the grid over all of its TopMetal1 pins as ideal sources, since the
+chip's bumps are not known here, so it leaves out the chip's own drop down to those pins.
 
 ## Layout of the repository
 
@@ -38,7 +55,7 @@ Figures from commit d6fc904 unless a row names another, at the slow corner (1.08
 | `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC of both modes, and the sky130 reference constraints |
 | `flow/ihp/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, placement) |
-| `scripts/` | the project's own checks |
+| `scripts/`, `tests/` | the project's own checks, their benches and their bad inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and pictures |
@@ -54,8 +71,14 @@ command `signoff`, which is the project's sign-off.
 make synth      # IHP netlist
 make ref        # sky130 reference netlist and its reports
 make place      # floorplan, grid, scan and placement
+make final      # clock tree, routing, GDS, final netlist and pictures
 make eq         # equivalence of the placed netlist with the RTL
+make handoff    # GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+make signoff    # the whole sign-off run and the project's own checks
 ```
+
+The RTL is frozen (see doc/plan.rst, Size and outline). An RTL change now needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Test command (what CI runs):
 
