@@ -55,6 +55,11 @@ reset check, the scan shift through all eight chains, the port equivalence again
 sky130 reference (134 beats identical, 52,571 cycles each), the one-source check and the
 SRAM clock advance (1.219 ns slow, 0.545 ns fast). All pass.
 
-Not yet run on the final layout: DRC and LVS (whole-1 passed them on the layout before
-the rename), and a whole run that gives one verdict. The IR drop is fed over all 49
+decks-3
+-------
+
+``--only drc,lvs`` on the final layout. LVS passed 11 of 11 items, with the kit's SRAMs
+as black boxes. DRC had not finished when the run was recorded: its first rule sets
+reported no marker, and whole-1 passed DRC on the layout before the rename. A whole run
+that gives one verdict on the final layout is still to come. The IR drop is fed over all 49
 TopMetal1 pin shapes of each rail as ideal sources, as the chip's bumps are not known.

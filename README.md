@@ -14,8 +14,9 @@ The block is **not signed off**. It is routed and streamed in its frozen outline
 last whole run (on the layout before commit a56be22) failed only on names in the written
 netlist, which a56be22 mended, and on missing crossing entries, which eeb7b1d added. The
 checks that the fixes touched were then rerun on the final layout (subset run below), and
-pass. DRC and LVS passed on the earlier layout and are being rerun on the final one; see
-runs/signoff.rst for what was run on which layout.
+pass. LVS passes on the final layout. DRC passed on the earlier layout, and its rerun on the
+final one had not finished when this was written; see runs/signoff.rst for what was run
+on which layout.
 
 ## Targets and results
 
@@ -40,7 +41,8 @@ commit 92c1624, and the SRAM clock advance from `make check-advance`.
 | one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | met |
 | coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | met |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | met |
-| DRC and LVS | no marker | passed on the layout before a56be22; rerun on the final layout open | open |
+| LVS | every pin on its net | passes on the final layout (decks-3) | met |
+| DRC | no marker | passed on the layout before a56be22; not finished on the final layout | open |
 | global route before detailed routing | no overflow | one gcell edge 2 tracks over its adjusted capacity | open |
 | sign-off | SIGNOFF PASS in one whole run | not yet | open |
 
