@@ -71,3 +71,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_search_cycles"
 max = 55000
+
+[[goal]]
+figure = "die_area_um2"
+max = 3902285
