@@ -28,6 +28,6 @@ mixing (R11).
 The sky130 reference at 6 lanes has 27,952 cells and 18 SRAMs, with 0.349 mm2 of
 standard cells at the typical corner (the sky130 SRAMs have a typical view only).
 
-The limit file plans 64,000 cells for the block. That figure does not agree with the
-requirements' estimate of about 32,000 placed cells. The synthesized count lies within
-1.5 times either.
+The specification's cell figure of 64,000 is a ceiling at twice the estimate of about
+32,000 placed cells, and the size check holds the synthesized count to 1.5 times that
+ceiling. Both counts above lie under the ceiling itself.
