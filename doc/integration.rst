@@ -1,63 +1,800 @@
 Integration notes
 =================
 
-``grillet`` is delivered as one hard block for IHP SG13G2. This page is for the chip
-integrator: what the block needs around it, and how the sky130 part's memory and clock
-cells map onto the IHP build.
+``grillet`` is delivered as one hard block for IHP SG13G2. The die is 2,493.60 x
+1,564.92 um and holds ten SRAM macros. The block runs on one 1.2 V supply pair and two
+asynchronous clocks, and every signal port is registered inside the block. The same RTL,
+with the sky130 memory and clock-gate wrappers, is synthesized for sky130 as the
+reference netlist of the port. This page gives what a chip needs to place, connect, time,
+power and test the block.
+
+Each figure names the run that produced it (see the run table, Runs). Pin positions and
+layout figures are those of the final layout that subset-2 checked, and they change with
+the layout.
 
 Block views
 -----------
 
-``make handoff`` builds the views into ``build/handoff/``: the GDS, the LEF abstract,
-Liberty timing views at the slow, typical and fast corners, the routed netlist, the SPEF
-of each corner and the SDC of each mode. None of these files is committed. They are
-rebuilt from the committed RTL and scripts.
+``make handoff`` builds the views into ``build/handoff/`` from the routed layout. None of
+them is committed, since each is rebuilt from the committed RTL, constraints and scripts.
 
-Supplies and grid
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
-The block has one core supply pair, ``VDD`` and ``VSS``, with pins on TopMetal1. The SRAMs'
-array supply is joined to ``VDD`` inside the block. TopMetal2 is free for the chip's grid
-over the block. The block's static IR drop is held to 3% of the supply at its own pins.
-The chip's own drop down to those pins comes on top of that, so the chip budget must
-leave room for it.
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``grillet.gds``
+     - the routed block with filler cells and the kit's SRAM layouts merged in, without
+       metal fill
+   * - abstract
+     - ``grillet.lef``
+     - outline, pins with antenna data, obstructions on Metal1 to TopMetal1
+   * - timing, slow
+     - ``grillet_slow.lib``
+     - standard cells and SRAMs at 1.08 V, 125 C
+   * - timing, typical
+     - ``grillet_typ.lib``
+     - standard cells and SRAMs at 1.20 V, 25 C
+   * - timing, fast
+     - ``grillet_fast.lib``
+     - standard cells at 1.32 V, -40 C and SRAMs at 1.32 V, -55 C, the nearest corners
+       that the kit supplies for each
+   * - netlist for timing
+     - ``grillet.v``
+     - the routed netlist without supply connections
+   * - netlist with supplies
+     - not yet written by ``make handoff``
+     - the same netlist with ``VDD`` and ``VSS`` on every cell and macro, for LVS and power
+   * - parasitics
+     - ``grillet_slow.spef``, ``grillet_typ.spef``, ``grillet_fast.spef``
+     - one extraction per corner with sign-off's RC corner (the kit's extraction rules and
+       cut resistances, capacitance scaled by 1.12 at slow, 1.0 at typical and 0.88 at
+       fast)
+   * - constraints
+     - ``grillet_func.sdc``, ``grillet_shift.sdc``
+     - the block's constraints of each mode as plain SDC, with the port budgets resolved
+       against the routed clock tree, so that any timer can read them without the
+       project's own procedures
+   * - sky130 reference
+     - ``build/ref/grillet_sky130.v`` and the synthesis reports beside it (``counts.txt``,
+       ``area.rpt``, ``cells.rpt``, ``timing.rpt``, ``estimate.rpt``, ``checks.rpt``,
+       ``memories.rpt``, ``self_check.rpt``)
+     - synthesized by ``make ref`` at the typical corner only (``tt_025C_1v80`` cells and
+       the SRAMs' ``TT_1p8V_25C`` view), because the sky130 SRAMs have a typical view only
+
+The timing models hold the paths from and to the ports. The register port crossings
+and their exceptions lie inside the block and do not appear in them.
+
+The sky130 reference has 27,952 cells, 18 SRAMs and 0.349 mm2 of standard cells at the
+typical corner, for a 13.02 ns (76.8 MHz) core clock (First synthesis and the choice of
+LANES, 6 lanes). It has no layout, so every figure on it is an estimate from synthesis.
+Its port behaviour equals that of the routed IHP netlist, with 134 report beats identical
+over 52,571 cycles (the port check after subset-2).
+
+Ports
+-----
+
+Every signal port is timed against the rising edge of its clock. A budget is the external
+delay (maximum, minimum) in ns, counted from the mean clock arrival at the block's
+registers (see Clocks and resets). For an input it is the time after that edge by which
+the chip delivers the signal, and for an output the time that the chip keeps for its own
+path after the pin. Timing assumes that every input is driven by an ``sg13g2_buf_4`` and
+every output loaded with 10 fF.
+
+Pins are 0.20 um wide and reach 0.72 um into the die from its edge. Positions are pin
+centres in um, as y on the west (x 0) and east (x 2,493.60) edges and as x on the south
+edge (y 0). Within a bus the bits are not placed in bit order, so take each bit's place
+from the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 6 6 6 8 15 10 18 18
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget, func
+     - Budget, shift
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 996.66
+     - .
+     - period 8.68
+     - period 40
+   * - ``rst_core_n``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 1,341.90
+     - async
+     - bound 8.68, no hold
+     - bound 8.68, no hold
+   * - ``smp_valid``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 1,327.62
+     - clk_core
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - ``smp_ready``
+     - out
+     - 1
+     - west
+     - Metal3
+     - 1,180.62
+     - clk_core
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - ``smp_data``
+     - in
+     - 64
+     - west
+     - Metal3
+     - 1,043.70 to 1,120.98
+     - clk_core
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - ``smp_last``
+     - in
+     - 1
+     - west
+     - Metal3
+     - 1,090.74
+     - clk_core
+     - 3.5, 0.0
+     - 3.5, 0.0
+   * - ``rpt_valid``
+     - out
+     - 1
+     - east
+     - Metal3
+     - 1,241.10
+     - clk_core
+     - 3.9, 0.0
+     - 3.9, 0.0
+   * - ``rpt_ready``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 1,287.30
+     - clk_core
+     - 3.9, 0.0
+     - 3.9, 0.0
+   * - ``rpt_data``
+     - out
+     - 64
+     - east
+     - Metal3
+     - 1,288.98 to 1,341.90
+     - clk_core
+     - 3.9, 0.0
+     - 3.9, 0.0
+   * - ``rpt_first``
+     - out
+     - 1
+     - east
+     - Metal3
+     - 1,288.14
+     - clk_core
+     - 3.9, 0.0
+     - 3.9, 0.0
+   * - ``rpt_last``
+     - out
+     - 1
+     - east
+     - Metal3
+     - 1,286.46
+     - clk_core
+     - 3.9, 0.0
+     - 3.9, 0.0
+   * - ``clk_reg``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 565.74
+     - .
+     - period 20.83
+     - period 40
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 495.18
+     - async
+     - bound 8.68, no hold
+     - bound 8.68, no hold
+   * - ``reg_req``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 523.74
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``reg_we``
+     - in
+     - 1
+     - east
+     - Metal3
+     - 496.02
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``reg_addr``
+     - in
+     - 16
+     - east
+     - Metal3
+     - 551.46 to 564.06
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``reg_wdata``
+     - in
+     - 32
+     - east
+     - Metal3
+     - 496.86 to 522.90
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``reg_ack``
+     - out
+     - 1
+     - east
+     - Metal3
+     - 564.90
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``reg_rdata``
+     - out
+     - 32
+     - east
+     - Metal3
+     - 524.58 to 550.62
+     - clk_reg
+     - 10.4, 0.0
+     - 10.4, 0.0
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Metal2
+     - 864.48
+     - .
+     - held at 0
+     - held at 1
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - Metal2
+     - 863.52
+     - .
+     - held at 0
+     - held at 1
+   * - ``scan_in[6:0]``
+     - in
+     - 7
+     - south
+     - Metal2
+     - 814.56 to 874.08
+     - clk_core
+     - 3.5, 0.0
+     - 8.0, 0.0
+   * - ``scan_in[7]``
+     - in
+     - 1
+     - south
+     - Metal2
+     - 872.16
+     - clk_reg
+     - 3.5, 0.0
+     - 8.0, 0.0
+   * - ``scan_out[6:0]``
+     - out
+     - 7
+     - south
+     - Metal2
+     - 815.52 to 875.04
+     - clk_core
+     - 3.5, 0.0
+     - 8.0, 0.0
+   * - ``scan_out[7]``
+     - out
+     - 1
+     - south
+     - Metal2
+     - 870.24
+     - clk_reg
+     - 3.5, 0.0
+     - 8.0, 0.0
+   * - ``VDD``
+     - inout
+     - 1
+     - face
+     - TopMetal1
+     - 49 straps, x 47.88 to 2,467.08
+     - .
+     - .
+     - .
+   * - ``VSS``
+     - inout
+     - 1
+     - face
+     - TopMetal1
+     - 49 straps, x 22.68 to 2,441.88
+     - .
+     - .
+     - .
+
+The stream and register port budgets stand in both modes, so that every port is timed
+in each. The scan ports carry nothing in func mode and take the sample stream's budget
+there. ``scan_en`` and ``test_mode`` are static within a mode and are held by case
+analysis, so a change between them is not timed. The reset budget bounds the delay from
+the pin to the flops that it reaches (the reset synchronizers in func mode, every flop in
+shift mode) in place of a setup check. The functions of the ports are
+those of the interface specification (Ports).
 
 Clocks and resets
 -----------------
 
-``clk_core`` (115.2 MHz) enters on the west edge and ``clk_reg`` (48 MHz) on the east edge.
-They are asynchronous to each other, and the block synchronizes every crossing itself.
-Both resets are active low, asserted asynchronously and released inside the block, and
-each must be held low for at least 62.5 ns while both clocks run. In scan shift both
-clock ports carry the tester's shift clock (25 MHz at most) with ``scan_en`` and
-``test_mode`` high.
+.. list-table::
+   :header-rows: 1
 
-Memory and clock cell map
--------------------------
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Setup uncertainty
+     - Mean arrival at the registers, slow, typical, fast
+   * - clk_core
+     - ``clk_core``
+     - 8.68 ns (115.2 MHz)
+     - 40 ns
+     - 0.26 ns
+     - 2.64, 1.71, 1.19 ns
+   * - clk_reg
+     - ``clk_reg``
+     - 20.83 ns (48 MHz)
+     - 40 ns
+     - 0.62 ns
+     - 0.48, 0.31, 0.21 ns
+
+Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.85 ns and
+the port skew of 0.144 ns are from subset-2. The clk_core tree is long because the twelve
+SRAM clock pins have a tree of their own from the port and the register tree is delayed
+behind it, so that the SRAMs see their clock ahead of the registers (1.219 ns at slow and
+0.545 ns at fast, route-12, measured again after subset-2). The chip sees this only as
+the block's clock arrival, which the timing models carry.
+
+The two clocks are asynchronous and can come from unrelated sources. No port path runs
+between them. Inside the block the register port crosses by a four-phase handshake, and
+each crossing is synchronized or qualified:
 
 .. list-table::
    :header-rows: 1
 
-   * - sky130 reference
-     - IHP SG13G2
-     - Use
-   * - two sky130_sram_2kbyte_1rw1r_32x512_8 per bank
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - frame buffer ``u_fb.bank[0..3]``, port 1 of the sky130 part unused
-   * - two sky130_sram_2kbyte_1rw1r_32x512_8 per bank
-     - RM_IHPSG13_1P_512x64_c2_bm_bist
-     - cube ``u_cube.bank[0..3]``, port 1 of the sky130 part unused
-   * - sky130_sram_1kbyte_1rw1r_32x256_8
-     - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - chip buffer ``u_chip.i_mem`` and ``u_chip.q_mem``, written on port A (sky130 port 0)
-       and read on port B (sky130 port 1)
-   * - sky130_fd_sc_hd__sdlclkp_1
-     - sg13g2_slgcp_1
-     - the eight unit clock gates, test enable on ``scan_en``
-   * - sky130_fd_sc_hd flops in ``sync_2ff`` and ``reset_sync``
-     - sg13g2 flops in the same wrappers
-     - common RTL, mapped by synthesis on each kit
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - request level
+     - ``u_front.request`` (clk_reg)
+     - ``u_regs.u_request_sync`` (clk_core)
+     - two-flop synchronizer
+   * - held access
+     - ``u_front.hold_address``, ``hold_write``, ``hold_data`` (clk_reg)
+     - clk_core registers
+     - held while the request is up, read after the synchronized request
+   * - acknowledge level
+     - ``u_regs.acknowledge`` (clk_core)
+     - ``u_front.u_acknowledge_sync`` (clk_reg)
+     - two-flop synchronizer, no reset
+   * - read data
+     - ``u_regs.read_data`` (clk_core)
+     - clk_reg registers
+     - held while the acknowledge is up, read after the synchronized acknowledge
+   * - core reset
+     - ``rst_core_n``
+     - ``u_core_reset``
+     - asserted asynchronously, released by a two-flop synchronizer
+   * - register port reset
+     - ``rst_reg_n``
+     - ``u_reg_reset``
+     - asserted asynchronously, released by a two-flop synchronizer
 
-The sky130 macros give read data after the falling edge. The IHP macros register it at
-the rising edge. Both wrappers capture the data in a register that loads only in the
-cycle after a read, so the core sees the same two-cycle latency on both kits.
+Each register port crossing is bounded to one core period (8.68 ns) in place of a check
+between two unrelated clocks and has no hold check. Sign-off's crossing check passed 7 of
+7 after subset-2.
+
+Both resets are active low. Each is asserted asynchronously and released inside the
+block through two flops on its own clock, and each must be held low for at least
+62.5 ns (three clk_reg periods) while both clocks run. At power-up both are asserted.
+Both resets together clear the whole block. One reset alone behaves as the interface
+specification (Resets and modes) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Every core register returns to its reset value, the configuration and the cube
+       valid flag included. Memory contents are kept. ``smp_ready`` and ``rpt_valid`` are 0
+       during the reset. A register access that the core has not performed stays pending
+       and is performed after the reset. An access performed just before it can still be
+       acknowledged in the first three clk_reg cycles of the reset, because no clk_reg
+       register is cleared by the core reset. After the reset the block drops sample
+       beats up to the next ``smp_last`` and sends a reset summary.
+   * - ``rst_reg_n`` alone
+     - ``reg_ack`` is 0 and the port accepts no request. The core drops an access whose
+       request falls before it is performed. An access already performed stands, and its
+       acknowledge is discarded. The survey, the streams and the configuration go on.
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed and both reset
+pins reach every flop directly.
+
+Supplies and grid
+-----------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAMs' array
+supply is joined to ``VDD`` inside the block. The supply pins are the grid's TopMetal1
+straps, which run north to south from y 11.12 to 1,553.80 um. Each strap is 2.2 um wide,
+the straps of one rail are 50.4 um apart, and ``VSS`` and ``VDD`` alternate 25.2 um apart,
+``VSS`` first at x 22.68 um. Below them the grid has Metal1 rails along the rows and, over
+each SRAM, Metal5 stripes (2.4 um wide, 19.2 um pitch) that join the macro's Metal4
+supply pins to the straps.
+
+TopMetal2 is free for the chip's grid over the whole block. Stripes that run east to west
+cross every strap and can join them through TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static IR drop, VDD
+     - 0.117% of the supply (1.40 mV), limit 3%
+     - subset-2
+   * - static IR drop, VSS
+     - 0.086% (1.03 mV), limit 3%
+     - subset-2
+   * - power
+     - 25.3 mW at the typical corner, func mode
+     - subset-2
+
+The IR figure treats all 49 TopMetal1 pin shapes of each rail as ideal sources, because
+the chip's bumps and grid are not known to the block. It therefore covers the drop
+inside the block only, and the chip's own drop down to the straps must be budgeted on
+top of it.
+
+The power figure comes from the testbench's ``workload`` run, one window at the
+decimator's rate (a beat every 30 clk_core cycles) followed by a four-pen survey with the
+sink always ready. It covers about 1.0 ms with no idle time, so it is the power of the
+block while busy. Its activity comes from a simulation without cell delays, so glitch
+power is not included.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+   * - Metal1
+     - cell pins and supply rails only
+   * - Metal2 to Metal5
+     - signal and clock routing, south pins on Metal2, west and east pins on Metal3
+   * - Metal5
+     - also the supply stripes over the SRAMs
+   * - TopMetal1
+     - supply straps, which are the supply pins
+   * - TopMetal2
+     - unused, free for the chip
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip can route over
+the block on TopMetal2 only. Signal wires reach the pins from outside the outline on the
+pin's own layer. Inside the block every SRAM has a 20 um placement halo and the pins keep
+20 um from the SRAMs, which concern the block alone. The block sets no keep-out outside its
+outline.
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location after global placement,
+and no chain mixes clock domains. Each synchronizer is stitched as a fixed pair, so that
+no chain ends on a first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clock
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - 833
+     - clk_core
+     - 814.56
+     - 815.52
+   * - 1
+     - 834
+     - clk_core
+     - 816.48
+     - 817.44
+   * - 2
+     - 833
+     - clk_core
+     - 818.40
+     - 875.04
+   * - 3
+     - 834
+     - clk_core
+     - 874.08
+     - 873.12
+   * - 4
+     - 833
+     - clk_core
+     - 871.20
+     - 869.28
+   * - 5
+     - 834
+     - clk_core
+     - 868.32
+     - 867.36
+   * - 6
+     - 834
+     - clk_core
+     - 866.40
+     - 865.44
+   * - 7
+     - 87
+     - clk_reg
+     - 872.16
+     - 870.24
+
+The chains hold 5,922 flops, and none inverts its data. A bit shifted into ``scan_in[i]``
+ahead of a rising edge appears on ``scan_out[i]`` after as many edges as the chain has
+flops. These lengths were traced in the final netlist and shifted through in simulation
+after subset-2.
+
+In scan shift ``scan_en`` and ``test_mode`` are high, both clock ports carry the tester's
+shift clock at 25 MHz at most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high.
+``scan_en`` drives the scan enable of every flop and the test enable of the eight unit
+clock gates, which therefore pass the clock during shift. ``test_mode`` bypasses the reset
+synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
+(``scan_out_gate_0`` to ``scan_out_gate_7``), so that it is 0 in functional mode.
+
+Only two modes are timed, func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1).
+Capture (``scan_en`` low with ``test_mode`` high) and the change of ``scan_en`` are not
+timed, and no test patterns are delivered with the block.
+
+Memory test
+-----------
+
+The SRAMs' BIST ports are tied off inside the block and are not brought out to ports.
+The SRAMs are not covered by scan, and nothing in the block tests them. The chip's memory
+test must reach them, and with the present block the only path is functional. The
+sample stream writes the frame buffer, a survey writes the chip buffers and the cube, and
+the register port reads the cube (``CUBE_I``, ``CUBE_Q``). Note that the wrappers'
+enable and write registers are in the scan chains and the SRAM clocks are not gated, so
+the memories can be written during scan shift and their contents are lost.
+
+Memory and clock cell map
+-------------------------
+
+Each kit has its own version of three wrappers, ``mem_1p_512x64``, ``mem_2p_256x32`` and
+``clock_gate``. The synchronizers are common RTL, mapped by synthesis on each kit. Both
+netlists are flat and keep the hierarchical names as escaped identifiers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - Instances (both netlists)
+     - sky130 cell
+     - IHP cell
+     - Use
+   * - ``u_fb.bank[0..3].u_mem``, then sky130 ``.u_low`` and ``.u_high`` or IHP
+       ``.u_macro``
+     - two ``sky130_sram_2kbyte_1rw1r_32x512_8`` per bank
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - frame buffer, single port
+   * - ``u_cube.bank[0..3].u_mem``, then sky130 ``.u_low`` and ``.u_high`` or IHP
+       ``.u_macro``
+     - two ``sky130_sram_2kbyte_1rw1r_32x512_8`` per bank
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - correlation cube, single port
+   * - ``u_chip.i_mem.u_macro``, ``u_chip.q_mem.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - chip buffer, one write and one read port
+   * - ``u_fill_gate``, ``u_mix_gate``, ``u_integrator_gate``, ``u_despread_gate``,
+       ``u_peak_gate``, ``u_cancel_gate``, ``u_report_gate``, ``u_config_gate``, each
+       ``.u_cell``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+     - unit clock gates, pins ``CLK``, ``GATE``, ``SCE`` (on ``scan_en``), ``GCLK`` alike
+   * - ``u_regs.u_request_sync.stage$_DFF_PP0_``, ``.q$_DFF_PP0_``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2``
+     - request synchronizer, reset by the core reset
+   * - ``u_front.u_acknowledge_sync.stage$_DFF_P_``, ``.q$_DFF_P_``
+     - ``sky130_fd_sc_hd__dfxtp_1``
+     - ``sg13g2_sdfrbpq_1``, reset tied high
+     - acknowledge synchronizer, no reset
+   * - ``u_core_reset.stage$_DFF_PN0_``, ``.released$_DFF_PN0_``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``sg13g2_sdfrbpq_1``
+     - core reset synchronizer, with a ``sky130_fd_sc_hd__mux2_1`` or ``sg13g2_mux2_1``
+       for the test-mode bypass
+   * - ``u_reg_reset.stage$_DFF_PN0_``, ``.released$_DFF_PN0_``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``sg13g2_sdfrbpq_1``
+     - register port reset synchronizer, with its bypass mux
+
+The sky130 reference has no scan, so its flops are plain flops. The bypass muxes have
+names given by synthesis.
+
+Every wrapper registers the core's request (enable, write, address, data, mask) in pin
+registers, which drive the macro pins directly. Active-low pins of the sky130 macros are
+driven from inverted registers. In the tables below ``en``, ``wr`` and ``rd`` are the
+registered access, write and read flags, and ``mask``, ``addr`` and ``data`` the
+registered mask, address and write data.
+
+.. list-table:: mem_1p_512x64 (frame buffer and cube banks)
+   :header-rows: 1
+
+   * - Pin group
+     - sky130 port 0, ``u_low`` and ``u_high``
+     - sky130 port 1
+     - IHP port A
+   * - clock
+     - ``clk0`` = clk
+     - ``clk1`` = clk
+     - ``A_CLK`` = clk
+   * - enable
+     - ``csb0`` = not ``en``
+     - ``csb1`` = 1 (idle)
+     - ``A_MEN`` = ``en``
+   * - write enable
+     - ``web0`` = not ``wr``
+     - none
+     - ``A_WEN`` = ``wr``
+   * - read enable
+     - none (a read is ``web0`` high)
+     - none
+     - ``A_REN`` = ``rd``
+   * - mask
+     - ``wmask0`` = ``mask[3:0]`` (low), ``mask[7:4]`` (high), a bit per byte
+     - none
+     - ``A_BM[i]`` = ``mask[i/8]``, a bit per bit
+   * - address
+     - ``addr0`` = ``addr[8:0]``
+     - ``addr1`` = 0
+     - ``A_ADDR`` = ``addr[8:0]``
+   * - data in
+     - ``din0`` = ``data[31:0]`` (low), ``data[63:32]`` (high)
+     - none
+     - ``A_DIN`` = ``data[63:0]``
+   * - data out
+     - ``dout0`` to the read register, bits 31:0 (low) and 63:32 (high)
+     - ``dout1`` open
+     - ``A_DOUT`` to the read register
+   * - tied
+     - none
+     - none
+     - ``A_DLY`` = 1, ``A_BIST_EN``, ``A_BIST_CLK`` and every other ``A_BIST_*`` = 0
+
+.. list-table:: mem_2p_256x32 (chip buffers)
+   :header-rows: 1
+
+   * - Pin group
+     - sky130 port 0 (write)
+     - IHP port A (write)
+     - sky130 port 1 (read)
+     - IHP port B (read)
+   * - clock
+     - ``clk0`` = clk
+     - ``A_CLK`` = clk
+     - ``clk1`` = clk
+     - ``B_CLK`` = clk
+   * - enable
+     - ``csb0`` = not ``wr``
+     - ``A_MEN`` = ``wr``
+     - ``csb1`` = not ``rd``
+     - ``B_MEN`` = ``rd``
+   * - write enable
+     - ``web0`` = 0
+     - ``A_WEN`` = ``wr``
+     - none
+     - ``B_WEN`` = 0
+   * - read enable
+     - none
+     - ``A_REN`` = 0
+     - none
+     - ``B_REN`` = ``rd``
+   * - mask
+     - ``wmask0`` = 1111
+     - ``A_BM`` = all ones
+     - none
+     - ``B_BM`` = 0
+   * - address
+     - ``addr0`` = write address
+     - ``A_ADDR`` = write address
+     - ``addr1`` = read address
+     - ``B_ADDR`` = read address
+   * - data in
+     - ``din0`` = ``data``
+     - ``A_DIN`` = ``data``
+     - none
+     - ``B_DIN`` = 0
+   * - data out
+     - ``dout0`` open
+     - ``A_DOUT`` open
+     - ``dout1`` to the read register
+     - ``B_DOUT`` to the read register
+   * - tied
+     - none
+     - ``A_DLY`` = 1, ``A_BIST_*`` = 0
+     - none
+     - ``B_DLY`` = 1, ``B_BIST_*`` = 0
+
+``A_DLY`` and ``B_DLY`` are tied to 1 as the kit's datasheet requires. With ``A_BIST_EN``
+and ``B_BIST_EN`` at 0 the macros take only their functional pins. The 512x64 mask
+comes from the core (a sample beat writes one 16-bit lane of each frame buffer bank), and
+the 256x32 always writes whole words.
+
+The sky130 macros give read data after the falling edge, and their model drives the
+output unknown shortly after the next rising edge. The IHP macros register the read at
+the rising edge and hold their output. Each wrapper captures the data in a read register
+that loads only in the cycle after a read and otherwise holds, so the core sees the same
+latency on both kits. For a request seen at rising edge ``n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Wrapper
+     - sky130
+     - IHP
+   * - ``n``
+     - loads the pin registers from the request
+     - .
+     - .
+   * - ``n+1``
+     - sets its read flag
+     - samples the pins, drives read data after the falling edge
+     - samples the pins on the advanced SRAM clock, drives read data after its
+       clock-to-output (about 6.5 ns for the 512x64 and 5.3 ns for the 256x32 in the
+       kit's slow Liberty) and holds it
+   * - ``n+2``
+     - loads the read register, which drives the core
+     - output goes unknown after the edge
+     - output holds
+
+The core never issues two accesses to one single-port macro in one cycle, and never
+reads and writes one address of a two-port macro in one cycle. The wrappers assert both
+rules.
