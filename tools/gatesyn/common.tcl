@@ -44,6 +44,7 @@ proc write_reports {out lanes macros clocks} {
     report_cell_usage -flat > $out/cells.rpt
     report_design_area > $out/area.rpt
     report_memories > $out/memories.rpt
+    write_macro_instances $out/macros.rpt $macros
     report_check_types > $out/checks.rpt
     report_self_check > $out/self_check.rpt
     set timing $out/timing.rpt
@@ -90,4 +91,19 @@ proc macro_area {macros} {
         }
     }
     return $total
+}
+
+# report_memories lists no instantiated macro, so the SRAMs are listed here by name and cell
+proc write_macro_instances {path macros} {
+    set handle [open $path w]
+    set found 0
+    foreach cell [get_cells *] {
+        set name [get_property $cell ref_name]
+        if {$name in $macros} {
+            puts $handle "[get_full_name $cell] $name"
+            incr found
+        }
+    }
+    close $handle
+    if {!$found} { error "no instance of $macros" }
 }
