@@ -104,15 +104,31 @@ pictures: $(RUN_PICTURES)
 runs/grillet_%.png: build/grillet/pnr/grillet_%.png
 	convert $< -resize 800x -colors 64 $@
 
-# hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode
+# hand-off views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, and the
+# sky130 reference
 HANDOFF_DIR := build/handoff
+HANDOFF_CHECK_DIR := build/checks/handoff
 FINAL_ODB ?= build/grillet/pnr/results/6_final.odb
 FINAL_GDS ?= build/grillet/pnr/final.gds
+FINAL_DEF ?= build/grillet/pnr/final.def
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/ihp/write_views.tcl flow/ihp/corner_parasitics.tcl
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff
-handoff: $(addprefix $(HANDOFF_DIR)/grillet_,$(addsuffix .lib,$(VIEW_CORNERS))) \
-  $(HANDOFF_DIR)/grillet.gds $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet_shift.sdc
+# reference netlist and its synthesis reports: cells by type, area, typical timing, SRAM instances
+REF_HANDOFF := grillet_sky130.v cells.rpt area.rpt timing.rpt macros.rpt
+
+HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/grillet_$(corner).lib $(HANDOFF_DIR)/grillet_$(corner).spef) \
+  $(addprefix $(HANDOFF_DIR)/,grillet.gds grillet.lef grillet.v grillet_lvs.v) \
+  $(VIEW_MODES:%=$(HANDOFF_DIR)/grillet_%.sdc) $(REF_HANDOFF:%=$(HANDOFF_DIR)/reference/%)
+HANDOFF_CHECKS := check-handoff-lef check-handoff-lef-case check-handoff-liberty check-handoff-liberty-case \
+  check-handoff-sdc check-handoff-sdc-case
+
+.PHONY: handoff handoff-views handoff-checks $(HANDOFF_CHECKS)
+handoff: handoff-views handoff-checks
+handoff-views: $(HANDOFF_VIEWS)
+handoff-checks: $(HANDOFF_CHECKS)
 
 $(HANDOFF_DIR)/grillet.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -128,10 +144,102 @@ $(HANDOFF_DIR)/view.sdc: $(IHP_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/grillet_%.lib: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc flow/ihp/write_views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc \
-	  $(LAYPNR_RUN) flow/ihp/write_views.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+# one session a corner; the typical one also writes the LEF and both netlists
+# $(call write_views,CORNER)
+define write_views
+	@mkdir -p $(HANDOFF_DIR)
+	VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc \
+	  $(LAYPNR_RUN) flow/ihp/write_views.tcl > $(HANDOFF_DIR)/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/views_$(1).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/grillet_typ.lib $(HANDOFF_DIR)/grillet_typ.spef $(HANDOFF_DIR)/grillet.lef \
+  $(HANDOFF_DIR)/grillet.v $(HANDOFF_DIR)/grillet_lvs.v &: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc $(VIEW_SCRIPTS)
+	$(call write_views,typ)
+
+$(HANDOFF_DIR)/grillet_%.lib $(HANDOFF_DIR)/grillet_%.spef: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc $(VIEW_SCRIPTS)
+	$(call write_views,$*)
+
+$(HANDOFF_DIR)/reference/%: $(REF_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(REF_DIR)/,$(filter %.rpt,$(REF_HANDOFF))): $(REF_NETLIST)
+	@test -s $@ || { echo "handoff: make ref wrote no $@"; exit 1; }
+
+# hand-off checks, each with a bad case that must fail with the lines of its .expect file
+# $(call expect_bad_case,NAME,COMMAND)
+define expect_bad_case
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(2) > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	  cat $(HANDOFF_CHECK_DIR)/$(1).log; \
+	  test $$status -eq 1 || { echo "$(1): exit $$status on the bad case, expected 1"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(HANDOFF_CHECK_DIR)/$(1).log || \
+	    { echo "$(1): no '$$line' on the bad case"; exit 1; }; done < tests/cases/$(1).expect; \
+	  echo "$(1): the bad case fails as expected"
+endef
+
+# LEF pins against the final DEF, and the LEF's size against the GDS
+LEF_CHECK = $(HANDOFF_PYTHON) scripts/check_lef_pins.py --def $(FINAL_DEF) --gds $(HANDOFF_DIR)/grillet.gds
+
+check-handoff-lef: $(HANDOFF_DIR)/grillet.lef $(HANDOFF_DIR)/grillet.gds $(FINAL_DEF)
+	$(LEF_CHECK) $(HANDOFF_DIR)/grillet.lef
+
+check-handoff-lef-case: $(HANDOFF_DIR)/grillet.lef $(HANDOFF_DIR)/grillet.gds $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/bad_views.py lef $(HANDOFF_DIR)/grillet.lef $(HANDOFF_CHECK_DIR)/bad.lef
+	$(call expect_bad_case,bad_lef,$(LEF_CHECK) $(HANDOFF_CHECK_DIR)/bad.lef)
+
+# Liberty arcs against the routed block's own timing, one session a corner, with the
+# parasitics extracted afresh
+$(HANDOFF_CHECK_DIR)/port_timing_%.txt: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc flow/ihp/report_port_timing.tcl \
+  flow/ihp/corner_parasitics.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc VIEW_SPEF=$(@D)/grillet_$*.spef \
+	  VIEW_OUT=$@ $(LAYPNR_RUN) flow/ihp/report_port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 \
+	  || { tail -n 20 $(@D)/port_timing_$*.log; exit 1; }
+
+# The resets are bounded by set_max_delay, which no Liberty arc holds.
+HANDOFF_UNCOMPARED := rst_core_n rst_reg_n
+LIBERTY_CHECK = python3 scripts/check_liberty_arcs.py --sdc $(HANDOFF_DIR)/view.sdc \
+  --not-compared '$(HANDOFF_UNCOMPARED)'
+
+check-handoff-liberty: $(HANDOFF_DIR)/view.sdc $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/grillet_$(corner).lib \
+  $(HANDOFF_DIR)/grillet_$(corner).spef $(HANDOFF_CHECK_DIR)/port_timing_$(corner).txt)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  $(LIBERTY_CHECK) --corner $$corner --spef $(HANDOFF_DIR)/grillet_$$corner.spef \
+	    $(HANDOFF_DIR)/grillet_$$corner.lib $(HANDOFF_CHECK_DIR)/port_timing_$$corner.txt || status=1; \
+	done; exit $$status
+
+check-handoff-liberty-case: $(HANDOFF_DIR)/grillet_slow.lib $(HANDOFF_DIR)/grillet_slow.spef \
+  $(HANDOFF_CHECK_DIR)/port_timing_slow.txt
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/bad_views.py liberty $(HANDOFF_DIR)/grillet_slow.lib $(HANDOFF_CHECK_DIR)/bad.lib
+	$(call expect_bad_case,bad_liberty,$(LIBERTY_CHECK) --corner slow --spef $(HANDOFF_DIR)/grillet_slow.spef \
+	  $(HANDOFF_CHECK_DIR)/bad.lib $(HANDOFF_CHECK_DIR)/port_timing_slow.txt)
+
+# each mode's SDC in a clean session on the hand-off netlist and typical SPEF
+# $(call read_mode_sdc,SDC,LOG)
+read_mode_sdc = VIEW_NETLIST=$(HANDOFF_DIR)/grillet.v VIEW_SPEF=$(HANDOFF_DIR)/grillet_typ.spef VIEW_SDC=$(1) \
+  $(LAYPNR_RUN) flow/ihp/check_mode_sdc.tcl > $(2) 2>&1 || echo "session ended with exit $$?" >> $(2)
+
+SDC_CHECK = python3 scripts/check_mode_sdc.py
+
+check-handoff-sdc: $(VIEW_MODES:%=$(HANDOFF_DIR)/grillet_%.sdc) $(HANDOFF_DIR)/grillet.v $(HANDOFF_DIR)/grillet_typ.spef
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for mode in $(VIEW_MODES); do \
+	  $(call read_mode_sdc,$(HANDOFF_DIR)/grillet_$$mode.sdc,$(HANDOFF_CHECK_DIR)/sdc_$$mode.log); \
+	  $(SDC_CHECK) --mode $$mode $(HANDOFF_CHECK_DIR)/sdc_$$mode.log || status=1; \
+	done; exit $$status
+
+check-handoff-sdc-case: $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet.v $(HANDOFF_DIR)/grillet_typ.spef
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 tests/cases/bad_views.py sdc $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_CHECK_DIR)/bad.sdc
+	@$(call read_mode_sdc,$(HANDOFF_CHECK_DIR)/bad.sdc,$(HANDOFF_CHECK_DIR)/sdc_bad.log)
+	$(call expect_bad_case,bad_sdc,$(SDC_CHECK) --mode func $(HANDOFF_CHECK_DIR)/sdc_bad.log)
+
+clean::
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # whole sign-off of the routed block, then the project's own checks; every step runs,
 # and the target fails if any of them failed
