@@ -46,7 +46,7 @@ them is committed, since each is rebuilt from the committed RTL, constraints and
      - ``grillet.v``
      - the routed netlist without supply connections
    * - netlist with supplies
-     - not yet written by ``make handoff``
+     - ``grillet_lvs.v``
      - the same netlist with ``VDD`` and ``VSS`` on every cell and macro, for LVS and power
    * - parasitics
      - ``grillet_slow.spef``, ``grillet_typ.spef``, ``grillet_fast.spef``
@@ -59,11 +59,20 @@ them is committed, since each is rebuilt from the committed RTL, constraints and
        against the routed clock tree, so that any timer can read them without the
        project's own procedures
    * - sky130 reference
-     - ``build/ref/grillet_sky130.v`` and the synthesis reports beside it (``counts.txt``,
-       ``area.rpt``, ``cells.rpt``, ``timing.rpt``, ``estimate.rpt``, ``checks.rpt``,
-       ``memories.rpt``, ``self_check.rpt``)
+     - ``reference/grillet_sky130.v`` with its synthesis reports ``cells.rpt`` (cells by
+       type), ``area.rpt``, ``timing.rpt`` and ``macros.rpt`` (the SRAM instances)
      - synthesized by ``make ref`` at the typical corner only (``tt_025C_1v80`` cells and
        the SRAMs' ``TT_1p8V_25C`` view), because the sky130 SRAMs have a typical view only
+
+The fast view times the standard cells at 1.32 V and -40 C and the SRAMs at 1.32 V and
+-55 C, because the kit has no SRAM view at -40 C, and its nominal temperature is the
+cells' -40 C. Each corner's view and SPEF come from an extraction with that corner's RC
+(max at slow, nominal at typical, min at fast). The delay arcs carry no derate, so the
+chip applies its own cell derates to the block, while the setup and hold constraints
+already hold the block's 5%. ``make handoff`` checks the views against the layout: the
+LEF's pins and size against the final DEF and the GDS, each corner's Liberty arcs against
+the routed block's own timing at that corner within 5 ps, and each mode's SDC in a clean
+timing session on the hand-off netlist and SPEF.
 
 The timing models hold the paths from and to the ports. The register port crossings
 and their exceptions lie inside the block and do not appear in them.
