@@ -42,10 +42,14 @@ PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl)
 PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl
 PNR_ROUTE_INPUTS := $(PNR_CONFIG)
+PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
+  $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl)
 PNR_FINAL_INPUTS := $(PNR_CONFIG)
 PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
 
 GRT_DEF := $(PNR_RESULTS)/5_1_grt.def
+ECO_DB := $(PNR_RESULTS)/5_4_eco.odb
+ECO_DIR := $(PNR_DIR)/eco
 FINAL_DEF := $(PNR_DIR)/final.def
 FINAL_NETLIST := $(PNR_DIR)/final.v
 FINAL_GDS := $(PNR_DIR)/final.gds
@@ -53,12 +57,13 @@ ROUTED_PICTURE := $(PNR_DIR)/grillet_routed.png
 CONGESTION_PICTURE := $(PNR_DIR)/grillet_congestion.png
 
 .PHONY: floorplan place check-floorplan check-floorplan-case pnr-stamps clean-pnr
-.PHONY: cts grt route final gds check-advance check-advance-case
+.PHONY: cts grt route eco final gds check-advance check-advance-case
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 place: $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
 cts: $(PNR_RESULTS)/4_cts.odb
 grt: $(PNR_RESULTS)/5_1_grt.odb $(CONGESTION_PICTURE)
 route: $(PNR_RESULTS)/5_route.odb
+eco: $(ECO_DB)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
 gds: $(FINAL_GDS)
 
@@ -87,6 +92,9 @@ $(PNR_DIR)/stamps/grt.sha256: pnr-stamps
 
 $(PNR_DIR)/stamps/route.sha256: pnr-stamps
 	$(call pnr_stamp,$(PNR_ROUTE_INPUTS))
+
+$(PNR_DIR)/stamps/eco.sha256: pnr-stamps
+	$(call pnr_stamp,$(PNR_ECO_INPUTS))
 
 $(PNR_DIR)/stamps/final.sha256: pnr-stamps
 	$(call pnr_stamp,$(PNR_FINAL_INPUTS))
@@ -132,8 +140,50 @@ $(GRT_DEF): $(PNR_RESULTS)/5_1_grt.odb
 $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb $(PNR_DIR)/stamps/route.sha256
 	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/stamps/final.sha256
-	$(PNR_FLOW) do-finish
+# routed ECO: parasitics and timing of each corner and mode, repair of what
+# misses or lies within the margins, and the same timing again
+# The router's own extraction read up to 6% off sign-off's on single nets, and
+# 37 ps of setup on the worst path, so the open tool extracts from the DEF.
+# $(call routed_timing,DATABASE,TAG)
+define routed_timing
+	@mkdir -p $(ECO_DIR)
+	ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(ECO_DIR))/$(2).def $(PNR_LAYPNR) $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(PNR_DIR)/logs/5_4_eco_$(2)_def.log 2>&1
+	@for corner in slow fast; do \
+	  ROUTED_DEF=$(abspath $(ECO_DIR))/$(2).def ROUTED_LEFS="$(PNR_KIT_LEFS)" ROUTED_CORNER=$$corner \
+	    ROUTED_SPEF=$(abspath $(ECO_DIR))/$(2)_$$corner.spef \
+	    $(PNR_PINNED) $(OPENROAD_EXE_GUI) -exit -no_init flow/ihp/routed_parasitics.tcl \
+	    > $(PNR_DIR)/logs/5_4_eco_$(2)_$${corner}_parasitics.log 2>&1 || \
+	    { tail -n 5 $(PNR_DIR)/logs/5_4_eco_$(2)_$${corner}_parasitics.log; exit 1; }; \
+	done
+	@for corner in slow fast; do for mode in func shift; do \
+	  stem=5_4_eco_$(2)_$${corner}_$${mode}; \
+	  ROUTED_DB=$(abspath $(1)) ROUTED_CORNER=$$corner ROUTED_MODE=$$mode \
+	    ROUTED_SPEF=$(abspath $(ECO_DIR))/$(2)_$$corner.spef \
+	    ROUTED_REPORT=$(abspath $(PNR_DIR))/reports/$$stem.rpt \
+	    $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/ihp/routed_timing.tcl) RUN_LOG_NAME_STEM=$$stem \
+	    > /dev/null || { tail -n 5 $(PNR_DIR)/logs/$$stem.log; exit 1; }; \
+	  head -n 1 $(PNR_DIR)/reports/$$stem.rpt; \
+	done; done
+endef
+
+$(ECO_DB): $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/stamps/eco.sha256
+	$(call routed_timing,$<,before)
+	ROUTED_DB=$(abspath $<) ECO_DB=$(abspath $@).new \
+	  ECO_SPEF_SLOW=$(abspath $(ECO_DIR))/before_slow.spef ECO_SPEF_FAST=$(abspath $(ECO_DIR))/before_fast.spef \
+	  ECO_BEFORE_REPORTS="$(foreach corner,slow fast,$(foreach mode,func shift,$(abspath $(PNR_DIR))/reports/5_4_eco_before_$(corner)_$(mode).rpt))" \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/ihp/routed_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  > /dev/null || { tail -n 5 $(PNR_DIR)/logs/5_4_eco.log; exit 1; }
+	@grep 'routed ECO' $(PNR_DIR)/logs/5_4_eco.log
+	$(call routed_timing,$@.new,after)
+	mv $@.new $@
+
+# The repaired layout stands in for the density fill step, which only copies
+# the routed database while USE_FILL is off.
+$(PNR_RESULTS)/6_final.odb: $(ECO_DB) $(PNR_DIR)/stamps/final.sha256
+	cp $(ECO_DB) $(PNR_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc
+	$(PNR_FLOW) do-6_final.sdc do-6_report elapsed
 
 $(PNR_RESULTS)/6_final.gds: $(PNR_RESULTS)/6_final.odb
 	$(PNR_FLOW) do-gds
