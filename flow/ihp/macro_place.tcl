@@ -76,3 +76,34 @@ put_macro [dict get $chip_buffer q] $chip_x $core_y0 MX
 # keep-out around every macro
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# pin registers in front of their macro
+# Left to the placer, the write registers of frame buffer banks 2 and 3 sat in
+# channel A and the read registers of banks 0 and 1 in channel B, so their wires
+# to the macro pins ran round the back-to-back pair. Each wrapper's registers are
+# kept in a region in front of its own pin edge, beyond the halo.
+set pin_depth [expr {10 * $row_height}]
+set halo_y_dbu [ord::microns_to_dbu $halo_y]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y1 [expr {[$box yMin] - $halo_y_dbu}]
+    set y0 [expr {$y1 - $pin_depth}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo_y_dbu}]
+    set y1 [expr {$y0 + $pin_depth}]
+  }
+  set prefix [string range [$inst getName] 0 end-[string length u_macro]]
+  set region [odb::dbRegion_create $block "pins_[string map {\\ {} [ _ ] {} . _} $prefix]"]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set members 0
+  foreach cell [$block getInsts] {
+    if {$cell ne $inst && [string first $prefix [$cell getName]] == 0} {
+      $region addInst $cell
+      incr members
+    }
+  }
+  utl::report [format "pin registers of %s: %d cells, y %.1f to %.1f um" $prefix $members \
+    [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+}

@@ -1,7 +1,7 @@
 # Each port group enters the die where its logic meets the macros: the sample
 # stream at the mouth of frame buffer channel A, the report stream and the
-# register port at the mouths of the two cube channels, and the test ports in
-# the gap between the frame buffer column and chip Q.
+# register port at the mouth of cube channel B, and the test ports in the gap
+# between the frame buffer column and chip Q.
 set block [ord::get_db_block]
 set keep_out 20.0
 
@@ -49,14 +49,15 @@ foreach bterm [$block getBTerms] {
 # channel spans, kept clear of the macro keep-outs
 set bank {\\?\[%d\\?\]}
 set fb_channel_a [channel_span "^u_fb\[./\].*[format $bank 0]" "^u_fb\[./\].*[format $bank 1]" $keep_out]
-set cube_channel_a [channel_span "^u_cube\[./\].*[format $bank 0]" "^u_cube\[./\].*[format $bank 1]" $keep_out]
 set cube_channel_b [channel_span "^u_cube\[./\].*[format $bank 2]" "^u_cube\[./\].*[format $bank 3]" $keep_out]
 set test_gap [format "%.2f-%.2f" \
   [expr {[lindex [macro_box "^u_fb\[./\].*[format $bank 3]"] 2] + $keep_out}] \
   [expr {[lindex [macro_box {^u_chip[./]q_mem}] 0] - $keep_out}]]
-utl::report "pins: west $fb_channel_a, east $cube_channel_a and $cube_channel_b, south $test_gap"
+utl::report "pins: west $fb_channel_a, east $cube_channel_b, south $test_gap"
 
 set_io_pin_constraint -pin_names $sample_ports -region left:$fb_channel_a
-set_io_pin_constraint -pin_names $report_ports -region right:$cube_channel_a
-set_io_pin_constraint -pin_names $register_ports -region right:$cube_channel_b
+# The report unit reads all four cube banks and is placed with the other cube
+# readers in channel B. Its ports in channel A drew the report data round the
+# inner end of the cube pair, where global routing overflowed.
+set_io_pin_constraint -pin_names [concat $report_ports $register_ports] -region right:$cube_channel_b
 set_io_pin_constraint -pin_names $test_ports -region bottom:$test_gap
