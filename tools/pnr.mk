@@ -31,7 +31,7 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
-  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl scan_enable_tree.tcl report_place.tcl)
+  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl fanout_trees.tcl report_place.tcl)
 PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
@@ -57,7 +57,7 @@ ROUTED_PICTURE := $(PNR_DIR)/grillet_routed.png
 CONGESTION_PICTURE := $(PNR_DIR)/grillet_congestion.png
 
 .PHONY: floorplan place check-floorplan check-floorplan-case pnr-stamps clean-pnr
-.PHONY: cts grt route eco final gds check-advance check-advance-case
+.PHONY: cts grt route eco final gds check-advance check-advance-case check-clock-tree check-clock-tree-case
 floorplan: $(PNR_RESULTS)/2_floorplan.odb
 place: $(PNR_RESULTS)/3_place.odb $(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_PICTURE)
 cts: $(PNR_RESULTS)/4_cts.odb
@@ -246,6 +246,43 @@ check-advance-case: $(PLACED_DEF)
 .PHONY: measure-advance-placed
 measure-advance-placed:
 	$(call measure_advance,$(PLACED_DEF),$(ADVANCE_DIR)/placed)
+
+# clock tree insertion delay and skew, one corner a session, on sign-off's extraction
+CLOCK_TREE_DIR := build/route/clock_tree
+
+# $(call measure_clock_tree,DEF,FOLDER)
+define measure_clock_tree
+	@mkdir -p $(2)
+	@status=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(ADVANCE_SLOW_LIBS)"; else libs="$(ADVANCE_FAST_LIBS)"; fi; \
+	  rm -f $(2)/$$corner.rpt; \
+	  CLOCK_TREE_DEF=$(abspath $(1)) CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBS="$$libs" CLOCK_TREE_LEFS="$(PNR_KIT_LEFS)" \
+	    CLOCK_TREE_SDC=$(abspath $(PNR_SDC)) CLOCK_TREE_SPEF=$(abspath $(2))/$$corner.spef \
+	    CLOCK_TREE_REPORT=$(abspath $(2))/$$corner.rpt \
+	    $(PNR_LAYPNR) scripts/clock_tree_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
+	  cat $(2)/$$corner.rpt 2>/dev/null || tail -n 5 $(2)/$$corner.log; \
+	  for section in wires tree groups extremes memories; do \
+	    grep -qx $$section $(2)/$$corner.rpt 2>/dev/null || { echo "clock_tree_report: FAIL $$corner: no $$section section"; status=1; }; \
+	  done; \
+	  grep -qx "$$corner PASS clock tree" $(2)/$$corner.rpt 2>/dev/null || status=1; \
+	done; exit $$status
+endef
+
+check-clock-tree: $(FINAL_DEF)
+	$(call measure_clock_tree,$(FINAL_DEF),$(CLOCK_TREE_DIR)/final)
+
+check-clock-tree-case: $(PLACED_DEF)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@$(MAKE) --no-print-directory measure-clock-tree-placed > $(CLOCK_TREE_DIR)/placed.log 2>&1; status=$$?; \
+	  cat $(CLOCK_TREE_DIR)/placed.log; \
+	  test $$status -ne 0 || { echo "clock_tree_report: the placed layout passes, expected a failure"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(CLOCK_TREE_DIR)/placed.log || \
+	    { echo "clock_tree_report: no '$$line' on the placed layout"; exit 1; }; done < tests/cases/bad_clock_tree.expect; \
+	  echo "clock_tree_report: the placed layout fails as expected"
+
+.PHONY: measure-clock-tree-placed
+measure-clock-tree-placed:
+	$(call measure_clock_tree,$(PLACED_DEF),$(CLOCK_TREE_DIR)/placed)
 
 # floorplan and scan rules
 PNR_CHECK := python3 scripts/check_floorplan.py --config $(PNR_CONFIG) $(addprefix --lef ,$(PNR_KIT_LEFS))
