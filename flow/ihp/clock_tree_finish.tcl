@@ -1,3 +1,207 @@
+# clock wires across the macro columns
+# The macros close Metal2 to Metal4, so a clock wire can't run north-south over
+# one and goes round the end of its column, while the tree builder's estimate
+# draws it straight. Where a tree cell or register sits across a macro from its
+# driver, it is moved to a net of the same branch on its own side whose arrival
+# is nearest the one that the builder planned. The strip between a macro and
+# the core edge is closed to the vertical layers at global routing, so it
+# counts as part of the macro.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge_reach [ord::microns_to_dbu 25]
+set ::clock_core_span [list [$core xMin] [$core xMax]]
+set ::clock_macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [$core xMin] <= $edge_reach ? [$core xMin] : [$box xMin]}]
+    set x1 [expr {[$core xMax] - [$box xMax] <= $edge_reach ? [$core xMax] : [$box xMax]}]
+    lappend ::clock_macro_boxes [list $x0 [$box yMin] $x1 [$box yMax]]
+  }
+}
+set detour_limit [ord::microns_to_dbu 100]
+set fanout_limit 8
+
+# extra wire that a north-south run between two points needs to clear the macros
+proc clock_macro_detour {x1 y1 x2 y2} {
+  set low [expr {min($y1, $y2)}]
+  set high [expr {max($y1, $y2)}]
+  set left [expr {min($x1, $x2)}]
+  set right [expr {max($x1, $x2)}]
+  set columns [list $left $right]
+  foreach box $::clock_macro_boxes {
+    lappend columns [expr {[lindex $box 0] - 1}] [expr {[lindex $box 2] + 1}]
+  }
+  set best ""
+  lassign $::clock_core_span core_left core_right
+  foreach x $columns {
+    if {$x < $core_left || $x > $core_right} {
+      continue
+    }
+    set closed 0
+    foreach box $::clock_macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $by0 < $high && $by1 > $low} {
+        set closed 1
+        break
+      }
+    }
+    if {$closed} {
+      continue
+    }
+    set extra [expr {$x < $left ? 2 * ($left - $x) : ($x > $right ? 2 * ($x - $right) : 0)}]
+    if {$best eq "" || $extra < $best} {
+      set best $extra
+    }
+  }
+  return [expr {$best eq "" ? 1e12 : $best}]
+}
+
+proc clock_iterm_xy {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# branch of a clock net: the nearest clock gate above it, and its sense
+proc clock_branch {net} {
+  set gate ""
+  set inverted 0
+  set driver [clock_net_driver $net]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_\w*lgcp_\d+$} $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set input [$inst findITerm CLK]
+    } else {
+      if {[string match sg13g2_inv_* $master]} {
+        set inverted [expr {!$inverted}]
+      }
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [clock_net_driver [$input getNet]]
+  }
+  return [list $gate $inverted]
+}
+
+# estimated arrival at the slow corner, midway between early and late
+proc clock_pin_arrival {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $name]}
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> early late fall_early fall_late]} {
+    return ""
+  }
+  if {![string is double -strict $early]} {
+    set early $fall_early
+    set late $fall_late
+  }
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc clock_subtree {inst} {
+  set found [dict create $inst 1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $found [$load getInst]]} {
+        set found [dict merge $found [clock_subtree [$load getInst]]]
+      }
+    }
+  }
+  return $found
+}
+
+# tree nets that can take another load
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_net_driver $net]
+  if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch] ||
+      ![regexp {^sg13g2_(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set arrival [clock_pin_arrival $driver]
+  if {$arrival ne ""} {
+    lappend candidates [list $net $driver [clock_branch $net] $arrival]
+  }
+}
+
+# loads across a macro from their driver
+set crossings {}
+foreach entry $candidates {
+  lassign $entry net driver branch arrival
+  lassign [clock_iterm_xy $driver] dx dy
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [clock_iterm_xy $load] lx ly
+    set detour [clock_macro_detour $dx $dy $lx $ly]
+    if {$detour > $detour_limit} {
+      lappend crossings [list $load $net $branch $arrival [expr {abs($dx - $lx) + abs($dy - $ly)}] $detour]
+    }
+  }
+}
+
+set moved 0
+foreach crossing $crossings {
+  lassign $crossing load net branch arrival length detour
+  lassign [clock_iterm_xy $load] lx ly
+  set below [clock_subtree [$load getInst]]
+  set best ""
+  foreach entry $candidates {
+    lassign $entry other driver other_branch other_arrival
+    if {$other eq $net || $other_branch ne $branch || [dict exists $below [$driver getInst]]} {
+      continue
+    }
+    set loads [llength [lmap iterm [$other getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    lassign [clock_iterm_xy $driver] dx dy
+    set reach [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    if {$loads >= $fanout_limit || $reach > max($length, [ord::microns_to_dbu 200]) ||
+        [clock_macro_detour $dx $dy $lx $ly] > $detour_limit} {
+      continue
+    }
+    set miss [expr {abs($other_arrival - $arrival)}]
+    if {$best eq "" || $miss < [lindex $best 1]} {
+      set best [list $other $miss]
+    }
+  }
+  set name [[$load getInst] getName]/[[$load getMTerm] getName]
+  if {$best eq ""} {
+    utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it" \
+      $name [ord::dbu_to_microns $detour] [$net getName]]
+    continue
+  }
+  lassign $best other miss
+  $load disconnect
+  $load connect $other
+  incr moved
+  utl::report [format "clock tree: %s moved from %s to %s (%.0f um round a macro saved, arrival %.3f ns off the plan)" \
+    $name [$net getName] [$other getName] [ord::dbu_to_microns $detour] $miss]
+}
+utl::report "clock tree: $moved loads moved off wires across the macros"
+estimate_parasitics -placement
+
 source $::env(DESIGN_DIR)/memory_clock_tree.tcl
 
 # scan output buffers
