@@ -250,6 +250,41 @@ There are two sign-off modes. In ``func`` both clocks run at speed and ``scan_en
 clock and ``scan_en`` and ``test_mode`` are 1. Full scan covers every flop in eight chains,
 chain 7 for the clk_reg domain and chains 0 to 6 for clk_core. No chain mixes domains.
 Each synchronizer is stitched as a fixed pair, and no chain ends on a first stage.
+``scan_en`` and the two resets behind their test muxes reach their pins through buffer
+trees that split the pins by location into groups of eight, the library's fanout limit,
+because timing-driven placement grows a deep chain of small buffers on such nets.
+
+Clock tree
+----------
+
+The clk_core register tree is built on the placed registers with the memory clock pins
+taken off it, and each unit clock gate's branch is balanced against the ungated
+registers. The macros close Metal2 to Metal4, so a clock wire between the channels above
+and below a macro runs round the end of its column, which the tree builder's estimate
+does not see. After the tree is built, every tree cell or register that sits across a
+macro from its driver is moved to a net of the same branch on its own side.
+
+Skew moves slack between the two checks of a register pair. A capture clock that is
+later than the launch clock costs hold, and an earlier one costs setup. The budget bounds
+the spread of arrivals over all registers of a clock, gated or not. At the fast corner a
+register that feeds its neighbour directly, as a scan hop does, must hold without a delay
+cell. Its clock-to-output is at least 0.112 ns (0.118 ns in the Liberty at the lightest
+load, with the early derate of 0.95), its hold time is at most -0.093 ns, and the hold
+uncertainty is 0.05 ns, which leaves 0.155 ns. The fast budget is 0.15 ns. At the slow
+corner the same hop leaves 0.258 + 0.230 - 0.05 = 0.44 ns, so setup sets the budget there.
+The closest clk_core register path keeps 0.60 ns of setup slack beyond the 0.26 ns
+uncertainty, and the slow budget is 0.30 ns, half of that. The memory clock pins are
+outside the budget, since their advance is intended (SRAM clock advance).
+
+Timing repair and the routed ECO
+--------------------------------
+
+The flow repairs on estimated wires up to global routing, with margins of 0.2 ns for
+setup and 0.1 ns for hold. After detailed routing a scripted ECO stage extracts the routed
+layout with the kit's rules at each corner (capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one), times both modes at both corners, and repairs every end that
+misses or lies within those margins, with the changed nets routed again. Its timing on
+that extraction is the figure that sign-off is compared with.
 
 Port budgets
 ------------
@@ -286,8 +321,14 @@ cube macros converge. No row of macros spans the core, so the middle region is o
 north to south and each channel opens into it.
 
 The sample stream, ``clk_core`` and ``rst_core_n`` enter the west edge within the span of
-channel A. The report stream and the register port leave the east edge within the cube
-channels' spans. The scan ports and ``test_mode`` are on the south edge. Every macro is R0
+channel A. The report stream and the register port leave the east edge within the span
+of cube channel B. The report unit reads all four cube banks and is placed there with the
+other cube readers, and its ports in channel A drew its data round the inner end of the
+cube pair, where global routing overflowed. Each memory wrapper's pin registers are kept
+in a placement region in front of its macro's pin edge, beyond the halo, because the
+placer otherwise left the write registers of FB2 and FB3 in channel A and the read
+registers of FB0 and FB1 in channel B, and their wires turned round the back-to-back pair.
+The scan ports and ``test_mode`` are on the south edge. Every macro is R0
 or MX, so every pin edge faces its channel or the middle region. Each macro has a
 placement halo, and channel mouths get soft placement blockages where the congestion map
 shows crowding.
