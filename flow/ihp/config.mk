@@ -58,9 +58,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_finish.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # timing repair
-# Slack shrinks from the estimates of the tree stage to sign-off's extraction
+# Slack shrank from the estimates of the tree stage to sign-off's extraction
 # (setup 1.56 ns to 0.65 ns, hold 0.10 ns to 0.03 ns), so repair keeps these
-# margins in hand.
+# margins in hand, and the routed ECO stage repairs to them again on the
+# extracted layout.
 export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.1
 
