@@ -2,7 +2,7 @@
 # The macros close Metal2 to Metal4, so a clock wire can't run north-south over
 # one and goes round the end of its column, while the tree builder's estimate
 # draws it straight. Where a tree cell or register sits across a macro from its
-# driver, it is moved to a net of the same branch on its own side whose arrival
+# driver, it is moved to a net of the same clock and branch on its own side whose arrival
 # is nearest the one that the builder planned. The strip between a macro and
 # the core edge is closed to the vertical layers at global routing, so it
 # counts as part of the macro.
@@ -70,10 +70,12 @@ proc clock_net_driver {net} {
   return NULL
 }
 
-# branch of a clock net: the nearest clock gate above it, and its sense
+# branch of a clock net: its clock's root net, the nearest clock gate above it,
+# and its sense
 proc clock_branch {net} {
   set gate ""
   set inverted 0
+  set root [$net getName]
   set driver [clock_net_driver $net]
   while {$driver ne "NULL"} {
     set inst [$driver getInst]
@@ -92,9 +94,10 @@ proc clock_branch {net} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
     }
+    set root [[$input getNet] getName]
     set driver [clock_net_driver [$input getNet]]
   }
-  return [list $gate $inverted]
+  return [list $root $gate $inverted]
 }
 
 # estimated arrival at the slow corner, midway between early and late
