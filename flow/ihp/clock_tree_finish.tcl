@@ -22,6 +22,10 @@ foreach inst [$block getInsts] {
 set detour_limit [ord::microns_to_dbu 100]
 set fanout_limit 8
 
+# A moved load shifts its whole subtree by the difference of arrivals, so that
+# difference is held to a third of the slow corner's skew budget.
+set arrival_limit 0.1
+
 # extra wire that a north-south run between two points needs to clear the macros
 proc clock_macro_detour {x1 y1 x2 y2} {
   set low [expr {min($y1, $y2)}]
@@ -185,14 +189,17 @@ foreach crossing $crossings {
       continue
     }
     set miss [expr {abs($other_arrival - $arrival)}]
+    if {$miss > $arrival_limit} {
+      continue
+    }
     if {$best eq "" || $miss < [lindex $best 1]} {
       set best [list $other $miss]
     }
   }
   set name [[$load getInst] getName]/[[$load getMTerm] getName]
   if {$best eq ""} {
-    utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it" \
-      $name [ord::dbu_to_microns $detour] [$net getName]]
+    utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it within %.2f ns of its arrival" \
+      $name [ord::dbu_to_microns $detour] [$net getName] $arrival_limit]
     continue
   }
   lassign $best other miss
