@@ -67,4 +67,5 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_final.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
