@@ -40,7 +40,7 @@ PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
 
 PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl)
-PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl
+PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
 PNR_ROUTE_INPUTS := $(PNR_CONFIG)
 PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl)
