@@ -243,11 +243,14 @@ clean::
 
 # whole sign-off of the routed block, then the project's own checks; every step runs,
 # and the target fails if any of them failed
+# The port check compares the sky130 reference with the routed netlist, so the
+# reference is built first.
 .PHONY: signoff
-signoff: final
+signoff: final $(REF_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree check-clock-tree-case || status=1; \
 	exit $$status
