@@ -63,3 +63,34 @@ as black boxes. DRC had not finished when the run was recorded: its first rule s
 reported no marker, and whole-1 passed DRC on the layout before the rename. A whole run
 that gives one verdict on the final layout is still to come. The IR drop is fed over all 49
 TopMetal1 pin shapes of each rail as ideal sources, as the chip's bumps are not known.
+
+whole-2
+-------
+
+``make signoff`` from a clean checkout of commit b01cbe7 in a build folder of its own,
+the frozen layout of route-12 rebuilt from the committed files. Sign-off gave::
+
+    SIGNOFF FAIL grillet (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+    fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_search_cycles
+
+Every other check passed, DRC (3,846 s, with the kit's extra rules) and LVS among them.
+The record failed because subset-2 wrote runs/signoff.csv without the bench, so the
+search cycles were missing from it. Of the project's own checks, the four-state reset
+check, the scan shift and the one-source check passed, and the port check failed at once
+because ``make signoff`` did not build the sky130 reference that it reads; its bad case
+failed for the same reason. The SRAM clock advance and its bad case passed.
+
+Fix: ``make signoff`` now builds the reference first, and the record is written with
+``--record`` on the closed layout before the closing run.
+
+==================  ===============
+Figure              whole-2
+==================  ===============
+setup slack         +0.655 ns
+hold slack          +0.030 ns (fast, scan_in[0] into chain 0)
+clock skew          0.85 ns
+power               25.3 mW
+search cycles       52,571
+synthesized cells   54,494
+DRC, LVS            pass, pass
+==================  ===============
