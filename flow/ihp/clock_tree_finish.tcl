@@ -170,12 +170,28 @@ foreach entry $candidates {
   }
 }
 
+# arrivals at the loads of a clock net
+proc clock_load_arrivals {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set arrivals $iterm [clock_pin_arrival $iterm]
+    }
+  }
+  return $arrivals
+}
+
+# Each move is tried on the estimate and kept only if the moved load arrives
+# within the limit of its planned arrival and the net's other loads, now with
+# one more, are not delayed by more than the limit. A weak driver with a far
+# new load failed that in a trial build, which delayed three leaves by 0.3 ns.
 set moved 0
 foreach crossing $crossings {
   lassign $crossing load net branch arrival length detour
   lassign [clock_iterm_xy $load] lx ly
   set below [clock_subtree [$load getInst]]
-  set best ""
+  set planned [clock_pin_arrival $load]
+  set choices {}
   foreach entry $candidates {
     lassign $entry other driver other_branch other_arrival
     if {$other eq $net || $other_branch ne $branch || [dict exists $below [$driver getInst]]} {
@@ -189,25 +205,40 @@ foreach crossing $crossings {
       continue
     }
     set miss [expr {abs($other_arrival - $arrival)}]
-    if {$miss > $arrival_limit} {
-      continue
-    }
-    if {$best eq "" || $miss < [lindex $best 1]} {
-      set best [list $other $miss]
+    if {$miss <= $arrival_limit} {
+      lappend choices [list $other $miss]
     }
   }
   set name [[$load getInst] getName]/[[$load getMTerm] getName]
-  if {$best eq ""} {
+  set kept ""
+  foreach choice [lsort -real -index 1 $choices] {
+    lassign $choice other miss
+    set before [clock_load_arrivals $other]
+    $load disconnect
+    $load connect $other
+    estimate_parasitics -placement
+    set late [expr {abs([clock_pin_arrival $load] - $planned)}]
+    set delay 0.0
+    dict for {iterm earlier} $before {
+      set delay [expr {max($delay, [clock_pin_arrival $iterm] - $earlier)}]
+    }
+    if {$late <= $arrival_limit && $delay <= $arrival_limit} {
+      set kept [list $other $late $delay]
+      break
+    }
+    $load disconnect
+    $load connect $net
+    estimate_parasitics -placement
+  }
+  if {$kept eq ""} {
     utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it within %.2f ns of its arrival" \
       $name [ord::dbu_to_microns $detour] [$net getName] $arrival_limit]
     continue
   }
-  lassign $best other miss
-  $load disconnect
-  $load connect $other
+  lassign $kept other late delay
   incr moved
-  utl::report [format "clock tree: %s moved from %s to %s (%.0f um round a macro saved, arrival %.3f ns off the plan)" \
-    $name [$net getName] [$other getName] [ord::dbu_to_microns $detour] $miss]
+  utl::report [format "clock tree: %s moved from %s to %s (%.0f um round a macro saved, arrival %.3f ns off the plan, other loads %.3f ns later)" \
+    $name [$net getName] [$other getName] [ord::dbu_to_microns $detour] $late $delay]
 }
 utl::report "clock tree: $moved loads moved off wires across the macros"
 estimate_parasitics -placement
