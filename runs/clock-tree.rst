@@ -121,7 +121,7 @@ macro, whose branch has no net on its side within 0.1 ns::
      - 0.270
      - 0.103
    * - clk_reg
-     - 0.021
+     - 0.028
      - 0.025
      - 0.021
 
