@@ -93,7 +93,7 @@ def main():
     for path in tables:
         mode, corner = path.parent.parent.name, path.parent.name
         slacks, clocks, ports = read_table(path)
-        for kind, checks in (("setup", {"setup", "output setup"}), ("hold", {"hold", "output hold"})):
+        for kind, checks in (("setup", {"setup", "output setup", "recovery"}), ("hold", {"hold", "output hold", "removal"})):
             chosen = sorted(row for row in slacks if row[2] in checks)
             if not chosen:
                 continue
@@ -102,16 +102,17 @@ def main():
             rows = []
             for value, limit, check, start, end in chosen[:arguments.count]:
                 rows.append([f"``{start}``", f"``{end}``", unit_of(end), group_of(start, end, clocks, ports),
-                             f"{value:+.3f}"])
-            text += table(rows, ["Start", "End", "Unit", "Clocks", "Slack"]) + [""]
+                             check, f"{value:+.3f}"])
+            text += table(rows, ["Start", "End", "Unit", "Clocks", "Check", "Slack"]) + [""]
             for value, limit, check, start, end in chosen:
-                key = (group_of(start, end, clocks, ports), kind)
+                key = (group_of(start, end, clocks, ports), check)
                 if key not in groups or value < groups[key][0]:
                     groups[key] = (value, mode, corner)
     text += ["Worst slack by clock", "--------------------", ""]
     rows = [[group, kind, f"{value:+.3f}", f"{mode}, {corner}"]
             for (group, kind), (value, mode, corner) in sorted(groups.items())]
     text += table(rows, ["Clocks", "Check", "Slack", "Mode, corner"])
+    text += ["", "Recovery and removal are the checks of the asynchronous resets."]
     print("\n".join(text))
 
 
