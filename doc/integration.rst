@@ -116,7 +116,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 996.66
+     - 998.34
      - .
      - period 8.68
      - period 40
@@ -125,7 +125,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,341.90
+     - 996.66
      - async
      - bound 8.68, no hold
      - bound 8.68, no hold
@@ -134,7 +134,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,327.62
+     - 1,009.26
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -143,7 +143,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,180.62
+     - 997.50
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -152,7 +152,7 @@ from the LEF.
      - 64
      - west
      - Metal3
-     - 1,043.70 to 1,120.98
+     - 1,045.38 to 1,110.06
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -161,7 +161,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,090.74
+     - 1,048.74
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -170,7 +170,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 1,241.10
+     - 361.62
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -179,7 +179,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 1,287.30
+     - 338.94
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -188,7 +188,7 @@ from the LEF.
      - 64
      - east
      - Metal3
-     - 1,288.98 to 1,341.90
+     - 223.02 to 337.26
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -197,7 +197,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 1,288.14
+     - 338.10
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -206,7 +206,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 1,286.46
+     - 340.62
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -215,7 +215,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 565.74
+     - 341.46
      - .
      - period 20.83
      - period 40
@@ -224,7 +224,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 495.18
+     - 339.78
      - async
      - bound 8.68, no hold
      - bound 8.68, no hold
@@ -233,7 +233,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 523.74
+     - 250.74
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -242,7 +242,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 496.02
+     - 319.62
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -251,7 +251,7 @@ from the LEF.
      - 16
      - east
      - Metal3
-     - 551.46 to 564.06
+     - 259.98 to 348.18
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -260,7 +260,7 @@ from the LEF.
      - 32
      - east
      - Metal3
-     - 496.86 to 522.90
+     - 270.06 to 380.10
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -269,7 +269,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 564.90
+     - 248.22
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -278,7 +278,7 @@ from the LEF.
      - 32
      - east
      - Metal3
-     - 524.58 to 550.62
+     - 229.74 to 279.30
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0

@@ -83,8 +83,74 @@ without the ten macros (1.393 mm2).
      - 0
      - 0.890
      - `signoff.rst`_
+   * - whole-2
+     - whole sign-off, route-12 rebuilt from a clean checkout (b01cbe7)
+     - +0.655
+     - 0.000
+     - +0.030
+     - 1 gcell edge, 2 tracks
+     - 0 (drc pass)
+     - 0.890
+     - `signoff.rst`_
+   * - grt-0
+     - global route, four threads
+     - +1.03 (estimate)
+     - not recorded
+     - +0.10 (estimate)
+     - 1 gcell edge, 2 tracks
+     - not run
+     - not recorded
+     - `global-route.rst`_
+   * - grt-1
+     - global route, pin register regions
+     - +0.80 (estimate)
+     - not recorded
+     - +0.10 (estimate)
+     - 5 gcell edges, 1 track each
+     - not run
+     - not recorded
+     - `global-route.rst`_
+   * - grt-6
+     - routed, four threads, report ports at cube channel B
+     - +0.906
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - not recorded
+     - `global-route.rst`_
+   * - eco-2
+     - routed ECO on route-12's layout, sign-off subset
+     - +0.655
+     - 0.000
+     - +0.134
+     - 1 gcell edge, 2 tracks
+     - 0
+     - not recorded
+     - `routed-eco.rst`_
+   * - clk-1
+     - clock tree fix on route-12's layout, sign-off subset
+     - +0.602
+     - 0.000
+     - +0.049
+     - 1 gcell edge, 2 tracks
+     - 0
+     - not recorded
+     - `clock-tree.rst`_
+   * - int-3
+     - routed, fresh global route after repairs, sign-off subset
+     - +0.932
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 0.894
+     - `clock-tree.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
 .. _signoff.rst: signoff.rst
+.. _global-route.rst: global-route.rst
+.. _routed-eco.rst: routed-eco.rst
+.. _clock-tree.rst: clock-tree.rst
