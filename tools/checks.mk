@@ -164,3 +164,59 @@ faults-port:
 
 clean::
 	rm -rf $(CHECK_DIR)
+
+# Surviving mutants proved equal to their unit, from a start of zeros and under any inputs.
+# Both copies are written into the build folder, the mutant by its sed script, and only the
+# prover's PASS passes.
+SBY := sby
+MUTANT_DIR = $(CHECK_DIR)/mutants
+MUTANT_SECONDS ?= 900
+SWEEP_IDLE_SED ?= tests/mutants/sweep_idle.sed
+LAST_PENS_SED ?= tests/mutants/last_pens.sed
+
+# $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
+define mutant_proof
+	@rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1)
+	@test -s $(2) || { echo "$(1): FAIL: no $(2)"; exit 1; }
+	@sed -f $(2) $(3) > $(MUTANT_DIR)/$(1)/patched.sv
+	@if cmp -s $(3) $(MUTANT_DIR)/$(1)/patched.sv; then echo "$(1): FAIL: $(2) changes nothing"; exit 1; fi
+	@sed 's/^module $(4)\b/module $(4)_original/' $(3) > $(MUTANT_DIR)/$(1)/original.sv
+	@sed 's/^module $(4)\b/module $(4)_mutant/' $(MUTANT_DIR)/$(1)/patched.sv > $(MUTANT_DIR)/$(1)/mutant.sv
+	@grep -q '^module $(4)_mutant\b' $(MUTANT_DIR)/$(1)/mutant.sv || { echo "$(1): FAIL: no module $(4)"; exit 1; }
+	@cp tests/mutants/$(5).sv tests/mutants/$(5).sby tests/mutants/gate_cell.sv $(6) $(MUTANT_DIR)/$(1)/
+	@echo "$(1): $(3) against $(2)"
+	@cd $(MUTANT_DIR)/$(1) && timeout $(MUTANT_SECONDS) taskset -c $(CHECK_CPUS) $(SBY) -f $(5).sby > sby.log 2>&1; \
+	  status=$$?; grep -E 'summary: (engine|successful|  failed)|DONE' sby.log; \
+	  test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' sby.log || \
+	  { echo "$(1): FAIL (exit $$status), see $(MUTANT_DIR)/$(1)/sby.log"; exit 1; }
+	@echo "$(1): PASS"
+endef
+
+# $(call mutant_fault,CHECK,SED VARIABLE,BAD SED SCRIPT,EXPECT)
+define mutant_fault
+	@mkdir -p $(FAULT_DIR)/$(1)
+	@$(CHECKS_MAKE) $(1) $(2)=$(3) CHECK_DIR=$(FAULT_DIR)/$(1) > $(FAULT_DIR)/$(1)/make.log 2>&1; status=$$?; \
+	  test $$status -ne 0 || { tail -n 20 $(FAULT_DIR)/$(1)/make.log; echo "faults: $(1) passed"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(FAULT_DIR)/$(1)/make.log || \
+	    { tail -n 20 $(FAULT_DIR)/$(1)/make.log; echo "faults: $(1) failed without '$$line'"; exit 1; }; \
+	  done < $(4); \
+	  echo "faults: $(1) fails as expected"
+endef
+
+.PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens faults-mutants
+
+check-mutants: check-mutant-sweep-idle check-mutant-last-pens
+
+check-mutant-sweep-idle:
+	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
+
+check-mutant-last-pens:
+	$(call mutant_proof,last_pens,$(LAST_PENS_SED),rtl/survey_ctrl.sv,survey_ctrl,summary_miter,\
+	  rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
+
+# mutants that move an output must fail, with the lines of their .expect files
+faults-mutants:
+	$(call mutant_fault,check-mutant-sweep-idle,SWEEP_IDLE_SED,tests/mutants/sweep_idle_bad.sed,\
+	  tests/mutants/sweep_idle_bad.expect)
+	$(call mutant_fault,check-mutant-last-pens,LAST_PENS_SED,tests/mutants/last_pens_bad.sed,\
+	  tests/mutants/last_pens_bad.expect)
