@@ -253,4 +253,5 @@ signoff: final $(REF_NETLIST)
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree check-clock-tree-case || status=1; \
+	$(MAKE) --no-print-directory check-mutants faults-mutants || status=1; \
 	exit $$status
