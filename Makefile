@@ -113,7 +113,7 @@ FINAL_GDS ?= build/grillet/pnr/final.gds
 FINAL_DEF ?= build/grillet/pnr/final.def
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_SCRIPTS := flow/ihp/write_views.tcl flow/ihp/corner_parasitics.tcl
+VIEW_SCRIPTS := flow/ihp/write_views.tcl flow/ihp/corner_libraries.tcl flow/ihp/corner_parasitics.tcl
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # reference netlist and its synthesis reports: cells by type, area, typical timing, SRAM instances
@@ -193,7 +193,7 @@ check-handoff-lef-case: $(HANDOFF_DIR)/grillet.lef $(HANDOFF_DIR)/grillet.gds $(
 # Liberty arcs against the routed block's own timing, one session a corner, with the
 # parasitics extracted afresh
 $(HANDOFF_CHECK_DIR)/port_timing_%.txt: $(FINAL_ODB) $(HANDOFF_DIR)/view.sdc flow/ihp/report_port_timing.tcl \
-  flow/ihp/corner_parasitics.tcl
+  flow/ihp/corner_libraries.tcl flow/ihp/corner_parasitics.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_ODB=$(FINAL_ODB) VIEW_SDC=$(HANDOFF_DIR)/view.sdc VIEW_SPEF=$(@D)/grillet_$*.spef \
 	  VIEW_OUT=$@ $(LAYPNR_RUN) flow/ihp/report_port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 \

@@ -4,6 +4,8 @@ import collections
 import re
 import sys
 
+import check_results
+
 # DEF orientations as maps of a shape's corner about the pin's origin
 ORIENTATIONS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
@@ -244,11 +246,7 @@ def main():
         return first(lef_shapes - def_shapes or lef_shapes), first(def_shapes - lef_shapes or def_shapes)
     results.append(("positions", *compare(lef_pins, layout_pins, positions)))
 
-    for name, ok, detail in results:
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
-    failed = sum(1 for _, ok, _ in results if not ok)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return 1 if failed else 0
+    return check_results.report(results)
 
 
 if __name__ == "__main__":

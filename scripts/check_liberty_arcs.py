@@ -4,6 +4,8 @@ import bisect
 import re
 import sys
 
+import check_results
+
 # timing types that the comparison holds, as (kind, path delay) of the measurement
 KINDS = {
     "setup_rising": ("setup", "max"),
@@ -229,9 +231,9 @@ def read_derates(path):
 
 
 def read_corner(corner, views, parasitics):
-    # the cells' library of the corner as the view script names it, and the parasitics'
-    # scale as the extraction snippet gives it
-    suffixes = re.search(r"set suffix \[dict get \{([^}]*)\}", open(views).read())
+    # the cells' library of the corner as the library snippet names it, and the
+    # parasitics' scale as the extraction snippet gives it
+    suffixes = re.search(r"set view_suffix \[dict get \{([^}]*)\}", open(views).read())
     scales = re.search(r"set parasitics_scale \[dict get \{([^}]*)\}", open(parasitics).read())
     if not suffixes or not scales:
         raise Unreadable("no corner table in %s or %s" % (views, parasitics))
@@ -251,7 +253,7 @@ def main():
     parser.add_argument("liberty")
     parser.add_argument("timing", help="report of report_port_timing.tcl at the same corner")
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--views", default="flow/ihp/write_views.tcl")
+    parser.add_argument("--views", default="flow/ihp/corner_libraries.tcl")
     parser.add_argument("--parasitics", default="flow/ihp/corner_parasitics.tcl")
     parser.add_argument("--spef", required=True, help="the hand-off SPEF of the corner")
     parser.add_argument("--sdc", required=True, help="the SDC that the view was written from, for its derates")
@@ -361,11 +363,7 @@ def main():
                          len(skipped), " ".join(sorted(excluded)) or "none")))
 
     print("%s corner" % args.corner)
-    for name, ok, detail in results:
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
-    failed = sum(1 for _, ok, _ in results if not ok)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return 1 if failed else 0
+    return check_results.report(results)
 
 
 if __name__ == "__main__":

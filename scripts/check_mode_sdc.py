@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+import check_results
+
 SECTIONS = ("read_sdc", "check_setup", "report_checks", "end")
 MESSAGE = re.compile(r"\[(WARNING|ERROR) [A-Z]+-\d+\]|^Error:|^Warning:")
 ROW = re.compile(r"\s(INF|-?[\d.]+)\s+(-?[\d.]+)\s+(INF|-?[\d.]+) \((MET|VIOLATED)\)\s*$")
@@ -77,11 +79,7 @@ def main():
         results.append(("unconstrained", False, "not reached"))
 
     print("%s mode" % args.mode)
-    for name, ok, detail in results:
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
-    failed = sum(1 for _, ok, _ in results if not ok)
-    print("%d passed, %d failed" % (len(results) - failed, failed))
-    return 1 if failed else 0
+    return check_results.report(results)
 
 
 if __name__ == "__main__":

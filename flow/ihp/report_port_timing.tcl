@@ -1,15 +1,10 @@
 # the routed block's own port timing at one corner, from a fresh extraction, for the
 # comparison with that corner's Liberty view
 set corner $::env(VIEW_CORNER)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # libraries, as for the views
-set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
-}
+set view_corner $corner
+source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(VIEW_ODB)
 
 set parasitics_corner $corner

@@ -2,16 +2,10 @@
 # do not mix with another's
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # libraries
-# The kit has no SRAM view at -40 C, so the fast corner takes the SRAMs at -55 C.
-set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$suffix.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
-}
+set view_corner $corner
+source [file join [file dirname [info script]] corner_libraries.tcl]
 read_db $::env(VIEW_ODB)
 
 # abstract and netlists
