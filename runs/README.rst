@@ -146,6 +146,15 @@ without the ten macros (1.393 mm2).
      - 0
      - 0.894
      - `clock-tree.rst`_
+   * - whole-3
+     - whole sign-off, closed layout (28aeb33), SIGNOFF PASS
+     - +0.916
+     - 0.000
+     - +0.134
+     - 0
+     - 0 (drc pass)
+     - 0.896
+     - `signoff.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst

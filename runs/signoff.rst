@@ -94,3 +94,41 @@ search cycles       52,571
 synthesized cells   54,494
 DRC, LVS            pass, pass
 ==================  ===============
+
+whole-3
+-------
+
+``signoff run signoff/grillet.toml --record`` on the closed layout (commit 28aeb33: pin
+register regions, report ports at cube channel B, reset trees, the clock tree's macro
+crossings moved, a fresh global route after the repairs and the routed ECO stage). It gave::
+
+    SIGNOFF PASS grillet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable on the run that writes runs/signoff.csv. DRC passed in 3,673 s
+with the kit's extra rules, LVS in 1,362 s. The project's own checks on the same layout
+passed: the four-state reset check, the scan shift (chains 0 to 6 of 833 or 834 flops,
+chain 7 of 87), the port equivalence (134 beats identical, 52,571 cycles each, against the
+sky130 reference of 28,408 cells rebuilt at the present RTL), the one-source check, the
+SRAM clock advance (worst 1.085 ns slow, 0.473 ns fast) and its bad case, the clock tree
+report at both corners (``clock-tree.rst``) and its bad case, and the survivor proofs with
+their bad mutants.
+
+==================  ===============  ===============
+Figure              whole-2          whole-3
+==================  ===============  ===============
+setup slack         +0.655 ns        +0.916 ns (shift, reset recovery); func +1.089 ns
+hold slack          +0.030 ns        +0.134 ns (fast)
+clock skew          0.85 ns          0.248 ns
+port skew           0.144 ns         0.058 ns
+power               25.3 mW          25.9 mW
+IR drop             0.117%           0.098% (1.17 mV)
+placed cells        61,931           62,416
+utilization         59.9%            60.0%
+wire length         4.30 m           4.18 m
+mutants             27/30, 18/20     27/30, 17/20
+coverage            98.5%, 97.2%     98.5%, 97.2%
+DRC, LVS            pass, pass       pass, pass
+==================  ===============  ===============
+
+Mutant 90 survived in the control draw this time, where whole-1 had set it aside; it is
+listed with its argument in tb/README.rst. The worst paths are in ``worst-paths.rst``.
