@@ -75,3 +75,39 @@ data pins, and the shift mode is only timed again after it; a miss found in shif
 alone would be reported but not repaired. The stage takes the place of the flow's density
 fill step, which only copies the database while fill is off. It takes about 4 minutes,
 most of it in the four extractions.
+
+Closed layout
+-------------
+
+On the closed layout (int-4, commit 28aeb33) two ends lay within the hold margin at the
+fast corner, and the stage added 95 cells and routed 179 nets again::
+
+    routed ECO: hold_within_margin at fast/func 2, fast/shift 2
+    routed ECO before repair: setup 1.088 ns, hold 0.046 ns, slew 0, capacitance 0, fanout 0
+    routed ECO after repair: setup 1.088 ns, hold 0.134 ns, slew 0, capacitance 0, fanout 0
+
+Worst slack in ns after the stage, its own timing against whole-3 (sign-off on the same
+database). Sign-off was not run on the database before the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup, stage / sign-off
+     - Hold, stage / sign-off
+   * - slow, func
+     - 1.0882 / 1.0892
+     - 0.3833 / 0.3836
+   * - slow, shift
+     - 0.9163 / 0.9156
+     - 0.3831 / 0.3835
+   * - fast, func
+     - 3.2238 / 3.2223
+     - 0.1249 / 0.1339
+   * - fast, shift
+     - 5.5910 / 5.5916
+     - 0.1249 / 0.1339
+
+Setup agrees within 2 ps. Fast hold reads 9 ps lower in the stage than in sign-off, within
+the 25 ps asked for; the stage repairs to its own figure, so the difference falls on the
+safe side.
