@@ -9,8 +9,8 @@ reference netlist of the port. This page gives what a chip needs to place, conne
 power and test the block.
 
 Each figure names the run that produced it (see the run table, Runs). Pin positions and
-layout figures are those of the final layout that subset-2 checked, and they change with
-the layout.
+layout figures are those of the closed layout of commit 28aeb33, which the whole sign-off
+run whole-3 checked.
 
 Block views
 -----------
@@ -77,11 +77,10 @@ timing session on the hand-off netlist and SPEF.
 The timing models hold the paths from and to the ports. The register port crossings
 and their exceptions lie inside the block and do not appear in them.
 
-The sky130 reference has 27,952 cells, 18 SRAMs and 0.349 mm2 of standard cells at the
-typical corner, for a 13.02 ns (76.8 MHz) core clock (First synthesis and the choice of
-LANES, 6 lanes). It has no layout, so every figure on it is an estimate from synthesis.
+The sky130 reference has 28,408 cells, 18 SRAMs and 0.351 mm2 of standard cells at the
+typical corner, for a 13.02 ns (76.8 MHz) core clock (``make ref`` at commit 28aeb33). It has no layout, so every figure on it is an estimate from synthesis.
 Its port behaviour equals that of the routed IHP netlist, with 134 report beats identical
-over 52,571 cycles (the port check after subset-2).
+over 52,571 cycles (the port check of whole-3).
 
 Ports
 -----
@@ -380,19 +379,19 @@ Clocks and resets
      - 8.68 ns (115.2 MHz)
      - 40 ns
      - 0.26 ns
-     - 2.64, 1.71, 1.19 ns
+     - 2.65, 1.69, 1.15 ns
    * - clk_reg
      - ``clk_reg``
      - 20.83 ns (48 MHz)
      - 40 ns
      - 0.62 ns
-     - 0.48, 0.31, 0.21 ns
+     - 0.56, 0.35, 0.24 ns
 
-Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.85 ns and
-the port skew of 0.144 ns are from subset-2. The clk_core tree is long because the twelve
+Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.248 ns and
+the port skew of 0.058 ns are from whole-3. The clk_core tree is long because the twelve
 SRAM clock pins have a tree of their own from the port and the register tree is delayed
-behind it, so that the SRAMs see their clock ahead of the registers (1.219 ns at slow and
-0.545 ns at fast, route-12, measured again after subset-2). The chip sees this only as
+behind it, so that the SRAMs see their clock ahead of the registers (at least 1.085 ns at
+slow and 0.473 ns at fast, the advance check of whole-3). The chip sees this only as
 the block's clock arrival, which the timing models carry.
 
 The two clocks are asynchronous and can come from unrelated sources. No port path runs
@@ -433,7 +432,7 @@ each crossing is synchronized or qualified:
 
 Each register port crossing is bounded to one core period (8.68 ns) in place of a check
 between two unrelated clocks and has no hold check. Sign-off's crossing check passed 7 of
-7 after subset-2.
+7 in whole-3.
 
 Both resets are active low. Each is asserted asynchronously and released inside the
 block through two flops on its own clock, and each must be held low for at least
@@ -483,14 +482,14 @@ cross every strap and can join them through TopVia2.
      - Value
      - Run
    * - static IR drop, VDD
-     - 0.117% of the supply (1.40 mV), limit 3%
-     - subset-2
+     - 0.074% of the supply (0.88 mV), limit 3%
+     - whole-3
    * - static IR drop, VSS
-     - 0.086% (1.03 mV), limit 3%
-     - subset-2
+     - 0.098% (1.17 mV), limit 3%
+     - whole-3
    * - power
-     - 25.3 mW at the typical corner, func mode
-     - subset-2
+     - 25.9 mW at the typical corner, func mode
+     - whole-3
 
 The IR figure treats all 49 TopMetal1 pin shapes of each rail as ideal sources, because
 the chip's bumps and grid are not known to the block. It therefore covers the drop
@@ -587,7 +586,7 @@ no chain ends on a first stage.
 The chains hold 5,922 flops, and none inverts its data. A bit shifted into ``scan_in[i]``
 ahead of a rising edge appears on ``scan_out[i]`` after as many edges as the chain has
 flops. These lengths were traced in the final netlist and shifted through in simulation
-after subset-2.
+with the own checks of whole-3.
 
 In scan shift ``scan_en`` and ``test_mode`` are high, both clock ports carry the tester's
 shift clock at 25 MHz at most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high.
