@@ -59,8 +59,12 @@ come from a second review of the plan.
      - A macro row spanning the core left about 200 vertical tracks for about 300 signals.
      - serious
      - Macro columns on the west and east edges, chip buffers on the north and south edges
-       of the middle region, no row spanning the core.
-     - global route without overflow, congestion map under runs/
+       of the middle region, no row spanning the core. Each memory wrapper's pin
+       registers are kept in front of its macro, and the report ports share cube channel
+       B with the register port, because wires between the channels turned round the
+       inner ends of the back-to-back pairs.
+     - global route without overflow (int-4, runs/global-route.rst), congestion map under
+       runs/
    * - R7
      - The flop and arithmetic count gave 0.65 to 0.77 mm2 of cells against 0.51 mm2.
      - serious
