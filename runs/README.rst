@@ -155,6 +155,15 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.896
      - `signoff.rst`_
+   * - release-1.0
+     - clean checkouts of 9ee7230: make signoff, make handoff, --release; SIGNOFF PASS
+     - +0.916
+     - 0.000
+     - +0.134
+     - 0
+     - 0 (drc pass)
+     - 0.896
+     - `release-1.0.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -163,3 +172,5 @@ without the ten macros (1.393 mm2).
 .. _global-route.rst: global-route.rst
 .. _routed-eco.rst: routed-eco.rst
 .. _clock-tree.rst: clock-tree.rst
+.. _release-1.0.rst: release-1.0.rst
+.. _worst-paths.rst: worst-paths.rst

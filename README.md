@@ -11,9 +11,9 @@ reference netlist of the port.
 ![routed layout](runs/grillet_routed.png)
 
 The block is **signed off** on its closed layout: the whole sign-off run whole-3 on the
-layout of commit 28aeb33 gave `SIGNOFF PASS grillet`, and every project check of
-`make signoff` passed on the same layout (runs/signoff.rst). The release run from a clean
-checkout is recorded in runs/release-1.0.rst and under Release 1.0 below.
+layout of commit 28aeb33 gave `SIGNOFF PASS grillet`, every project check of
+`make signoff` passed on the same layout (runs/signoff.rst), and the release run from
+clean checkouts of commit 9ee7230 passed the release bars (Release 1.0 below).
 
 ## Targets and results
 
@@ -65,6 +65,15 @@ moves (runs/clock-tree.rst).
 Open, and not a target: four mutant survivors (15, 18, 90, 110) are argued and not proved;
 the IR figure assumes ideal sources on the block's TopMetal1 pins; the SRAMs' BIST ports are
 tied off and the memories are not covered by scan (doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is commit 9ee7230. From clean checkouts of it, `make signoff` gave
+`SIGNOFF PASS grillet: 30 passed` with every project check passing, `make handoff` wrote and
+checked every view, and `signoff run signoff/grillet.toml --release` gave
+`SIGNOFF PASS grillet: 30 passed`. Nothing was open. The release run leaves out the kit's
+extra DRC rules above 10,000 cells; the whole run ran them and passed. See
+runs/release-1.0.rst for what ran and the main figures.
 
 ## Layout of the repository
 
