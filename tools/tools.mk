@@ -21,11 +21,11 @@ SYNTH_SKY130_SCRIPT := tools/gatesyn/grillet_sky130.tcl
 SYNTH_IHP_SCRIPTS := $(SYNTH_IHP_SCRIPT) tools/gatesyn/common.tcl
 SYNTH_SKY130_SCRIPTS := $(SYNTH_SKY130_SCRIPT) tools/gatesyn/common.tcl
 
-# $(call synthesize,SCRIPT,FILELIST,SDC,OUT,LANES)
+# $(call synthesize,SCRIPT,FILELIST,SDC FILES,OUT,LANES)
 define synthesize
 	@mkdir -p $(4)
 	@echo "synthesis: $(1) LANES=$(5) into $(4)"
-	@$(PINNED) $(GATESYN) $(1) FILELIST=$(2) SDC=$(3) OUT=$(4) LANES=$(5) THREADS=$(THREADS) \
+	@$(PINNED) $(GATESYN) $(1) FILELIST=$(2) 'SDC=$(3)' OUT=$(4) LANES=$(5) THREADS=$(THREADS) GATE_BITS=$(GATE_BITS) \
 		> $(4)/synth.log 2>&1 || { tail -n 20 $(4)/synth.log; exit 1; }
 	@grep -E '^(ERROR|Warning)|FLOW-04[0-6]' $(4)/synth.log || true
 endef

@@ -2,7 +2,7 @@ foreach word $argv {
     if {![regexp {^([A-Z_]+)=(.*)$} $word -> key value]} { error "expected KEY=VALUE, got '$word'" }
     set option($key) $value
 }
-foreach key {FILELIST SDC OUT LANES THREADS} {
+foreach key {FILELIST SDC OUT LANES THREADS GATE_BITS} {
     if {![info exists option($key)]} { error "missing $key=VALUE" }
 }
 set out $option(OUT)

@@ -14,8 +14,8 @@ foreach macro $macros {
 }
 
 # cells
-# The RTL instantiates its clock gates, so no latch or clock-gate cell is left to inference.
-set_dont_use -quiet {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Register banks get the scan clock gate of the unit gates, so that scan can open every gate.
+set_dont_use -quiet {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # registers
@@ -40,12 +40,20 @@ foreach cell [get_cells -hierarchical *] {
 if {![llength $gates]} { error "the RTL instantiates no sg13g2_slgcp_1" }
 set_dont_touch $gates
 
-# constraints of the main mode
+# constraints of the main mode, then the synthesis view of resets and test inputs
 set ::SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff $option(SDC)
+foreach sdc $option(SDC) {
+    read_sdc -read_dir /opt/signoff $sdc
+}
+
+# register bank clock gates
+# A gate of 30.8 um2 replaces the hold multiplexers of its bank (10.8 um2 a bit), and draws
+# about the clock power of one register, so banks of four bits and more get one.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $option(GATE_BITS)
 
 file mkdir $out
 synthesize -stages $out/stages
+write_hints $out/hints
 write_netlist $out/grillet.v
 write_register_record $out/registers.tsv
 write_reports $out $option(LANES) $macros {clk_core clk_reg}

@@ -17,7 +17,7 @@ foreach macro $macros {
 # cells
 # The reference is never laid out, so synthesis builds the buffer trees that layout would.
 set_layout_estimate -figures {pin_trees 8 hand_over 0}
-set_dont_use -quiet {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*}
+set_dont_use -quiet {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
 # registers
@@ -40,7 +40,12 @@ foreach cell [get_cells -hierarchical *] {
 if {![llength $gates]} { error "the RTL instantiates no sky130_fd_sc_hd__sdlclkp" }
 set_dont_touch $gates
 
-read_sdc $option(SDC)
+foreach sdc $option(SDC) {
+    read_sdc $sdc
+}
+
+# register bank clock gates, as on the IHP netlist
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1 -min_bits $option(GATE_BITS)
 
 file mkdir $out
 synthesize
