@@ -9,6 +9,10 @@ IHP_FILES := rtl/files_ihp.f
 SKY130_FILES := rtl/files_sky130.f
 IHP_SDC := constraints/grillet.sdc
 REF_SDC := constraints/sky130/grillet_ref.sdc
+SYNTH_VIEW_SDC := constraints/synthesis.sdc
+
+# fewest register bits behind one inferred clock gate
+GATE_BITS ?= 4
 
 SYNTH_DIR ?= build/grillet/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/grillet.v
@@ -40,26 +44,26 @@ endef
 # IHP synthesis
 synth: $(SYNTH_NETLIST)
 
-SYNTH_INPUTS = $(IHP_FILES) $(call listed,$(IHP_FILES)) $(HEADERS) $(IHP_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk
+SYNTH_INPUTS = $(IHP_FILES) $(call listed,$(IHP_FILES)) $(HEADERS) $(IHP_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) $(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@rm -rf $(SYNTH_DIR)/stages
-	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(IHP_FILES),$(IHP_SDC),$(SYNTH_DIR),$(LANES))
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(IHP_FILES),$(IHP_SDC) $(SYNTH_VIEW_SDC),$(SYNTH_DIR),$(LANES))
 	@cat $(SYNTH_DIR)/counts.txt
 
 # sky130 reference
 ref: $(REF_NETLIST)
 
-REF_INPUTS = $(SKY130_FILES) $(call listed,$(SKY130_FILES)) $(HEADERS) $(REF_SDC) $(SYNTH_SKY130_SCRIPTS) tools/tools.mk
+REF_INPUTS = $(SKY130_FILES) $(call listed,$(SKY130_FILES)) $(HEADERS) $(REF_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_SKY130_SCRIPTS) tools/tools.mk
 
 $(REF_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(REF_INPUTS),LANES=$(LANES) $(TOOL_VERSIONS))
+	$(call stamp,$(REF_INPUTS),LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
 
 $(REF_NETLIST): $(REF_DIR)/inputs.sha256
-	$(call synthesize,$(SYNTH_SKY130_SCRIPT),$(SKY130_FILES),$(REF_SDC),$(REF_DIR),$(LANES))
+	$(call synthesize,$(SYNTH_SKY130_SCRIPT),$(SKY130_FILES),$(REF_SDC) $(SYNTH_VIEW_SDC),$(REF_DIR),$(LANES))
 	@cat $(REF_DIR)/counts.txt
 
 # equivalence of the last netlist with the RTL
@@ -71,11 +75,25 @@ $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) FORCE
 	$(call stamp,$(EQ_INPUTS),LANES=$(LANES) NETLIST=$(EQ_NETLIST) $(TOOL_VERSIONS))
 
 $(EQ_DIR)/verdict.txt: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST) $(SYNTH_NETLIST)
-	$(call equivalence,$(EQ_DIR),$(IHP_FILES),$(LANES),$(EQ_NETLIST),$(SYNTH_DIR)/stages)
+	$(call equivalence,$(EQ_DIR),$(IHP_FILES),$(LANES),$(EQ_NETLIST),$(SYNTH_DIR)/hints)
 	@grep -h Verdict $(EQ_DIR)/run.log > $@
 
+# equivalence of the final netlist, routed and through the ECO stage, with the RTL
+EQ_FINAL_DIR := build/eq-final
+EQ_FINAL_NETLIST = $(FINAL_NETLIST)
+
+.PHONY: eq-final
+eq-final: $(EQ_FINAL_DIR)/verdict.txt
+
+$(EQ_FINAL_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(filter-out $(EQ_NETLIST),$(EQ_INPUTS)) $(EQ_FINAL_NETLIST),LANES=$(LANES) NETLIST=$(EQ_FINAL_NETLIST) $(TOOL_VERSIONS))
+
+$(EQ_FINAL_DIR)/verdict.txt: $(EQ_FINAL_DIR)/inputs.sha256 $(EQ_FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(call equivalence,$(EQ_FINAL_DIR),$(IHP_FILES),$(LANES),$(EQ_FINAL_NETLIST),$(SYNTH_DIR)/hints)
+	@grep -h Verdict $(EQ_FINAL_DIR)/run.log > $@
+
 clean::
-	rm -rf build/grillet/synth build/synth build/ref build/eq
+	rm -rf build/grillet/synth build/synth build/ref build/eq $(EQ_FINAL_DIR)
 
 FORCE:
 
@@ -249,9 +267,51 @@ clean::
 signoff: final $(REF_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eq-final || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree check-clock-tree-case || status=1; \
 	$(MAKE) --no-print-directory check-mutants faults-mutants || status=1; \
 	exit $$status
+
+# power by group and unit, from sign-off's activity and typical parasitics on the final layout
+POWER_SIGNOFF_DIR ?= build/signoff/grillet
+POWER_DIR ?= build/checks/power
+POWER_CASE_DIR := $(POWER_DIR)/cases
+POWER_SPEF := $(POWER_SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+POWER_ACTIVITY := $(POWER_SIGNOFF_DIR)/activity/activity.tcl
+
+# $(call power_breakdown,ACTIVITY,OUT)
+power_breakdown = POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_OUT=$(2) \
+  taskset -c $(CPUS) openroad -no_splash -exit scripts/power_breakdown.tcl
+
+.PHONY: power-breakdown power-breakdown-case
+power-breakdown: scripts/power_breakdown.tcl
+	@for file in $(FINAL_DEF) $(POWER_SPEF) $(POWER_ACTIVITY); do \
+	  test -s $$file || { echo "power-breakdown: $$file is missing or empty"; exit 1; }; done
+	@mkdir -p $(POWER_DIR)
+	$(call power_breakdown,$(POWER_ACTIVITY),$(POWER_DIR)) > $(POWER_DIR)/power.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
+	@cat $(POWER_DIR)/summary.txt
+
+# an empty activity file and one with a garbled line must both fail with the lines of the .expect file
+power-breakdown-case: scripts/power_breakdown.tcl tests/cases/bad_activity.expect
+	@mkdir -p $(POWER_CASE_DIR)
+	@: > $(POWER_CASE_DIR)/empty.tcl
+	@printf '%s\n' 'set "::so::activity(clk_core)" {2.30415e+08 0.499998}' \
+	  'set "::so::activity(clk_reg)" {9.60145e+07 0.499996}' \
+	  'set "::so::activity(reg_we)" {1991.73}' > $(POWER_CASE_DIR)/garbled.tcl
+	@: > $(POWER_CASE_DIR)/bad_activity.log
+	@for case in empty garbled; do \
+	  $(call power_breakdown,$(POWER_CASE_DIR)/$$case.tcl,$(POWER_CASE_DIR)/$$case) \
+	    > $(POWER_CASE_DIR)/$$case.log 2>&1; status=$$?; \
+	  tee -a $(POWER_CASE_DIR)/bad_activity.log < $(POWER_CASE_DIR)/$$case.log; \
+	  test $$status -eq 1 || { echo "bad_activity: exit $$status on the $$case case, expected 1"; exit 1; }; \
+	done; \
+	while read -r line; do grep -qF -- "$$line" $(POWER_CASE_DIR)/bad_activity.log || \
+	  { echo "bad_activity: no '$$line' on the bad cases"; exit 1; }; done < tests/cases/bad_activity.expect; \
+	echo "bad_activity: the bad cases fail as expected"
+
+clean::
+	rm -rf $(POWER_DIR)

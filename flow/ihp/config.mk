@@ -53,6 +53,11 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_place.tcl
 # clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/memory_clock_detach.tcl
 export CTS_CLUSTER_SIZE = 8
+# The tree builder and the repair after it spend skew on purpose unless a
+# limit is set, which took the register arrivals 0.39 ns apart at the slow
+# corner once the bank clock gates were in. A limit of 0 asks for none and
+# keeps the tree through repair.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_finish.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
