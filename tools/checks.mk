@@ -154,6 +154,9 @@ faults-scan:
 	@$(FAULT_NETLIST) scan-enable-off $(SCAN_NETLIST) $(FAULT_DIR)/scan-enable/grillet.v \
 	  --models $(IHP_STDCELL_MODEL) --chain 3 --position 400
 	$(call expect_failure,scan-enable,check-scan NETLIST=$(FAULT_DIR)/scan-enable/grillet.v)
+	@mkdir -p $(FAULT_DIR)/gate-test
+	@$(FAULT_NETLIST) gate-test-low $(SCAN_NETLIST) $(FAULT_DIR)/gate-test/grillet.v --models $(IHP_STDCELL_MODEL)
+	$(call expect_failure,gate-test,check-scan NETLIST=$(FAULT_DIR)/gate-test/grillet.v)
 
 faults-port:
 	@$(call need,faults-port,$(PORT_NETLIST))
