@@ -268,6 +268,7 @@ signoff: final $(REF_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eq-final || status=1; \
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-case || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \

@@ -68,6 +68,27 @@ def group_of(start, end, clocks, ports):
     return start_clock
 
 
+# port interfaces: name, side of the path that holds the port, name patterns
+INTERFACES = [
+    ("sample stream in", "start", ("smp_valid", "smp_data", "smp_last")),
+    ("smp_ready out", "end", ("smp_ready",)),
+    ("report stream out", "end", ("rpt_valid", "rpt_data", "rpt_first", "rpt_last")),
+    ("rpt_ready in", "start", ("rpt_ready",)),
+    ("register port in", "start", ("reg_req", "reg_we", "reg_addr", "reg_wdata")),
+    ("register port out", "end", ("reg_ack", "reg_rdata")),
+    ("scan in", "start", ("scan_in",)),
+    ("scan out", "end", ("scan_out",)),
+]
+
+
+def interface_of(start, end):
+    for name, side, patterns in INTERFACES:
+        pin = start if side == "start" else end
+        if "/" not in pin and pin.split("[", 1)[0] in patterns:
+            return name
+    return None
+
+
 def table(rows, header):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -93,6 +114,7 @@ def main():
             f"{arguments.run or arguments.out}. Slack in ns. Each table holds the five worst "
             f"paths of one mode, corner and kind of check.", ""]
     groups = {}
+    interfaces = {}
     for path in tables:
         mode, corner = path.parent.parent.name, path.parent.name
         slacks, clocks, ports = read_table(path)
@@ -111,11 +133,26 @@ def main():
                 key = (group_of(start, end, clocks, ports), check)
                 if key not in groups or value < groups[key][0]:
                     groups[key] = (value, mode, corner)
+                name = interface_of(start, end)
+                if name:
+                    key = (name, mode, kind)
+                    if key not in interfaces or value < interfaces[key][0]:
+                        interfaces[key] = (value, corner, start if "/" not in start else end)
     text += ["Worst slack by clock", "--------------------", ""]
     rows = [[group, kind, f"{value:+.3f}", f"{mode}, {corner}"]
             for (group, kind), (value, mode, corner) in sorted(groups.items())]
     text += table(rows, ["Clocks", "Check", "Slack", "Mode, corner"])
-    text += ["", "Recovery and removal are the checks of the asynchronous resets."]
+    text += ["", "Recovery and removal are the checks of the asynchronous resets.", ""]
+    text += ["Worst slack by interface", "------------------------", ""]
+    rows = []
+    for name, _, _ in INTERFACES:
+        for mode in sorted({key[1] for key in interfaces}):
+            cells = []
+            for kind in ("setup", "hold"):
+                found = interfaces.get((name, mode, kind))
+                cells.append(f"{found[0]:+.3f} ({found[1]}, ``{found[2]}``)" if found else "no path")
+            rows.append([name, mode] + cells)
+    text += table(rows, ["Interface", "Mode", "Setup", "Hold"])
     print("\n".join(text))
 
 

@@ -44,7 +44,7 @@ def pin_text(text, name, pin):
 
 def main():
     parser = argparse.ArgumentParser(description="writes a netlist with one planted fault")
-    parser.add_argument("fault", choices=["unreset", "scan-enable-off", "scan-cut", "swap"])
+    parser.add_argument("fault", choices=["unreset", "scan-enable-off", "scan-cut", "gate-test-low", "swap"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--models", action="append", required=True)
@@ -77,6 +77,15 @@ def main():
             else:
                 text = rewire(text, flop, {"SCD": "1'b0"})
                 summary = f"chain {args.chain} is cut ahead of {flop}, flop {args.position}"
+
+        elif args.fault == "gate-test-low":
+            # every clock gate that synthesis inferred takes its test enable from a low tie again
+            gates = re.findall(r"^\s*sg13g2_slgcp_\d+\s+(\\clockgate\S+|clockgate\S+)\s*\(", text, re.M)
+            if not gates:
+                raise Failure("no inferred clock gate")
+            for gate in gates:
+                text = rewire(text, gate.lstrip("\\"), {"SCE": "1'b0"})
+            summary = f"{len(gates)} inferred clock gates have their test enable tied low"
 
         else:
             if len(args.port) != 2:
