@@ -164,6 +164,42 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.896
      - `release-1.0.rst`_
+   * - syn-gate-1
+     - synthesis with bank gating, mode constraints only: 19 bits gated
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 0.742
+     - `clock-gating.rst`_
+   * - gate-1
+     - routed, 925 bank gates (82de1b5 and the scan swap); skew 0.392/0.190 ns over budget
+     - +1.294
+     - 0.000
+     - +0.125
+     - 0
+     - 0 (router)
+     - not read
+     - `clock-gating.rst`_
+   * - skew-1
+     - routed, tree with -max_skew 0.08; skew 0.419/0.294 ns
+     - +0.885 (flow)
+     - 0.000
+     - +0.089 (flow)
+     - 0
+     - not read
+     - not read
+     - `clock-gating.rst`_
+   * - whole-4
+     - whole sign-off, gated layout (e16d781, skew-2), SIGNOFF PASS, 18.95 mW
+     - +0.620
+     - 0.000
+     - +0.134
+     - 0
+     - 0 (drc pass)
+     - 0.843
+     - `signoff.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -174,3 +210,5 @@ without the ten macros (1.393 mm2).
 .. _clock-tree.rst: clock-tree.rst
 .. _release-1.0.rst: release-1.0.rst
 .. _worst-paths.rst: worst-paths.rst
+.. _clock-gating.rst: clock-gating.rst
+.. _power-breakdown.rst: power-breakdown.rst

@@ -60,21 +60,21 @@ the SRAMs), and otherwise to "shared". A hold multiplexer goes to its register's
 Synthesis renamed every combinational cell, so all of the other combinational logic is
 left in "top".
 
-===============  =======  ===========  ===========  ====  ======  =====  =====
-Unit             Clock    Reg. clock   Reg. data    Hold  Other   SRAM   Total
-===============  =======  ===========  ===========  ====  ======  =====  =====
-u_fb             1.371    2.640        0.324        0.019         1.224  5.577
-top                                                       4.618          4.618
-u_cube           1.457    2.770        0.057        0.003         0.095  4.383
-u_mix            0.233    0.931        1.044        0.056                2.264
-u_chip           0.410    0.759        0.105        0.007         0.345  1.626
-u_integrator     0.197    0.747        0.539        0.036                1.518
-u_despread       0.228    0.713        0.297        0.022                1.261
-shared           1.186                                                   1.186
-u_align          0.151    0.634        0.265        0.023                1.072
-u_cancel         0.119    0.330        0.252        0.016                0.718
-eight others     0.338    1.237        0.028        0.001                1.604
-===============  =======  ===========  ===========  ====  ======  =====  =====
+============  =====  ==========  =========  =====  =====  =====  =====
+Unit          Clock  Reg. clock  Reg. data  Hold   Other  SRAM   Total
+============  =====  ==========  =========  =====  =====  =====  =====
+u_fb          1.371  2.640       0.324      0.019         1.224  5.577
+top                                                4.618         4.618
+u_cube        1.457  2.770       0.057      0.003         0.095  4.383
+u_mix         0.233  0.931       1.044      0.056                2.264
+u_chip        0.410  0.759       0.105      0.007         0.345  1.626
+u_integrator  0.197  0.747       0.539      0.036                1.518
+u_despread    0.228  0.713       0.297      0.022                1.261
+shared        1.186                                              1.186
+u_align       0.151  0.634       0.265      0.023                1.072
+u_cancel      0.119  0.330       0.252      0.016                0.718
+eight others  0.338  1.237       0.028      0.001                1.604
+============  =====  ==========  =========  =====  =====  =====  =====
 
 Power in mW. The clock column holds all four clock network groups. The eight others are
 u_ctrl, u_regs, u_front, u_fill, u_peak, u_report, u_core_reset and u_reg_reset.
@@ -123,3 +123,36 @@ for a clock edge without a Q change, and the clock net's switching power is shar
 proportion to pin capacitance. Only the flip-flops' own clock pins are split this way.
 The SRAM clock pins' share stays with the SRAM clock tree. The breakdown uses one
 activity file, from one bench run, and the typical corner only.
+
+Release 1.1 candidate
+---------------------
+
+The same breakdown on the gated layout of commit e16d781, with the activity and typical
+parasitics of whole-4 (``make power-breakdown``; 185,008 of 185,008 connected leaf pins
+annotated). Its total is 18.824 mW against sign-off's 18.946 mW (0.6% under, for the
+same SRAM view difference as above).
+
+===============================  ===========  ===========
+Group                            1.0 (mW)     gated (mW)
+===============================  ===========  ===========
+register clock pins              10.760       4.181
+clock network, register tree     4.645        3.667
+other combinational logic        4.618        4.006
+register data side               2.911        3.008
+SRAM macros                      1.664        1.664
+clock network, SRAM clock tree   0.928        0.992
+hold multiplexers                0.184        0.003
+clock network, delay chain       0.098        0.192
+clock network, clock gates       0.019        1.112
+total                            25.826       18.824
+===============================  ===========  ===========
+
+The register clock pins fell by 6.58 mW and the register tree by 0.98 mW, since the leaf
+nets behind a closed gate stop too. The 933 gates take back 1.09 mW. The hold
+multiplexer rule now finds 607 cells on 600 registers, the banks under four bits and the
+registers without an enable. The delay chain grew from five to nine buffers
+(``clock-gating.rst``). By unit, u_fb fell from 5.58 to 3.01 mW and u_cube from 4.38 to
+1.67 mW, where the wrapper registers hold for most cycles. u_mix rose from 2.26 to
+2.59 mW, since its registers load nearly every cycle of a pass and its gates add their
+own clock power. The SRAM clock tree (5.3%) and the delay chain (1.0%) remain; neither was
+changed.

@@ -132,3 +132,45 @@ DRC, LVS            pass, pass       pass, pass
 
 Mutant 90 survived in the control draw this time, where whole-1 had set it aside; it is
 listed with its argument in tb/README.rst. The worst paths are in ``worst-paths.rst``.
+
+whole-4
+-------
+
+``signoff run signoff/grillet.toml --record`` on the gated layout (commit e16d781: 925 bank
+clock gates with their test enables on ``scan_en``, and the tree built with no skew on
+purpose; ``clock-gating.rst``). It gave::
+
+    SIGNOFF PASS grillet: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC passed in 3,668 s with the kit's extra rules, LVS in 1,273 s. The ``rtl`` check notes
+that 611 of 20,755 compare points rest on 20,000 random cycles (u_cancel.high_i and more),
+so it is not a full proof; ``make eq-final`` proved the same final netlist equal to the RTL
+(EQUIVALENT, with the gating hints). The project's own checks on this layout passed: the
+four-state reset check on the synthesized and final netlists, the scan shift through all
+eight chains (833 or 834 flops, and 87 on clk_reg) with the 925 inferred gates opened by
+``scan_en``, and its new bad case with their test enables tied low (7 chains fail), the port
+equivalence against the gated sky130 reference (134 beats identical, 52,571 cycles each),
+the one-source check, the SRAM clock advance (worst 1.163 ns slow, 0.508 ns fast), the clock
+tree report (0.244 ns slow, 0.126 ns fast) and the survivor proofs, each with its bad case.
+
+=================  ================  ======================
+Figure             whole-3 (1.0)     whole-4
+=================  ================  ======================
+setup slack        +0.916 ns         +0.620 ns (func, slow)
+hold slack         +0.134 ns         +0.134 ns (fast)
+clock skew         0.248 ns          0.242 ns
+port skew          0.058 ns          0.092 ns
+power              25.9 mW           18.9 mW
+IR drop            0.098% (1.17 mV)  0.065% (0.78 mV)
+synthesized cells  54,494            43,808
+placed cells       62,416            52,744
+cell area          0.896 mm2         0.843 mm2
+utilization        60.0%             58.6%
+wire length        4.18 m            3.84 m
+mutants            27/30, 17/20      27/30, 18/20
+coverage           98.5%, 97.2%      98.5%, 97.2%
+DRC, LVS           pass, pass        pass, pass
+=================  ================  ======================
+
+The survivors are 3, 15 and 18 over all modules and 109 and 110 in control logic; mutant 90
+was caught this time. The worst paths are in ``worst-paths.rst``.

@@ -47,7 +47,7 @@ def clock_of(pin, clocks, ports):
     names = clocks.get(instance_of(pin))
     if not names and instance_of(pin).endswith("u_macro"):
         return "memory"
-    if not names and instance_of(pin).endswith("_gate.u_cell"):
+    if not names and (instance_of(pin).endswith("_gate.u_cell") or instance_of(pin).startswith("clockgate$")):
         return "clock gate"
     if not names:
         return "unclocked"
