@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who took no part in it and
 the requirements and the plan. Each row gives the failing case that was shown, its
 severity, the fix now in the plan or the interface specification, and the bench run
 (``+test=NAME``) or flow run that covers it. R1 to R15 come from the first review. C1 to C4
-come from a second review of the plan.
+come from a second review of the plan. G1 to G3 are faults that the register bank clock
+gating of release 1.1 showed in its own runs, each with the case that failed; no separate
+review by outside reviewers was held for that change.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +145,24 @@ come from a second review of the plan.
      - After an early ``smp_last`` the next beat starts a window. Only a reset or a missing
        ``smp_last`` makes the fill search for a boundary.
      - ``framing``
+   * - G1
+     - Synthesis ties the test enable of every gate that it infers low, so in shift a bank
+       whose functional enable is low holds its flops, and 7 of the 8 chains shift wrong.
+     - serious
+     - The scan swap moves the test enable of every inferred gate onto ``scan_en``.
+     - ``make check-scan`` on the final netlist, and its fault case with the test enables
+       tied low (``gate-test``)
+   * - G2
+     - With the bank gates in, the tree builder and the repair after it spent skew on
+       purpose, and the clk_core registers spread over 0.392 ns slow and 0.190 ns fast,
+       over the 0.30 and 0.15 ns budget.
+     - serious
+     - The tree is built with no skew on purpose and kept through repair.
+     - ``make check-clock-tree`` (0.244 and 0.126 ns), runs/clock-gating.rst
+   * - G3
+     - A gate enable from a port or a register meets the gate at the gate's clock, which is
+       earlier than its flops' clock, so a late enable could clip a clock pulse.
+     - minor
+     - None needed: the clock gating checks are timed at the gate's own clock arrival.
+     - sign-off ``slack`` (worst gating setup +1.141 ns, hold +0.160 ns),
+       runs/worst-paths.rst
