@@ -9,8 +9,8 @@ reference netlist of the port. This page gives what a chip needs to place, conne
 power and test the block.
 
 Each figure names the run that produced it (see the run table, Runs). Pin positions and
-layout figures are those of the closed layout of commit 28aeb33, which the whole sign-off
-run whole-3 checked.
+layout figures are those of the layout of commit e16d781, with register bank clock
+gating, which the whole sign-off run whole-4 checked.
 
 Block views
 -----------
@@ -77,10 +77,11 @@ timing session on the hand-off netlist and SPEF.
 The timing models hold the paths from and to the ports. The register port crossings
 and their exceptions lie inside the block and do not appear in them.
 
-The sky130 reference has 28,408 cells, 18 SRAMs and 0.351 mm2 of standard cells at the
-typical corner, for a 13.02 ns (76.8 MHz) core clock (``make ref`` at commit 28aeb33). It has no layout, so every figure on it is an estimate from synthesis.
-Its port behaviour equals that of the routed IHP netlist, with 134 report beats identical
-over 52,571 cycles (the port check of whole-3).
+The sky130 reference has 27,604 cells, 18 SRAMs and 0.309 mm2 of standard cells at the
+typical corner, for a 13.02 ns (76.8 MHz) core clock (``make ref`` at commit e16d781). It
+has no layout, so every figure on it is an estimate from synthesis. Its port behaviour
+equals that of the routed IHP netlist, with 134 report beats identical over 52,571 cycles
+(the port check of whole-4).
 
 Ports
 -----
@@ -115,7 +116,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 998.34
+     - 1,053.78
      - .
      - period 8.68
      - period 40
@@ -133,7 +134,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,009.26
+     - 1,010.10
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -142,7 +143,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 997.50
+     - 1,011.78
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -151,7 +152,7 @@ from the LEF.
      - 64
      - west
      - Metal3
-     - 1,045.38 to 1,110.06
+     - 997.50 to 1,052.94
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -160,7 +161,7 @@ from the LEF.
      - 1
      - west
      - Metal3
-     - 1,048.74
+     - 1,006.74
      - clk_core
      - 3.5, 0.0
      - 3.5, 0.0
@@ -169,7 +170,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 361.62
+     - 350.70
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -178,7 +179,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 338.94
+     - 349.02
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -187,7 +188,7 @@ from the LEF.
      - 64
      - east
      - Metal3
-     - 223.02 to 337.26
+     - 293.58 to 346.50
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -196,7 +197,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 338.10
+     - 347.34
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -205,7 +206,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 340.62
+     - 348.18
      - clk_core
      - 3.9, 0.0
      - 3.9, 0.0
@@ -214,7 +215,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 341.46
+     - 263.34
      - .
      - period 20.83
      - period 40
@@ -223,7 +224,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 339.78
+     - 349.86
      - async
      - bound 8.68, no hold
      - bound 8.68, no hold
@@ -232,7 +233,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 250.74
+     - 265.02
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -241,7 +242,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 319.62
+     - 292.74
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -250,7 +251,7 @@ from the LEF.
      - 16
      - east
      - Metal3
-     - 259.98 to 348.18
+     - 223.86 to 236.46
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -259,7 +260,7 @@ from the LEF.
      - 32
      - east
      - Metal3
-     - 270.06 to 380.10
+     - 265.86 to 291.90
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -268,7 +269,7 @@ from the LEF.
      - 1
      - east
      - Metal3
-     - 248.22
+     - 223.02
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -277,7 +278,7 @@ from the LEF.
      - 32
      - east
      - Metal3
-     - 229.74 to 279.30
+     - 237.30 to 264.18
      - clk_reg
      - 10.4, 0.0
      - 10.4, 0.0
@@ -286,7 +287,7 @@ from the LEF.
      - 1
      - south
      - Metal2
-     - 864.48
+     - 862.56
      - .
      - held at 0
      - held at 1
@@ -304,7 +305,7 @@ from the LEF.
      - 7
      - south
      - Metal2
-     - 814.56 to 874.08
+     - 814.56 to 875.04
      - clk_core
      - 3.5, 0.0
      - 8.0, 0.0
@@ -313,7 +314,7 @@ from the LEF.
      - 1
      - south
      - Metal2
-     - 872.16
+     - 870.24
      - clk_reg
      - 3.5, 0.0
      - 8.0, 0.0
@@ -322,7 +323,7 @@ from the LEF.
      - 7
      - south
      - Metal2
-     - 815.52 to 875.04
+     - 816.48 to 869.28
      - clk_core
      - 3.5, 0.0
      - 8.0, 0.0
@@ -331,7 +332,7 @@ from the LEF.
      - 1
      - south
      - Metal2
-     - 870.24
+     - 864.48
      - clk_reg
      - 3.5, 0.0
      - 8.0, 0.0
@@ -379,19 +380,19 @@ Clocks and resets
      - 8.68 ns (115.2 MHz)
      - 40 ns
      - 0.26 ns
-     - 2.65, 1.69, 1.15 ns
+     - 2.71, 1.74, 1.19 ns
    * - clk_reg
      - ``clk_reg``
      - 20.83 ns (48 MHz)
      - 40 ns
      - 0.62 ns
-     - 0.56, 0.35, 0.24 ns
+     - 0.60, 0.37, 0.24 ns
 
-Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.248 ns and
-the port skew of 0.058 ns are from whole-3. The clk_core tree is long because the twelve
+Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.242 ns and
+the port skew of 0.092 ns are from whole-4. The clk_core tree is long because the twelve
 SRAM clock pins have a tree of their own from the port and the register tree is delayed
-behind it, so that the SRAMs see their clock ahead of the registers (at least 1.085 ns at
-slow and 0.473 ns at fast, the advance check of whole-3). The chip sees this only as
+behind it, so that the SRAMs see their clock ahead of the registers (at least 1.163 ns at
+slow and 0.508 ns at fast, the advance check of whole-4). The chip sees this only as
 the block's clock arrival, which the timing models carry.
 
 The two clocks are asynchronous and can come from unrelated sources. No port path runs
@@ -432,7 +433,7 @@ each crossing is synchronized or qualified:
 
 Each register port crossing is bounded to one core period (8.68 ns) in place of a check
 between two unrelated clocks and has no hold check. Sign-off's crossing check passed 7 of
-7 in whole-3.
+7 in whole-4.
 
 Both resets are active low. Each is asserted asynchronously and released inside the
 block through two flops on its own clock, and each must be held low for at least
@@ -461,6 +462,98 @@ specification (Resets and modes) gives:
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both reset
 pins reach every flop directly.
 
+Clock gating
+------------
+
+The clk_core registers are gated on two levels. The RTL has eight unit clock gates
+(``u_fill_gate`` to ``u_config_gate``, each ``.u_cell``), and synthesis adds a register
+bank gate for every bank of four or more register bits that share a load enable. A bank
+gate takes the place of its bank's hold multiplexers, while banks of fewer than four bits
+keep their hold multiplexer. A bank gate can sit below a unit gate. Every gate is the
+kit's integrated clock gate with a test enable (``sg13g2_slgcp_1`` on IHP,
+``sky130_fd_sc_hd__sdlclkp_1`` on sky130), and the bank gates are named ``clockgate$_1``
+to ``clockgate$_925`` in the IHP netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nearest gate on the register's clock
+     - Gates
+     - Registers
+   * - bank gate driving 6 registers
+     - 758
+     - 4,548
+   * - bank gate driving 5 registers
+     - 141
+     - 705
+   * - bank gate driving 4 registers
+     - 26
+     - 104
+   * - unit gate only
+     - 8
+     - 295
+   * - none, clk_core
+     - .
+     - 183
+   * - none, clk_reg
+     - .
+     - 87
+   * - total
+     - 933
+     - 5,922
+
+The bank gates thus cover 5,357 register bits, and 565 registers are on no bank gate. The
+sky130 reference gates the same bits with gates of its own (see Memory and clock cell
+map).
+
+The test enable (``SCE``) of every gate is driven by ``scan_en``. Synthesis ties the test
+enables of the bank gates low, and the layout moves them onto ``scan_en`` when it swaps in
+the scan flops, so every gate of the routed netlist is on ``scan_en``. In shift mode
+``scan_en`` is 1 and every gate passes the clock. In func mode ``scan_en`` is 0 and each
+gate follows its enable.
+
+The clk_core port drives the SRAM clock tree directly and the register tree through a
+delay chain of nine ``sg13g2_buf_16`` (``memory_clock_delay_0_buffer`` to
+``memory_clock_delay_8_buffer``), which gives the SRAM clock advance of Clocks and
+resets. The gates sit inside the register tree. The tree is built with no useful skew, so
+a gated branch ends in the same window as the ungated registers. The clock tree report
+(``make check-clock-tree``) lists the branch of every gate and checks the skew over all
+clk_core registers against 0.30 ns at slow and 0.15 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register tree of clk_core
+     - Slow
+     - Fast
+   * - skew over all registers
+     - 0.244 ns
+     - 0.126 ns
+   * - widest spread behind one bank gate
+     - 0.066 ns
+     - 0.030 ns
+   * - widest spread behind one unit gate
+     - 0.206 ns
+     - 0.068 ns
+   * - mean insertion delay
+     - 2.72 ns
+     - 1.19 ns
+
+The report extracts the layout on its own, so its insertion delay is not exactly the mean
+arrival that sign-off gives in Clocks and resets. The port budgets are counted from
+sign-off's figure.
+
+A gate's enable is timed against the gate's own clock arrival, which is earlier than that
+of the registers behind it, so a path into an enable has less time than a path into one of
+those registers. In whole-4 the worst enable setup is +1.141 ns from ``smp_valid`` into
+``clockgate$_289`` (func, slow), which is also the worst setup path from any input port,
+and +1.190 ns from a register. The worst enable hold is +0.160 ns from ``rpt_ready`` into
+``clockgate$_684`` (func, fast).
+
+In the workload of Supplies and grid the block draws 18.95 mW in whole-4, against
+25.87 mW for release 1.0, which had the unit gates only. The 933 gates themselves draw
+1.11 mW (Power breakdown of release 1.0, Release 1.1 candidate).
+
 Supplies and grid
 -----------------
 
@@ -482,14 +575,14 @@ cross every strap and can join them through TopVia2.
      - Value
      - Run
    * - static IR drop, VDD
-     - 0.074% of the supply (0.88 mV), limit 3%
-     - whole-3
+     - 0.058% of the supply (0.70 mV), limit 3%
+     - whole-4
    * - static IR drop, VSS
-     - 0.098% (1.17 mV), limit 3%
-     - whole-3
+     - 0.065% (0.78 mV), limit 3%
+     - whole-4
    * - power
-     - 25.9 mW at the typical corner, func mode
-     - whole-3
+     - 18.9 mW at the typical corner, func mode
+     - whole-4
 
 The IR figure treats all 49 TopMetal1 pin shapes of each rail as ideal sources, because
 the chip's bumps and grid are not known to the block. It therefore covers the drop
@@ -546,53 +639,53 @@ no chain ends on a first stage.
      - 833
      - clk_core
      - 814.56
-     - 815.52
+     - 816.48
    * - 1
      - 834
      - clk_core
-     - 816.48
+     - 815.52
      - 817.44
    * - 2
      - 833
      - clk_core
-     - 818.40
      - 875.04
+     - 869.28
    * - 3
      - 834
      - clk_core
      - 874.08
-     - 873.12
+     - 868.32
    * - 4
      - 833
      - clk_core
-     - 871.20
-     - 869.28
+     - 873.12
+     - 867.36
    * - 5
      - 834
      - clk_core
-     - 868.32
-     - 867.36
+     - 872.16
+     - 866.40
    * - 6
      - 834
      - clk_core
-     - 866.40
+     - 871.20
      - 865.44
    * - 7
      - 87
      - clk_reg
-     - 872.16
      - 870.24
+     - 864.48
 
 The chains hold 5,922 flops, and none inverts its data. A bit shifted into ``scan_in[i]``
 ahead of a rising edge appears on ``scan_out[i]`` after as many edges as the chain has
 flops. These lengths were traced in the final netlist and shifted through in simulation
-with the own checks of whole-3.
+with the own checks of whole-4.
 
 In scan shift ``scan_en`` and ``test_mode`` are high, both clock ports carry the tester's
 shift clock at 25 MHz at most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high.
-``scan_en`` drives the scan enable of every flop and the test enable of the eight unit
-clock gates, which therefore pass the clock during shift. ``test_mode`` bypasses the reset
-synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
+``scan_en`` drives the scan enable of every flop and the test enable of every clock gate,
+which therefore pass the clock during shift (see Clock gating). ``test_mode`` bypasses the
+reset synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
 (``scan_out_gate_0`` to ``scan_out_gate_7``), so that it is 0 in functional mode.
 
 Only two modes are timed, func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1).
@@ -606,9 +699,10 @@ The SRAMs' BIST ports are tied off inside the block and are not brought out to p
 The SRAMs are not covered by scan, and nothing in the block tests them. The chip's memory
 test must reach them, and with the present block the only path is functional. The
 sample stream writes the frame buffer, a survey writes the chip buffers and the cube, and
-the register port reads the cube (``CUBE_I``, ``CUBE_Q``). Note that the wrappers'
-enable and write registers are in the scan chains and the SRAM clocks are not gated, so
-the memories can be written during scan shift and their contents are lost.
+the register port reads the cube (``CUBE_I``, ``CUBE_Q``). Clock gating stops register
+clocks only, and the SRAM clocks are still not gated. Note that the wrappers' enable and
+write registers are in the scan chains, so the memories can be written during scan shift
+and their contents are lost.
 
 Memory and clock cell map
 -------------------------
@@ -645,6 +739,13 @@ netlists are flat and keep the hierarchical names as escaped identifiers.
      - ``sky130_fd_sc_hd__sdlclkp_1``
      - ``sg13g2_slgcp_1``
      - unit clock gates, pins ``CLK``, ``GATE``, ``SCE`` (on ``scan_en``), ``GCLK`` alike
+   * - ``clockgate$_N``, named by synthesis in each netlist, ``clockgate$_1`` to
+       ``clockgate$_925`` in the IHP netlist and ``clockgate$_1`` to ``clockgate$_696`` in
+       the sky130 reference
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+     - register bank clock gates, pins as the unit gates, ``SCE`` on ``scan_en`` in the
+       IHP netlist
    * - ``u_regs.u_request_sync.stage$_DFF_PP0_``, ``.q$_DFF_PP0_``
      - ``sky130_fd_sc_hd__dfrtp_1``
      - ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2``
@@ -663,7 +764,9 @@ netlists are flat and keep the hierarchical names as escaped identifiers.
      - ``sg13g2_sdfrbpq_1``
      - register port reset synchronizer, with its bypass mux
 
-The sky130 reference has no scan, so its flops are plain flops. The bypass muxes have
+The sky130 reference has no scan, so its flops are plain flops and its bank gates keep
+their test enables tied low. Its 696 bank gates cover the same 5,357 register bits as the
+925 of the IHP netlist, so the two sets do not match gate for gate. The bypass muxes have
 names given by synthesis.
 
 Every wrapper registers the core's request (enable, write, address, data, mask) in pin
