@@ -200,6 +200,15 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.843
      - `signoff.rst`_
+   * - release-1.1
+     - clean checkouts of 10d5726: make signoff, make handoff, --release; SIGNOFF PASS
+     - +0.620
+     - 0.000
+     - +0.134
+     - 0
+     - 0 (drc pass)
+     - 0.843
+     - `release-1.1.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -209,6 +218,7 @@ without the ten macros (1.393 mm2).
 .. _routed-eco.rst: routed-eco.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _release-1.0.rst: release-1.0.rst
+.. _release-1.1.rst: release-1.1.rst
 .. _worst-paths.rst: worst-paths.rst
 .. _clock-gating.rst: clock-gating.rst
 .. _power-breakdown.rst: power-breakdown.rst

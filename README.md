@@ -14,7 +14,8 @@ The block is **signed off** on its gated layout: the whole sign-off run whole-4 
 layout of commit e16d781 gave `SIGNOFF PASS grillet`, and every project check of
 `make signoff` passed on the same layout (runs/signoff.rst). Release 1.1 gates the register
 banks and draws 18.9 mW where release 1.0 drew 25.9 mW, in the same outline, floorplan and
-pins (Release 1.1 below).
+pins, and its release run from clean checkouts of commit 10d5726 passed the release bars
+(Release 1.1 below).
 
 ## Targets and results
 
@@ -87,6 +88,15 @@ same activity and parasitics (runs/power-breakdown.rst): 25.83 mW against sign-o
 pins fell most, since 5,357 register bits now stop their clocks while they hold, and the
 gates themselves draw 1.11 mW. The SRAM clock tree (5.3%) and the delay chain (1.0%) were
 left as they were (runs/clock-gating.rst).
+
+## Release 1.1
+
+Release 1.1 is commit 10d5726. From clean checkouts of it, `make signoff` gave
+`SIGNOFF PASS grillet: 30 passed` with every project check passing, the final netlist
+proved equal to the RTL and the power breakdown run, `make handoff` wrote and checked every
+view, and `signoff run signoff/grillet.toml --release` gave `SIGNOFF PASS grillet: 30 passed`
+with the record within 2% of runs/signoff.csv. Nothing was open. Both checkouts built the
+layout of whole-4. See runs/release-1.1.rst for what ran and the main figures.
 
 ## Release 1.0
 
