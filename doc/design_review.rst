@@ -7,7 +7,9 @@ severity, the fix now in the plan or the interface specification, and the bench 
 (``+test=NAME``) or flow run that covers it. R1 to R15 come from the first review. C1 to C4
 come from a second review of the plan. G1 to G3 are faults that the register bank clock
 gating of release 1.1 showed in its own runs, each with the case that failed; no separate
-review by outside reviewers was held for that change.
+review by outside reviewers was held for that change. S1 to S7 come from a review of the
+scan enable timing and the spare cells of release 1.2, held before their first run by one
+reviewer who took no part in them and had only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,57 @@ review by outside reviewers was held for that change.
      - None needed: the clock gating checks are timed at the gate's own clock arrival.
      - sign-off ``slack`` (worst gating setup +1.141 ns, hold +0.160 ns),
        runs/worst-paths.rst
+   * - S1
+     - ``scan_en``, given against clk_core, reaches the 87 clk_reg flops of chain 7 as a
+       path from clk_core to clk_reg. Had the crossing bound been written between the two
+       clocks, it would have cut that path to 8.68 ns and dropped its hold check.
+     - minor
+     - None needed: every crossing exception starts at named handshake registers, never
+       at a clock or a port, so ``scan_en`` keeps its own timing.
+     - sign-off ``slack`` and ``exceptions`` in shift, with the scan enable paths to
+       chain 7 in runs/worst-paths.rst
+   * - S2
+     - The crossings from clk_core to clk_reg cannot take the value launched at a capture
+       edge, since the edge reaches their clk_reg ends about 2 ns before it launches
+       anything in clk_core, yet the plan had them masked with hold untimed.
+     - minor
+     - In shift the acknowledge and read data crossings keep their hold checks, and only
+       the 349 clk_core ends of the other two are treated as unknown after a capture.
+     - sign-off ``slack`` hold in shift at both corners
+   * - S3
+     - The plan gave the stream and register port budgets in func only, which would leave
+       the functional ports unconstrained in shift.
+     - minor
+     - The plan states what the constraints do: those budgets stand in both modes.
+     - sign-off ``sdc`` and ``constrained`` in shift, and ``make check-handoff-sdc``
+   * - S4
+     - An 8-bit field built from spares spreads over eight clusters, so its load enable
+       runs about 1,050 um to eight mux selects. From a nand2_1 that costs about 1 ns, and
+       with one more decode level the plan's own 1.26 ns slack was exceeded.
+     - serious
+     - The spacing is derived for such a field: a buf_2 of the block drives the load
+       enable, the slack is that of the staging registers (2.28 ns), and the read back
+       takes one level in front of the read data register (1.26 ns). Wider fields need a
+       buffer tree of their own.
+     - the plan's Spare cells derivation with the slacks of whole-4; the floorplan check's
+       ``spares`` rule bounds the distance to a cluster at 200 um
+   * - S5
+     - The ``scan_en`` and reset trees gave every leaf exactly eight pins, the fanout limit,
+       so a spare flop taken into use could not join them without breaking it.
+     - minor
+     - Their leaves take seven pins.
+     - the placement log's tree lines, and sign-off ``electrical``
+   * - S6
+     - The plan said every point lies within one pitch of a cluster, but the centred grid
+       leaves 112 um and 96 um at the edges and some points move or go.
+     - minor
+     - The plan states the measured distance (every design cell within 183 um, 99% within
+       139 um) and derives the cost of a level from it.
+     - the floorplan check's ``spares`` rule
+   * - S7
+     - The spares have open outputs and serve no function, against the rule that every
+       cell serves the function.
+     - minor
+     - The plan states their reason: changes to the chip in its metal layers once its base
+       layers are fixed, where no cell can be added.
+     - the plan (Spare cells)

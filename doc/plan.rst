@@ -246,13 +246,55 @@ search, cancellation, report and configuration registers (IHP sg13g2_slgcp_1, sk
 sdlclkp). The test enable of each gate is ``scan_en``. The SRAM clocks are not gated.
 
 There are two sign-off modes. In ``func`` both clocks run at speed and ``scan_en`` and
-``test_mode`` are 0 by case analysis. In ``shift`` both clock ports carry the 25 MHz shift
-clock and ``scan_en`` and ``test_mode`` are 1. Full scan covers every flop in eight chains,
+``test_mode`` are 0 by case analysis. In ``shift`` both clock ports carry the 25 MHz tester
+clock and ``test_mode`` is 1 by case analysis, since it changes only on entry to test.
+``scan_en`` is an input in ``shift``, because the tester lowers it for each capture cycle and
+raises it again for the next shift. Full scan covers every flop in eight chains,
 chain 7 for the clk_reg domain and chains 0 to 6 for clk_core. No chain mixes domains.
 Each synchronizer is stitched as a fixed pair, and no chain ends on a first stage.
 ``scan_en`` and the two resets behind their test muxes reach their pins through buffer
 trees that split the pins by location into groups of eight, the library's fanout limit,
 because timing-driven placement grows a deep chain of small buffers on such nets.
+
+Scan enable and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` has the scan port budget, 8 ns of the 40 ns shift period in both directions
+of its change, against the mean clk_core register arrival. The tester launches it on the
+same clock that both clock ports carry. About 6,800 of its pins are on clk_core flops and
+gates, and the 87 flops of chain 7 are on clk_reg, whose tree is about 2 ns shorter at
+the slow corner (mean arrivals 2.7 and 0.6 ns in whole-4). Against clk_core, a change of
+``scan_en`` reaches a clk_reg flop after that flop's own clock edge, so hold is met there
+by the difference of the trees, and setup keeps more than 25 ns. Given against clk_reg
+as well, the same change would count as reaching the clk_core flops 2 ns before their
+edge, and no input timing at the port could meet that. The
+shift mode therefore times, at both corners:
+
+* the scan enable of every flop and the test enable of every clock gate, for setup and
+  hold, from ``scan_en``;
+* the shift paths (``scan_in`` to the first flop, flop to flop, last flop to ``scan_out``);
+* the capture paths with ``scan_en`` low, each at the tester clock, with the same
+  register-to-register, memory and gate enable checks as in ``func`` but at 40 ns;
+* the raw resets behind the test bypass, bounded to one core period.
+
+A capture between a clk_core and a clk_reg register is a path of the register port
+handshake, and only these cross: the request level into its synchronizer, the held
+access into the core's registers, the acknowledge level into its synchronizer and the
+read data into the clk_reg read data registers. Their func bound of one core period
+holds in ``shift`` too, and is less than the tester period, so the value launched at one
+tester edge has settled at the capture register before the next. The two crossings from
+clk_core to clk_reg also keep their hold checks in ``shift``, since a capture edge reaches
+their clk_reg ends about 2 ns before it launches anything in clk_core. The two from
+clk_reg to clk_core have no hold check, because their clk_core ends are clocked about
+2 ns after the same edge launches their clk_reg starts, and such a register can take the
+value launched at the capture edge instead of the one before. Test patterns must
+therefore treat these endpoints as unknown after a capture cycle that pulses both
+clocks, or pulse one clock in each capture cycle. They are the 349 data inputs in the
+core that the held access and the request level reach (the request synchronizer's first
+stage, the staging, pair and cube address registers among them).
+
+Capture runs at the tester clock, and no at-speed capture is timed. The integration
+notes say what the chip would need to add it.
 
 Clock tree
 ----------
@@ -289,6 +331,85 @@ and 0.88 at the fast one), times both modes at both corners, and repairs every e
 misses or lies within those margins, with the changed nets routed again. Its timing on
 that extraction is the figure that sign-off is compared with.
 
+Spare cells
+-----------
+
+A change after the base layers are fixed must be made in the metal layers alone, with
+cells that are already placed. The block carries spare cells for such a change. The
+expected changes are in the register port, the sequencer and the report path: a new
+configuration field, a changed state decode or a new report flag. Each needs a few
+registers with their reset, their load enables and muxes, and some decode logic.
+
+Every cluster holds the same mix, with all inputs tied low by tie cells of its own
+cluster (each tie cell drives at most eight inputs, the library's fanout limit) and
+every output open:
+
+==================  =====  ===============================================
+Cell                Count  Use
+==================  =====  ===============================================
+sg13g2_inv_2        2      inversion, a local buffer
+sg13g2_buf_2        1      a buffer for a longer wire
+sg13g2_nand2_1      2      decode
+sg13g2_nor2_1       2      decode
+sg13g2_a21oi_1      1      decode and select
+sg13g2_o21ai_1      1      decode and select
+sg13g2_mux2_1       1      a load enable or a select
+sg13g2_xor2_1       1      compare, parity
+sg13g2_sdfrbpq_1    1      a register bit, with its reset and scan pins
+sg13g2_tielo        4      the cluster's 27 inputs
+==================  =====  ===============================================
+
+A cluster is 196 um2. The flop's clock, reset and scan pins are tied low like the rest,
+so it is held in reset, off every clock net and outside the scan chains. A change that
+uses it connects its clock to a leaf net of its clock's tree, its reset to its domain's
+reset tree and its scan pins into a chain.
+
+The spacing follows from the wire that a changed path can afford. A gate of the mix at
+the slow corner (sg13g2_nand2_1) takes about 0.10 ns plus 4.3 ns per pF of load, and the
+signal wire has 0.194 fF per um with the slow corner's capacitance scaled by 1.12, so
+each um of wire to and from a spare costs about 1.7 ps. With clusters on a grid of pitch
+``P``, a point of a standard-cell area lies within about ``P`` (Manhattan) of a cluster,
+and one spare level adds about ``0.10 + 0.0017 d`` ns at a distance ``d``. The inputs of
+the register file that a new field touches keep at least 2.28 ns of setup slack at the
+slow corner (the configuration staging registers) and 1.26 ns (its read data register),
+the sequencer 1.74 ns and the report unit 1.63 ns (whole-4), and the front end on clk_reg
+6.8 ns. A pitch of 150 um gives 0.35 ns a level, and a pitch of 300 um 0.61 ns.
+
+A new configuration field of up to eight bits takes a block of clusters, one bit each.
+Its write decode is one level (0.41 ns at the farthest design cell, 183 um from its
+cluster), a buf_2 of the block drives the load enable to the eight mux selects over
+about 1,050 um of wire (0.13 ns plus 2.2 ns per pF, about 0.61 ns), and the mux takes
+0.27 ns, which leaves about 1 ns of the staging registers' 2.28 ns. Reading the field
+back takes one spare level in front of the read data register (0.41 ns of its 1.26 ns).
+At a pitch of 300 um the same field would need about 1.9 ns. Wider fields need a buffer
+tree of their own.
+
+The clusters stand on a grid of 150 um centred on the core (16 columns and 10 rows),
+which leaves 112 um at the east and west edges and 96 um at the north and south. A
+cluster takes three rows of 40 um. Where its grid point is on a macro, in a halo or in a
+pin register region, it moves to the nearest place within half a pitch where it fits,
+which puts clusters along the channel edges, and a point with no such place gets none.
+This gives 112 clusters, 1,792 cells and 21,947 um2, 2.6% of the 843,197 um2 of design
+cells. Every design cell lies within 183 um of a cluster (the port buffers on the east
+edge are the farthest), and 99% within 139 um. The mix takes two of each decode gate,
+since a new field needs both, which puts the area above the 2% of a leaner mix.
+
+The spares serve no function of the block until a change uses them. They are kept for
+changes made to the chip in its metal layers after its base layers are fixed, where no
+cell can be added.
+
+A spare flop that is taken into use needs its scan enable and reset. The ``scan_en``
+tree and the two reset trees give each leaf buffer seven pins, one less than the fanout
+limit, so that the leaf nearest a cluster can take one more. Its clock goes to a leaf of
+its clock's tree that has fewer than eight loads, and its scan pins into the chain that
+passes nearest.
+
+The spares are inserted after global placement and legalized with the design cells.
+Every spare but the flop, and every tie net, is dont_touch, so that no repair sizes,
+moves or removes them. The flop is left free, since the tree builder stops at a flop
+that it may not touch. Spare cells are named ``spare_rRRcCC_KIND_N`` by grid row, grid
+column and kind, and are counted apart from the design's cells in every figure.
+
 Port budgets
 ------------
 
@@ -298,10 +419,12 @@ Group             Budget     Reason
 sample stream     3.5 ns     the decimator adjoins the west edge
 report stream     3.9 ns     the consumer is near the east edge
 register port     10.4 ns    the MCU is across the die (clk_reg, 20.83 ns)
-scan ports        8 ns       shift mode only, 40 ns period
+scan ports        8 ns       shift mode only, 40 ns period, ``scan_en`` included
 ================  =========  =====================================================
 
-Budgets count from the mean clock arrival at the registers, in ``func``. Every port is
+Budgets count from the mean clock arrival at the registers. The stream and register port
+budgets stand in both modes, so that every port is timed in each, and the scan budgets
+in ``shift``, with ``scan_en`` against clk_core (Scan enable and capture). Every port is
 registered at the boundary, so each budget leaves at least 4 ns of the 8.68 ns period for
 the port's wire and one register.
 
