@@ -21,11 +21,14 @@ set_clock_uncertainty -setup 0.62 [get_clocks clk_reg]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_reg}]
 
 # test controls
-# Both test inputs are static within a mode, so each mode holds them by case analysis.
+# test_mode changes only on entry to test and is held by case analysis in each
+# mode. scan_en is held at 0 in func. In shift the tester switches it between
+# shift and capture cycles, so it is an input with the scan port budget, timed to
+# every scan enable and clock gate test enable.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    set_case_analysis 1 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -82,6 +85,17 @@ set_input_delay {*}$reg_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$reg_edge -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$reg_edge -min 0.0 [get_ports {scan_out[7]}]
 
+# scan enable
+# In shift both clock ports carry the tester clock, which also launches scan_en.
+# It is given against clk_core, whose registers hold nearly every scan enable, and
+# reaches the clk_reg flops of chain 7 as a path between the two clocks at the same
+# period, which holds for ports that see the tester clock at the same time.
+if {$mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    set_input_delay {*}$core_edge -max 8.0 $scan_enable
+    set_input_delay {*}$core_edge -min 0.0 $scan_enable
+}
+
 # asynchronous resets
 # Both resets are asserted without a clock, so their paths get a bound on delay in place of
 # a setup check and no hold check. The bound is one core period.
@@ -94,6 +108,11 @@ set_false_path -hold -from $async_resets
 # clk_reg and clk_core under the four-phase handshake, which holds each of them stable until
 # the other side has seen it through a synchronizer or acknowledged it. Each gets a bound of
 # one core period in place of the timing of two unrelated clocks, and no hold check.
+# In shift both ports carry the tester clock. The clk_core tree is about 2 ns longer than
+# the clk_reg tree, so a capture edge reaches the clk_reg ends well before anything that the
+# same edge launches in clk_core, and those two crossings keep their hold checks there. The
+# other two can take the value launched at the capture edge, and test patterns treat their
+# ends as unknown after a capture that pulses both clocks.
 
 # the request level into its synchronizer
 set request_level [get_cells {u_front.request*}]
@@ -110,9 +129,13 @@ set_false_path -hold -from $held_access -to [get_clocks clk_core]
 set acknowledge_level [get_cells {u_regs.acknowledge*}]
 set acknowledge_sync [get_cells {u_front.u_acknowledge_sync.stage*}]
 set_max_delay 8.68 -ignore_clock_latency -from $acknowledge_level -to $acknowledge_sync
-set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
+if {$mode eq "func"} {
+    set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
+}
 
 # the read data, held while the acknowledge is up
 set read_data [get_cells {u_regs.read_data*}]
 set_max_delay 8.68 -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
-set_false_path -hold -from $read_data -to [get_clocks clk_reg]
+if {$mode eq "func"} {
+    set_false_path -hold -from $read_data -to [get_clocks clk_reg]
+}
