@@ -265,13 +265,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # SDC_FILE by now, so the path comes under a name of its own.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+source $::env(DESIGN_DIR)/both_modes.tcl
 estimate_parasitics -placement
+report_scene_slacks "clock tree, before repair"
 
-# setup and hold at both corners
+# setup and hold in both modes at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_scene_slacks "clock tree, after repair"
 
 # report
 set report [open $::env(REPORTS_DIR)/4_cts_timing.rpt w]

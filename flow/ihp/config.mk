@@ -47,7 +47,7 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pin_place.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/fanout_trees.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_finish.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_place.tcl
 
 # clock tree

@@ -2,12 +2,16 @@
 # the two resets behind their test muxes grew one at a time into deep chains
 # (one reset pin ended 16 buffers behind its mux, ten of them buf_1 with eight
 # loads). Each net is rebuilt as a tree that splits its pins by location into
-# groups of at most eight, the library's fanout limit, and groups the group
-# buffers again in the same way up to the root.
+# groups, and groups the group buffers again in the same way up to the root,
+# within eight loads, the library's fanout limit.
 # The hook is sourced inside a procedure, so the settings that the procedures
 # share live in the global namespace.
 set block [ord::get_db_block]
 set ::tree_fanout 8
+
+# Each leaf takes seven pins, so that a metal change can hang a spare flop's
+# scan enable or reset on the leaf next to it within the fanout limit.
+set ::tree_leaf_fanout 7
 set ::tree_leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set ::tree_trunk_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 
@@ -85,10 +89,10 @@ proc rebuild_tree {root name sink_pins} {
   # new tree, from the pins up
   set level 0
   set points [lmap iterm $sinks {concat [iterm_center $iterm] [list $iterm]}]
-  while {[llength $points] > $fanout} {
+  while {[llength $points] > ($level ? $fanout : $::tree_leaf_fanout)} {
     set next {}
     set index 0
-    foreach group [split_groups $points $fanout] {
+    foreach group [split_groups $points [expr {$level ? $fanout : $::tree_leaf_fanout}]] {
       set tree_net "${name}_tree_${level}_$index"
       set buffer [odb::dbInst_create $block [expr {$level ? $::tree_trunk_buffer : $::tree_leaf_buffer}] ${tree_net}_buffer]
       set net [odb::dbNet_create $block $tree_net]

@@ -56,7 +56,34 @@ close $file
 # The stage fails on an untimed endpoint, an unclocked or doubly clocked
 # register, a loop or a supply pin left open.
 set checks $::env(REPORTS_DIR)/3_place_checks.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $checks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks > $checks
+
+# unclocked registers
+# The spare flops have their clock tied low until a metal change uses them, so
+# their clock pins are the only ones allowed here.
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+set spare_flops 0
+set unclocked_design {}
+foreach line [split $unclocked \n] {
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {^spare_r\d+c\d+_sdfrbpq_1_\d+/CLK$} $pin]} {
+      incr spare_flops
+    } else {
+      lappend unclocked_design $pin
+    }
+  }
+}
+set listed 0
+regexp {There (?:is|are) (\d+) unclocked} $unclocked -> listed
+if {$listed != $spare_flops + [llength $unclocked_design]} {
+  lappend unclocked_design "(check_setup counts $listed unclocked pins, $spare_flops spare and [llength $unclocked_design] other were read)"
+}
+set file [open $checks a]
+puts $file "spare flops with their clock tied: $spare_flops"
+foreach pin $unclocked_design {
+  puts $file "Warning: unclocked register pin $pin"
+}
+close $file
 set open_supplies 0
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {

@@ -44,13 +44,12 @@ read_db $routed_db
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
-# Repair runs in the functional mode alone. It times the scan data pins too,
-# and the corner sessions found the same ends near the margins in both modes.
-# The shift mode is timed again after the repair.
+# both modes, the shift scenes on the same extraction
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $::env(CONSTRAINTS_SDC)
-set_propagated_clock [all_clocks]
+set ::shift_parasitics [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
+source $::env(DESIGN_DIR)/both_modes.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -60,6 +59,7 @@ proc report_slack {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 report_slack "before repair"
+report_scene_slacks "routed ECO, before repair"
 
 # layout before the repair
 remove_fillers
@@ -100,6 +100,7 @@ if {[dict exists $needs hold_within_margin]} {
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 }
 report_slack "after repair"
+report_scene_slacks "routed ECO, after repair"
 
 # new, resized and moved cells
 set changed {}

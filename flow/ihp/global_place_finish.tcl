@@ -1,0 +1,2 @@
+source $::env(DESIGN_DIR)/fanout_trees.tcl
+source $::env(DESIGN_DIR)/spare_cells.tcl
