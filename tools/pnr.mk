@@ -31,19 +31,21 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
-  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl fanout_trees.tcl report_place.tcl)
-PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
+  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl fanout_trees.tcl \
+  spare_cells.tcl report_place.tcl)
+PNR_PICTURE_INPUTS := flow/ihp/picture.tcl flow/ihp/spare_picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
 PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
 
 PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
-  $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl)
+  $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl \
+  both_modes.tcl)
 PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
 PNR_ROUTE_INPUTS := $(PNR_CONFIG)
 PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
-  $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl)
+  $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl both_modes.tcl)
 PNR_FINAL_INPUTS := $(PNR_CONFIG)
 PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
 
@@ -55,6 +57,7 @@ FINAL_NETLIST := $(PNR_DIR)/final.v
 FINAL_GDS := $(PNR_DIR)/final.gds
 ROUTED_PICTURE := $(PNR_DIR)/grillet_routed.png
 CONGESTION_PICTURE := $(PNR_DIR)/grillet_congestion.png
+SPARE_PICTURE := $(PNR_DIR)/grillet_spares.png
 
 .PHONY: floorplan place check-floorplan check-floorplan-case pnr-stamps clean-pnr
 .PHONY: cts grt route eco final gds check-advance check-advance-case check-clock-tree check-clock-tree-case
@@ -64,7 +67,7 @@ cts: $(PNR_RESULTS)/4_cts.odb
 grt: $(PNR_RESULTS)/5_1_grt.odb $(CONGESTION_PICTURE)
 route: $(PNR_RESULTS)/5_route.odb
 eco: $(ECO_DB)
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION_PICTURE) $(SPARE_PICTURE)
 gds: $(FINAL_GDS)
 
 # content stamps
@@ -204,6 +207,11 @@ $(ROUTED_PICTURE): $(FINAL_DEF) $(PNR_DIR)/stamps/picture.sha256
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/picture.tcl > $(PNR_DIR)/logs/picture_routed.log 2>&1
 	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
+
+$(SPARE_PICTURE): $(FINAL_DEF) $(PNR_DIR)/stamps/picture.sha256
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/spare_picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1
+	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_spares.log; exit 1; }
 
 $(CONGESTION_PICTURE): $(GRT_DEF) $(PNR_DIR)/stamps/congestion.sha256
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
