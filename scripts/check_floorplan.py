@@ -11,6 +11,13 @@ MIN_CHANNEL_UM = 200.0
 MIN_OPENING_UM = 30.0
 UTILIZATION_MAX = 70.0
 ASPECT_TOLERANCE = 0.05
+# spare cells for metal-only changes: spare_rRRcCC_KIND_N, on tie nets spare_rRRcCC_low_K
+SPARE_CELL = r"^(spare_r\d{2}c\d{2})_(\w+)_(\d+)$"
+SPARE_MIX = {"inv_2": 2, "buf_2": 1, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "o21ai_1": 1,
+             "mux2_1": 1, "xor2_1": 1, "sdfrbpq_1": 1, "tielo": 4}
+SPARE_TIE = "tielo"
+SPARE_TIE_FANOUT = 8
+SPARE_REACH_UM = 200.0
 
 
 class Failure(Exception):
@@ -91,9 +98,12 @@ def read_def(path):
                       "x": float(place.group(1)) / units if place else None,
                       "y": float(place.group(2)) / units if place else None}
     nets = {}
+    net_use = {}
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        use = re.search(r"\+ USE (\w+)", statement)
+        net_use[name] = use.group(1) if use else "SIGNAL"
         routed = re.findall(r"(?:ROUTED|NEW) (\S+)", statement)
         if routed:
             nets[name + " routing"] = routed
@@ -104,6 +114,7 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins,
             "nets": {k: v for k, v in nets.items() if not k.endswith(" routing")},
             "routing": {k[:-8]: v for k, v in nets.items() if k.endswith(" routing")},
+            "net_use": net_use,
             "special": special, "blockages": blockages}
 
 
@@ -457,15 +468,33 @@ class Checker:
                     stack.append((self.pin_net.get((owner, "X")), inversions, True))
         return reached
 
+    def is_open(self, owner, pin):
+        net = self.pin_net.get((owner, pin))
+        return net is None or all(t == (owner, pin) for t in self.net_pins.get(net, []))
+
+    def is_spare_flop(self, name):
+        # a spare flop stands in a spare cluster with its output open; one
+        # that a change has taken into use counts as a design flop
+        return bool(re.match(SPARE_CELL, name)) and self.is_open(name, "Q")
+
+    def scan_flops(self):
+        # the design's scan flops and the spare flops left out of them
+        flops, spares = [], []
+        for name, component in self.cells.items():
+            if "SCD" in self.masters[component["master"]]["pins"]:
+                (spares if self.is_spare_flop(name) else flops).append(name)
+        return flops, spares
+
     def check_chains(self, unstitched_ok):
-        flops = [n for n, c in self.cells.items() if "SCD" in self.masters[c["master"]]["pins"]]
+        flops, spares = self.scan_flops()
         plain = [n for n, c in self.cells.items()
                  if re.match(r"sg13g2_dfrbp", c["master"])]
         if plain:
             raise Failure("%d flops have no scan twin, such as %s" % (len(plain), plain[0]))
         if not any((f, "SCD") in self.pin_net for f in flops):
             if unstitched_ok:
-                self.record("chains", True, "%d scan flops, chains not stitched yet" % len(flops))
+                self.record("chains", True, "%d scan flops, chains not stitched yet, %d spare flops "
+                            "left out" % (len(flops), len(spares)))
                 return
             raise Failure("chains are not stitched")
         domain = {f: self.clock_domain(f) for f in flops}
@@ -535,8 +564,171 @@ class Checker:
             problems.append("%d flops in no chain, such as %s" % (len(missing), missing[0]))
         if problems:
             raise Failure("; ".join(problems[:8]))
-        self.record("chains", True, "%d chains over %d flops, %d synchronizer pairs kept together"
-                    % (CHAINS, len(flops), len(second)))
+        self.record("chains", True, "%d chains over %d flops, %d synchronizer pairs kept together, "
+                    "%d spare flops left out" % (CHAINS, len(flops), len(second), len(spares)))
+
+    # spare cells
+    def clock_nets(self):
+        # the nets declared as clocks and those that the clock ports reach
+        # through buffers, inverters and clock gates
+        nets = {n for n, use in self.design["net_use"].items() if use == "CLOCK"}
+        stack = [self.pin_net.get(("PIN", port)) for port in CLOCK_PORTS]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for owner, pin in self.net_pins.get(net, []):
+                if owner == "PIN":
+                    continue
+                master = self.design["components"][owner]["master"]
+                if (pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master)) or (
+                        pin == "CLK" and re.match(r"sg13g2_s?lgcp", master)):
+                    stack.extend(self.pin_net.get((owner, out)) for out in self.output_pin(master))
+        return nets | seen
+
+    def scan_nets(self):
+        # the nets of the scan paths, from the scan inputs on through scan
+        # pins, buffers, inverters and the test_mode gates
+        stack = [self.pin_net.get(("PIN", pin)) for pin in self.design["pins"]
+                 if re.match(r"scan_in\[", pin)]
+        nets = set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in nets:
+                continue
+            nets.add(net)
+            for owner, pin in self.net_pins.get(net, []):
+                if owner == "PIN":
+                    continue
+                elif pin == "SCD":
+                    stack.append(self.pin_net.get((owner, "Q")))
+                elif pin == "A" and self.is_buffer(owner):
+                    out = self.output_pin(self.design["components"][owner]["master"])
+                    stack.append(self.pin_net.get((owner, out[0])))
+                elif pin in ("A", "B") and self.test_gate(owner, pin):
+                    stack.append(self.pin_net.get((owner, "X")))
+        return nets
+
+    def check_spares(self):
+        clusters = {}
+        problems = []
+        area = 0.0
+        for name, component in sorted(self.cells.items()):
+            match = re.match(SPARE_CELL, name)
+            if not match:
+                continue
+            cluster, kind, _ = match.groups()
+            clusters.setdefault(cluster, []).append(name)
+            master = self.masters[component["master"]]
+            area += master["width"] * master["height"]
+            if component["master"] != "sg13g2_" + kind:
+                problems.append("%s is a %s" % (name, component["master"]))
+            if component["x"] is None:
+                problems.append("%s is not placed" % name)
+        if not clusters:
+            raise Failure("no spare clusters")
+
+        clock = self.clock_nets()
+        scan = self.scan_nets()
+        for cluster, members in sorted(clusters.items()):
+            wanted = {"%s_%s_%d" % (cluster, kind, index)
+                      for kind, count in SPARE_MIX.items() for index in range(count)}
+            missing = sorted(wanted - set(members))
+            extra = sorted(set(members) - wanted)
+            if missing:
+                problems.append("%s lacks %s" % (cluster, ", ".join(missing)))
+            if extra:
+                problems.append("%s has %s beyond the mix" % (cluster, ", ".join(extra)))
+            for name in members:
+                master = self.design["components"][name]["master"]
+                tie = master == "sg13g2_" + SPARE_TIE
+                for pin, (direction, use) in sorted(self.masters[master]["pins"].items()):
+                    if use in ("POWER", "GROUND"):
+                        continue
+                    net = self.pin_net.get((name, pin))
+                    if net in clock:
+                        problems.append("%s %s is on clock net %s" % (name, pin, net))
+                    if net in scan:
+                        problems.append("%s %s is on scan net %s" % (name, pin, net))
+                    if tie:
+                        continue
+                    if direction == "OUTPUT" and not self.is_open(name, pin):
+                        problems.append("%s %s drives net %s" % (name, pin, net))
+                    elif direction != "OUTPUT" and net is None:
+                        problems.append("%s %s is on no net" % (name, pin))
+                    elif direction != "OUTPUT":
+                        low = re.match(r"^%s_low_(\d+)$" % re.escape(cluster), net)
+                        if not low or self.driver(net) != ("%s_%s_%s" % (cluster, SPARE_TIE, low.group(1)),
+                                                           "L_LO"):
+                            problems.append("%s %s is on %s, no tie net of %s" % (name, pin, net, cluster))
+            # each tie net: its own tie cell alone drives it, and at most eight
+            # inputs of the cluster's gates and flop load it
+            for name in members:
+                match = re.match(r"^%s_%s_(\d+)$" % (re.escape(cluster), SPARE_TIE), name)
+                if not match:
+                    continue
+                net = "%s_low_%s" % (cluster, match.group(1))
+                terminals = self.net_pins.get(net)
+                if terminals is None:
+                    problems.append("%s has no net %s" % (name, net))
+                    continue
+                ports = [pin for owner, pin in terminals if owner == "PIN"]
+                owners = [(owner, pin, self.design["components"][owner]["master"])
+                          for owner, pin in terminals if owner != "PIN"]
+                drivers = [(owner, pin) for owner, pin, master in owners if pin in self.output_pin(master)]
+                loads = [(owner, pin) for owner, pin, master in owners if pin not in self.output_pin(master)
+                         and owner in members and master != "sg13g2_" + SPARE_TIE]
+                foreign = [(owner, pin) for owner, pin, _ in owners
+                           if (owner, pin) not in drivers + loads]
+                if ports:
+                    problems.append("net %s reaches port %s" % (net, ports[0]))
+                if drivers != [(name, "L_LO")]:
+                    problems.append("net %s is driven by %s, not by %s alone"
+                                    % (net, " ".join("%s/%s" % t for t in drivers) or "nothing", name))
+                if foreign:
+                    problems.append("net %s of %s loads %s/%s" % ((net, cluster) + foreign[0]))
+                loads += foreign
+                if len(loads) > SPARE_TIE_FANOUT:
+                    problems.append("net %s has %d loads, more than %d"
+                                    % (net, len(loads), SPARE_TIE_FANOUT))
+
+        # every design cell within reach of a cluster
+        centres = []
+        for cluster, members in sorted(clusters.items()):
+            placed = [self.design["components"][n] for n in members
+                      if self.design["components"][n]["x"] is not None]
+            if placed:
+                centres.append((cluster, sum(c["x"] for c in placed) / len(placed),
+                                sum(c["y"] for c in placed) / len(placed)))
+        if not centres:
+            raise Failure("no spare cluster is placed")
+        farthest, far = 0.0, []
+        design = 0
+        for name, component in self.cells.items():
+            if (re.match(SPARE_CELL, name) or component["x"] is None
+                    or self.masters[component["master"]]["class"] != "CORE"
+                    or re.search(r"fill|tap", component["master"])):
+                continue
+            design += 1
+            distance = min(abs(component["x"] - x) + abs(component["y"] - y) for _, x, y in centres)
+            farthest = max(farthest, distance)
+            if distance > SPARE_REACH_UM:
+                far.append((distance, name))
+        if far:
+            distance, name = max(far)
+            problems.append("%d design cells lie farther than %.0f um from every cluster, %s by %.1f um"
+                            % (len(far), SPARE_REACH_UM, name, distance))
+        if not design:
+            problems.append("no design cells")
+        if problems:
+            raise Failure("; ".join(problems[:8]) + (" and %d more" % (len(problems) - 8)
+                                                      if len(problems) > 8 else ""))
+        cells = sum(len(members) for members in clusters.values())
+        self.record("spares", True, "%d clusters of the mix, %d spare cells, %.1f um2, inputs tied "
+                    "within their cluster, outputs open; every design cell within %.1f um of a cluster "
+                    "(most %.0f)" % (len(clusters), cells, area, farthest, SPARE_REACH_UM))
 
 
 def masters_site_height(masters):
@@ -572,6 +764,7 @@ def main():
     checker.run("ports", checker.check_ports)
     checker.run("layers", checker.check_layers)
     checker.run("chains", lambda: checker.check_chains(args.unstitched))
+    checker.run("spares", checker.check_spares)
 
     for name, ok, detail in checker.results:
         print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))

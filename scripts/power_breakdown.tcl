@@ -462,7 +462,7 @@ foreach flop $flops {
 
 # totals by group and unit
 set groups {register_tree delay_chain sram_clock_tree clock_gates register_clock_pins register_data
-  hold_muxes other_logic sram_macros}
+  hold_muxes other_logic sram_macros spare_cells}
 set labels {
   register_tree "clock network, register tree"
   delay_chain "clock network, delay chain"
@@ -473,6 +473,7 @@ set labels {
   hold_muxes "hold multiplexers"
   other_logic "other combinational logic"
   sram_macros "SRAM macros"
+  spare_cells "spare cells"
 }
 foreach group $groups {
   set figures($group) {0.0 0.0 0.0}
@@ -494,7 +495,10 @@ foreach inst $instances {
   lassign $power($name) internal switching leakage
   set design_total [expr {$design_total + $internal + $switching + $leakage}]
   set kind [dict get $kind_of $name]
-  if {[dict exists $group_of $name]} {
+  if {[regexp {^spare_r\d+c\d+_} $name]} {
+    set group spare_cells
+    add $group spare $internal $switching $leakage
+  } elseif {[dict exists $group_of $name]} {
     set group [dict get $group_of $name]
     add $group [dict get $clock_unit $name] $internal [expr {$switching - [value_or_zero $moved $name]}] $leakage
   } elseif {$kind eq "flop"} {

@@ -7,6 +7,8 @@ CHAINS = 8
 REGISTER_CHAIN = 7
 CORE_CLOCK = "clk_core"
 REGISTER_CLOCK = "clk_reg"
+# spare cells for metal-only changes, spare_rRRcCC_KIND_N
+SPARE_CELL = r"^spare_r\d{2}c\d{2}_\w+_\d+$"
 
 
 class Failure(Exception):
@@ -138,8 +140,16 @@ class Netlist:
     def is_scan_flop(self, name):
         return name in self.instances and self.scan_pin in self.instances[name]["pins"]
 
+    def is_spare_flop(self, name):
+        """A flop of a spare cluster with its output open; one that a change took into use is the design's."""
+        net = self.instances[name]["pins"].get("Q")
+        return bool(re.match(SPARE_CELL, name)) and (net is None or (net not in self.loads and net not in self.ports))
+
     def scan_flops(self):
-        return [name for name in self.instances if self.is_scan_flop(name)]
+        return [name for name in self.instances if self.is_scan_flop(name) and not self.is_spare_flop(name)]
+
+    def spare_flops(self):
+        return [name for name in self.instances if self.is_scan_flop(name) and self.is_spare_flop(name)]
 
     def forward(self, net):
         """Loads reached from a net through buffers and inverters, with their polarity."""
@@ -244,6 +254,7 @@ def main():
     try:
         netlist = Netlist(args.netlist, args.models, args.scan_pin, args.clock_pin)
         all_flops = netlist.scan_flops()
+        spare_flops = netlist.spare_flops()
         if not all_flops:
             raise Failure("the netlist has no scan flops")
         problems = []
@@ -270,7 +281,7 @@ def main():
         missing = [flop for flop in all_flops if flop not in chained]
         if missing:
             problems.append(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
-        print(f"total  {sum(lengths):>6}  of {len(all_flops)} scan flops")
+        print(f"total  {sum(lengths):>6}  of {len(all_flops)} scan flops, {len(spare_flops)} spare flops left out")
     except (Failure, OSError) as error:
         print(f"scan chains: FAIL: {error}")
         return 1

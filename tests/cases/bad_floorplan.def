@@ -7,7 +7,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2441280 1534680 ) ;
 ROW ROW_0 CoreSite 10080 1001700 N DO 5044 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 1005480 FS DO 5044 BY 1 STEP 480 0 ;
-COMPONENTS 27 ;
+ROW ROW_2 CoreSite 10080 1009260 N DO 5044 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 10080 1013040 FS DO 5044 BY 1 STEP 480 0 ;
+COMPONENTS 58 ;
     - u_fb.bank\[0\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 1332000 ) S ;
     - u_fb.bank\[1\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 769680 ) FS ;
     - u_fb.bank\[2\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 570780 ) N ;
@@ -35,6 +37,37 @@ COMPONENTS 27 ;
     - scan_out_gate_5 sg13g2_and2_1 + PLACED ( 1000800 1005480 ) FS ;
     - scan_out_gate_6 sg13g2_and2_1 + PLACED ( 1020960 1005480 ) FS ;
     - scan_out_gate_7 sg13g2_and2_1 + PLACED ( 1041120 1005480 ) FS ;
+    - spare_r00c00_tielo_0 sg13g2_tielo + PLACED ( 900000 1009260 ) N ;
+    - spare_r00c00_tielo_1 sg13g2_tielo + PLACED ( 901920 1009260 ) N ;
+    - spare_r00c00_tielo_2 sg13g2_tielo + PLACED ( 903840 1009260 ) N ;
+    - spare_r00c00_tielo_3 sg13g2_tielo + PLACED ( 905760 1009260 ) N ;
+    - spare_r00c00_inv_2_0 sg13g2_inv_2 + PLACED ( 907680 1009260 ) N ;
+    - spare_r00c00_inv_2_1 sg13g2_inv_2 + PLACED ( 909600 1009260 ) N ;
+    - spare_r00c00_buf_2_0 sg13g2_buf_2 + PLACED ( 911520 1009260 ) N ;
+    - spare_r00c00_nand2_1_0 sg13g2_nand2_1 + PLACED ( 913920 1009260 ) N ;
+    - spare_r00c00_nand2_1_1 sg13g2_nand2_1 + PLACED ( 915840 1009260 ) N ;
+    - spare_r00c00_nor2_1_0 sg13g2_nor2_1 + PLACED ( 917760 1009260 ) N ;
+    - spare_r00c00_nor2_1_1 sg13g2_nor2_1 + PLACED ( 919680 1009260 ) N ;
+    - spare_r00c00_a21oi_1_0 sg13g2_a21oi_1 + PLACED ( 921600 1009260 ) N ;
+    - spare_r00c00_o21ai_1_0 sg13g2_o21ai_1 + PLACED ( 924000 1009260 ) N ;
+    - spare_r00c00_mux2_1_0 sg13g2_mux2_1 + PLACED ( 926400 1009260 ) N ;
+    - spare_r00c00_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( 931200 1009260 ) N ;
+    - spare_r00c01_tielo_0 sg13g2_tielo + PLACED ( 900000 1013040 ) FS ;
+    - spare_r00c01_tielo_1 sg13g2_tielo + PLACED ( 901920 1013040 ) FS ;
+    - spare_r00c01_tielo_2 sg13g2_tielo + PLACED ( 903840 1013040 ) FS ;
+    - spare_r00c01_tielo_3 sg13g2_tielo + PLACED ( 905760 1013040 ) FS ;
+    - spare_r00c01_inv_2_0 sg13g2_inv_2 + PLACED ( 907680 1013040 ) FS ;
+    - spare_r00c01_inv_2_1 sg13g2_inv_2 + PLACED ( 909600 1013040 ) FS ;
+    - spare_r00c01_buf_2_0 sg13g2_buf_2 + PLACED ( 911520 1013040 ) FS ;
+    - spare_r00c01_nand2_1_0 sg13g2_nand2_1 + PLACED ( 913920 1013040 ) FS ;
+    - spare_r00c01_nand2_1_1 sg13g2_nand2_1 + PLACED ( 915840 1013040 ) FS ;
+    - spare_r00c01_nor2_1_0 sg13g2_nor2_1 + PLACED ( 917760 1013040 ) FS ;
+    - spare_r00c01_nor2_1_1 sg13g2_nor2_1 + PLACED ( 919680 1013040 ) FS ;
+    - spare_r00c01_a21oi_1_0 sg13g2_a21oi_1 + PLACED ( 921600 1013040 ) FS ;
+    - spare_r00c01_o21ai_1_0 sg13g2_o21ai_1 + PLACED ( 924000 1013040 ) FS ;
+    - spare_r00c01_mux2_1_0 sg13g2_mux2_1 + PLACED ( 926400 1013040 ) FS ;
+    - spare_r00c01_xor2_1_0 sg13g2_xor2_1 + PLACED ( 931200 1013040 ) FS ;
+    - spare_r00c01_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( 935040 1013040 ) FS ;
 END COMPONENTS
 PINS 23 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -130,8 +163,8 @@ PINS 23 ;
         + LAYER TopMetal1 ( -1100 -700000 ) ( 1100 700000 )
         + FIXED ( 85680 767340 ) N ;
 END PINS
-NETS 30 ;
-    - clk_core ( PIN clk_core ) ( u_fill.a_reg CLK ) ( u_regs.u_request_sync.stage_reg CLK ) ( u_regs.u_request_sync.q_reg CLK ) ( u_mix.b_reg CLK ) ( u_despread.c2_reg CLK ) ( u_despread.c3_reg CLK ) ( u_despread.c4_reg CLK ) ( u_despread.c5_reg CLK ) ( u_despread.c6_reg CLK ) + USE CLOCK ;
+NETS 38 ;
+    - clk_core ( PIN clk_core ) ( u_fill.a_reg CLK ) ( u_regs.u_request_sync.stage_reg CLK ) ( u_regs.u_request_sync.q_reg CLK ) ( u_mix.b_reg CLK ) ( u_despread.c2_reg CLK ) ( u_despread.c3_reg CLK ) ( u_despread.c4_reg CLK ) ( u_despread.c5_reg CLK ) ( u_despread.c6_reg CLK ) ( spare_r00c01_sdfrbpq_1_0 CLK ) + USE CLOCK ;
     - clk_reg ( PIN clk_reg ) ( u_front.hold_reg CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_fill.a_reg SCD ) + USE SIGNAL ;
     - chain_0 ( u_fill.a_reg Q ) ( u_regs.u_request_sync.stage_reg SCD ) + USE SIGNAL ;
@@ -142,7 +175,7 @@ NETS 30 ;
     - scan_in[7] ( PIN scan_in[7] ) ( u_front.hold_reg SCD ) + USE SIGNAL ;
     - chain_7 ( u_mix.b_reg Q ) ( scan_out_gate_7 A ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) + USE SIGNAL ;
-    - rpt_valid ( PIN rpt_valid ) + USE SIGNAL ;
+    - rpt_valid ( PIN rpt_valid ) ( spare_r00c01_nand2_1_0 Y ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_despread.c2_reg SCD ) + USE SIGNAL ;
     - chain_2 ( u_despread.c2_reg Q ) ( PIN scan_out[2] ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_despread.c3_reg SCD ) + USE SIGNAL ;
@@ -161,5 +194,13 @@ NETS 30 ;
     - scan_out_gated_5 ( scan_out_gate_5 X ) ( PIN scan_out[5] ) + USE SIGNAL ;
     - scan_out_gated_6 ( scan_out_gate_6 X ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_out_gated_7 ( scan_out_gate_7 X ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - spare_r00c00_low_0 ( spare_r00c00_tielo_0 L_LO ) ( spare_r00c00_inv_2_0 A ) ( spare_r00c00_inv_2_1 A ) ( spare_r00c00_buf_2_0 A ) ( spare_r00c00_nand2_1_0 A ) ( spare_r00c00_nand2_1_0 B ) ( spare_r00c00_nand2_1_1 A ) ( spare_r00c00_nand2_1_1 B ) ( spare_r00c00_nor2_1_0 A ) ( spare_r00c01_inv_2_0 A ) + USE SIGNAL ;
+    - spare_r00c00_low_1 ( spare_r00c00_tielo_1 L_LO ) ( spare_r00c00_nor2_1_0 B ) ( spare_r00c00_nor2_1_1 A ) ( spare_r00c00_nor2_1_1 B ) ( spare_r00c00_a21oi_1_0 A1 ) ( spare_r00c00_a21oi_1_0 A2 ) ( spare_r00c00_a21oi_1_0 B1 ) ( spare_r00c00_o21ai_1_0 A1 ) ( spare_r00c00_o21ai_1_0 A2 ) + USE SIGNAL ;
+    - spare_r00c00_low_2 ( spare_r00c00_tielo_2 L_LO ) ( spare_r00c00_o21ai_1_0 B1 ) ( spare_r00c00_mux2_1_0 A0 ) ( spare_r00c00_mux2_1_0 A1 ) ( spare_r00c00_mux2_1_0 S ) ( spare_r00c00_sdfrbpq_1_0 CLK ) ( spare_r00c00_sdfrbpq_1_0 D ) ( spare_r00c00_sdfrbpq_1_0 RESET_B ) ( spare_r00c00_sdfrbpq_1_0 SCD ) + USE SIGNAL ;
+    - spare_r00c00_low_3 ( spare_r00c00_tielo_3 L_LO ) ( spare_r00c00_sdfrbpq_1_0 SCE ) + USE SIGNAL ;
+    - spare_r00c01_low_0 ( spare_r00c01_tielo_0 L_LO ) ( spare_r00c01_inv_2_1 A ) ( spare_r00c01_buf_2_0 A ) ( spare_r00c01_nand2_1_0 A ) ( spare_r00c01_nand2_1_0 B ) ( spare_r00c01_nand2_1_1 A ) ( spare_r00c01_nand2_1_1 B ) ( spare_r00c01_nor2_1_0 A ) ( spare_r00c01_nor2_1_0 B ) + USE SIGNAL ;
+    - spare_r00c01_low_1 ( spare_r00c01_tielo_1 L_LO ) ( spare_r00c01_nor2_1_1 A ) ( spare_r00c01_nor2_1_1 B ) ( spare_r00c01_a21oi_1_0 A1 ) ( spare_r00c01_a21oi_1_0 A2 ) ( spare_r00c01_a21oi_1_0 B1 ) ( spare_r00c01_o21ai_1_0 A1 ) ( spare_r00c01_o21ai_1_0 A2 ) ( spare_r00c01_o21ai_1_0 B1 ) + USE SIGNAL ;
+    - spare_r00c01_low_2 ( spare_r00c01_tielo_2 L_LO ) ( spare_r00c01_mux2_1_0 A0 ) ( spare_r00c01_mux2_1_0 A1 ) ( spare_r00c01_mux2_1_0 S ) ( spare_r00c01_xor2_1_0 A ) ( spare_r00c01_xor2_1_0 B ) ( spare_r00c01_sdfrbpq_1_0 D ) ( spare_r00c01_sdfrbpq_1_0 RESET_B ) ( spare_r00c01_sdfrbpq_1_0 SCD ) + USE SIGNAL ;
+    - spare_r00c01_low_3 ( spare_r00c01_tielo_3 L_LO ) ( spare_r00c01_sdfrbpq_1_0 SCE ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # Writes bad_floorplan.def, a placed block that breaks one rule of each kind
-# that check_floorplan.py holds. bad_floorplan.expect lists the checks that must
-# fail on it.
+# that check_floorplan.py holds, the spare cell rule among them.
+# bad_floorplan.expect lists the checks that must fail on it.
 
 import pathlib
 
@@ -61,15 +61,56 @@ for index in GATED:
     NETS.append(("scan_out_gated_%d" % index, [("scan_out_gate_%d" % index, "X"),
                                                 ("PIN", "scan_out[%d]" % index)]))
 
+# two spare clusters in the rows above the design cells, each with its tie
+# nets of eight inputs: spare_r00c00 lacks its xor2, and spare_r00c01 drives
+# rpt_valid from a nand2, takes an inverter input from a tie net of
+# spare_r00c00, which then has nine loads, and clocks its flop from clk_core.
+# u_mix.b_reg lies beyond the reach of both. The spare flops keep Q open, so
+# the chains fail for their own faults alone.
+SPARE_KINDS = [("inv_2", 2, "A", 1920), ("buf_2", 1, "A", 2400), ("nand2_1", 2, "A B", 1920),
+               ("nor2_1", 2, "A B", 1920), ("a21oi_1", 1, "A1 A2 B1", 2400),
+               ("o21ai_1", 1, "A1 A2 B1", 2400), ("mux2_1", 1, "A0 A1 S", 4800),
+               ("xor2_1", 1, "A B", 3840), ("sdfrbpq_1", 1, "CLK D RESET_B SCD SCE", 16800)]
+SPARE_TIES = 4
+TIE_FANOUT = 8
+SPARE_CLUSTERS = [("spare_r00c00", 1009260, "N"), ("spare_r00c01", 1013040, "FS")]
+SPARE_MISSING = "spare_r00c00_xor2_1_0"
+SPARE_MOVED = [("spare_r00c01_inv_2_0", "A", "spare_r00c00_low_0"),
+               ("spare_r00c01_sdfrbpq_1_0", "CLK", "clk_core"),
+               ("spare_r00c01_nand2_1_0", "Y", "rpt_valid")]
+SPARES = []
+for cluster, y, orient in SPARE_CLUSTERS:
+    x = 900000
+    inputs = []
+    members = [("tielo_%d" % index, "tielo", "", 1920) for index in range(SPARE_TIES)]
+    for kind, count, pins, width in SPARE_KINDS:
+        members += [("%s_%d" % (kind, index), kind, pins, width) for index in range(count)]
+    for member, kind, pins, width in members:
+        name = "%s_%s" % (cluster, member)
+        if name == SPARE_MISSING:
+            continue
+        SPARES.append((name, "sg13g2_" + kind, x, y, orient))
+        x += width
+        inputs += [(name, pin) for pin in pins.split()]
+    moved = [(owner, pin) for owner, pin, _ in SPARE_MOVED]
+    inputs = [terminal for terminal in inputs if terminal not in moved]
+    for index in range(SPARE_TIES):
+        NETS.append(("%s_low_%d" % (cluster, index), [("%s_tielo_%d" % (cluster, index), "L_LO")]
+                     + inputs[index * TIE_FANOUT:(index + 1) * TIE_FANOUT]))
+for owner, pin, net in SPARE_MOVED:
+    dict(NETS)[net].append((owner, pin))
+
 
 def main():
     lines = ["# written by bad_floorplan.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              "DESIGN grillet ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 2441280 1534680 ) ;",
              "ROW ROW_0 CoreSite 10080 1001700 N DO 5044 BY 1 STEP 480 0 ;",
-             "ROW ROW_1 CoreSite 10080 1005480 FS DO 5044 BY 1 STEP 480 0 ;"]
+             "ROW ROW_1 CoreSite 10080 1005480 FS DO 5044 BY 1 STEP 480 0 ;",
+             "ROW ROW_2 CoreSite 10080 1009260 N DO 5044 BY 1 STEP 480 0 ;",
+             "ROW ROW_3 CoreSite 10080 1013040 FS DO 5044 BY 1 STEP 480 0 ;"]
 
     cells = CORE_FLOPS + [REGISTER_FLOP]
-    lines.append("COMPONENTS %d ;" % (len(MACROS) + len(cells) + len(GATED)))
+    lines.append("COMPONENTS %d ;" % (len(MACROS) + len(cells) + len(GATED) + len(SPARES)))
     for name, kind, x, y, orient in MACROS:
         lines.append("    - %s RM_IHPSG13_%s_c2_bm_bist + FIXED ( %d %d ) %s ;" % (name, kind, x, y, orient))
     for index, name in enumerate(cells):
@@ -78,6 +119,8 @@ def main():
         lines.append("    - %s sg13g2_sdfrbpq_1 + PLACED ( %d %d ) N ;" % (name, x, y))
     for index in GATED:
         lines.append("    - scan_out_gate_%d sg13g2_and2_1 + PLACED ( %d 1005480 ) FS ;" % (index, 900000 + index * 20160))
+    for name, master, x, y, orient in SPARES:
+        lines.append("    - %s %s + PLACED ( %d %d ) %s ;" % (name, master, x, y, orient))
     lines.append("END COMPONENTS")
 
     lines.append("PINS %d ;" % (len(PINS) + 2))
