@@ -66,3 +66,12 @@ from = ["rst_reg_n"]
 to = ["u_reg_reset.released", "u_reg_reset.stage"]
 modes = ["func"]
 reason = "the register port reset is asserted asynchronously and released by its reset synchronizer"
+
+# In shift the test bypass takes each raw reset past its synchronizer to every flop of its
+# domain. The tester holds both resets inactive through shift and capture, and moves them
+# only with the clocks stopped.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "reset synchronizers bypassed in test mode; both resets are held inactive while the tester clocks the block"
