@@ -114,7 +114,7 @@ ci-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
 
 # small copies of the layout pictures for runs/ and the README
-RUN_PICTURES := runs/grillet_placed.png runs/grillet_routed.png runs/grillet_congestion.png
+RUN_PICTURES := runs/grillet_placed.png runs/grillet_routed.png runs/grillet_congestion.png runs/grillet_spares.png
 
 .PHONY: pictures
 pictures: $(RUN_PICTURES)

@@ -77,6 +77,7 @@ INTERFACES = [
     ("register port in", "start", ("reg_req", "reg_we", "reg_addr", "reg_wdata")),
     ("register port out", "end", ("reg_ack", "reg_rdata")),
     ("scan in", "start", ("scan_in",)),
+    ("scan enable in", "start", ("scan_en",)),
     ("scan out", "end", ("scan_out",)),
 ]
 
@@ -115,11 +116,15 @@ def main():
             f"paths of one mode, corner and kind of check.", ""]
     groups = {}
     interfaces = {}
+    enables = []
     for path in tables:
         mode, corner = path.parent.parent.name, path.parent.name
         slacks, clocks, ports = read_table(path)
         for kind, checks in (("setup", {"setup", "output setup", "recovery"}), ("hold", {"hold", "output hold", "removal"})):
             chosen = sorted(row for row in slacks if row[2] in checks)
+            from_enable = [row for row in chosen if row[3] == "scan_en"]
+            if from_enable:
+                enables.append((mode, corner, kind, from_enable))
             if not chosen:
                 continue
             heading = f"{mode}, {corner}, {kind}"
@@ -138,6 +143,19 @@ def main():
                     key = (name, mode, kind)
                     if key not in interfaces or value < interfaces[key][0]:
                         interfaces[key] = (value, corner, start if "/" not in start else end)
+    text += ["Scan enable", "-----------", "",
+             "The worst paths from ``scan_en`` to the scan enables of the flops and the test enables "
+             "of the clock gates, in each mode and corner where it is timed.", ""]
+    if not enables:
+        text += ["No path from ``scan_en`` is timed in any mode.", ""]
+    for mode, corner, kind, rows_in in enables:
+        heading = f"{mode}, {corner}, {kind}"
+        text += [heading, "~" * len(heading), ""]
+        rows = []
+        for value, limit, check, start, end in rows_in[:arguments.count]:
+            target = "clock gate test enable" if clock_of(end, {}, set()) == "clock gate" else "flop scan enable"
+            rows.append([f"``{end}``", unit_of(end), target, f"{value:+.3f}"])
+        text += table(rows, ["End", "Unit", "Pin", "Slack"]) + [""]
     text += ["Worst slack by clock", "--------------------", ""]
     rows = [[group, kind, f"{value:+.3f}", f"{mode}, {corner}"]
             for (group, kind), (value, mode, corner) in sorted(groups.items())]
