@@ -137,6 +137,7 @@ proc clock_subtree {inst} {
 }
 
 # tree nets that can take another load
+set ::clock_detour_nets {}
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -233,6 +234,7 @@ foreach crossing $crossings {
   if {$kept eq ""} {
     utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it within %.2f ns of its arrival" \
       $name [ord::dbu_to_microns $detour] [$net getName] $arrival_limit]
+    lappend ::clock_detour_nets $net
     continue
   }
   lassign $kept other late delay
@@ -241,7 +243,27 @@ foreach crossing $crossings {
     $name [$net getName] [$other getName] [ord::dbu_to_microns $detour] $late $delay]
 }
 utl::report "clock tree: $moved loads moved off wires across the macros"
+
+# A load that stays round a macro, such as a flop placed across a macro from
+# the rest of its gate's branch, arrived about 0.3 ns after the register mean
+# on a weak driver. The drivers of those wires get the strongest buffer.
+set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [lsort -unique $::clock_detour_nets] {
+  set driver [clock_net_driver $net]
+  if {$driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster $strongest
+    utl::report "clock tree: [[$driver getInst] getName] on [$net getName], round a macro, is now sg13g2_buf_16"
+  }
+}
 estimate_parasitics -placement
+
+# even out the register tree
+# Built with no skew on purpose, the tree of the layout with spare cells still
+# spread the clk_core registers over 0.47 ns slow and 0.25 ns fast, from a few
+# gate branches at either end. Its arrivals are evened out here, on the
+# estimate and before the memory pins join the tree, whose advance is skew on
+# purpose.
+repair_clock_tree -no_timing -judge_by skew -rounds 4 -more_rounds
 
 source $::env(DESIGN_DIR)/memory_clock_tree.tcl
 

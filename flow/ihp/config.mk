@@ -56,8 +56,11 @@ export CTS_CLUSTER_SIZE = 8
 # The tree builder and the repair after it spend skew on purpose unless a
 # limit is set, which took the register arrivals 0.39 ns apart at the slow
 # corner once the bank clock gates were in. A limit of 0 asks for none and
-# keeps the tree through repair.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0
+# keeps the tree through repair. Left to pick inverters as well, the builder
+# built the tree of the layout with spare cells from 2,246 inverters and 584
+# buffers, where it had used 1,457 buffers before, and the register tree drew
+# 0.38 mW more, so it is given buffers alone.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0 -no_inverters
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/clock_tree_finish.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
