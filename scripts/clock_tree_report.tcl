@@ -111,7 +111,30 @@ proc figures {arrivals} {
   return [list [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
+# An unused spare flop has its clock on a tie cell of its cluster and its
+# output open, and stays out of the tree until a metal change takes it.
+proc unused_spare {inst} {
+  if {![regexp {^spare_r\d+c\d+_} [$inst getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Q]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sinks by clock and group
+set spare_flops 0
 set groups {}
 set memories {}
 set depths {}
@@ -121,6 +144,10 @@ foreach pin [all_registers -clock_pins] {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     lappend faults "$name is on no net"
+    continue
+  }
+  if {[unused_spare [$iterm getInst]]} {
+    incr spare_flops
     continue
   }
   set net [$iterm getNet]
@@ -165,6 +192,7 @@ dict for {net _} $tree_nets {
     lappend unrouted [$net getName]
   }
 }
+puts $report "spare flops with their clock tied, left out: $spare_flops"
 puts $report "wires"
 line [expr {[llength $unrouted] ? "FAIL" : "ok"}] [format "%d clock nets, %d without wires, %s" \
   [dict size $tree_nets] [llength $unrouted] $wires]
