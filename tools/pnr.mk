@@ -33,7 +33,7 @@ PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
   $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl fanout_trees.tcl \
   spare_cells.tcl report_place.tcl)
-PNR_PICTURE_INPUTS := flow/ihp/picture.tcl flow/ihp/spare_picture.tcl
+PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
@@ -209,8 +209,8 @@ $(ROUTED_PICTURE): $(FINAL_DEF) $(PNR_DIR)/stamps/picture.sha256
 	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_routed.log; exit 1; }
 
 $(SPARE_PICTURE): $(FINAL_DEF) $(PNR_DIR)/stamps/picture.sha256
-	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/spare_picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@) PICTURE_LEFS="$(PNR_KIT_LEFS)" PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PINNED) $(OPENROAD_EXE_GUI) -gui -exit -no_init flow/ihp/picture.tcl > $(PNR_DIR)/logs/picture_spares.log 2>&1
 	@test -s $@ || { tail -n 5 $(PNR_DIR)/logs/picture_spares.log; exit 1; }
 
 $(CONGESTION_PICTURE): $(GRT_DEF) $(PNR_DIR)/stamps/congestion.sha256
