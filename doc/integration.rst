@@ -9,8 +9,9 @@ reference netlist of the port. This page gives what a chip needs to place, conne
 power and test the block.
 
 Each figure names the run that produced it (see the run table, Runs). Pin positions and
-layout figures are those of the layout of commit e16d781, with register bank clock
-gating, which the whole sign-off run whole-4 checked.
+layout figures are those of the layout of commit 09725bf, with register bank clock
+gating, spare cells and ``scan_en`` timed in shift, which the whole sign-off run whole-6
+checked. The pins are where they were in release 1.1 (commit e16d781, whole-4).
 
 Block views
 -----------
@@ -81,7 +82,7 @@ The sky130 reference has 27,604 cells, 18 SRAMs and 0.309 mm2 of standard cells 
 typical corner, for a 13.02 ns (76.8 MHz) core clock (``make ref`` at commit e16d781). It
 has no layout, so every figure on it is an estimate from synthesis. Its port behaviour
 equals that of the routed IHP netlist, with 134 report beats identical over 52,571 cycles
-(the port check of whole-4).
+(the port check of whole-4, and again of whole-6).
 
 Ports
 -----
@@ -288,9 +289,9 @@ from the LEF.
      - south
      - Metal2
      - 862.56
-     - .
+     - clk_core
      - held at 0
-     - held at 1
+     - 8.0, 0.0
    * - ``test_mode``
      - in
      - 1
@@ -357,8 +358,8 @@ from the LEF.
 
 The stream and register port budgets stand in both modes, so that every port is timed
 in each. The scan ports carry nothing in func mode and take the sample stream's budget
-there. ``scan_en`` and ``test_mode`` are static within a mode and are held by case
-analysis, so a change between them is not timed. The reset budget bounds the delay from
+there. ``test_mode`` is static within a mode and is held by case analysis. ``scan_en`` is
+held at 0 in func and has the scan budget in shift (see Scan). The reset budget bounds the delay from
 the pin to the flops that it reaches (the reset synchronizers in func mode, every flop in
 shift mode) in place of a setup check. The functions of the ports are
 those of the interface specification (Ports).
@@ -388,11 +389,12 @@ Clocks and resets
      - 0.62 ns
      - 0.60, 0.37, 0.24 ns
 
-Hold uncertainty is 0.05 ns on both clocks. The arrivals, the clock skew of 0.242 ns and
-the port skew of 0.092 ns are from whole-4. The clk_core tree is long because the twelve
+Hold uncertainty is 0.05 ns on both clocks. The clock skew of 0.324 ns and the port skew
+of 0.209 ns are from whole-6, and the arrivals in the table from whole-4 (2.78 ns for
+clk_core and 0.50 ns for clk_reg at the slow corner in whole-6). The clk_core tree is long because the twelve
 SRAM clock pins have a tree of their own from the port and the register tree is delayed
-behind it, so that the SRAMs see their clock ahead of the registers (at least 1.163 ns at
-slow and 0.508 ns at fast, the advance check of whole-4). The chip sees this only as
+behind it, so that the SRAMs see their clock ahead of the registers (at least 1.277 ns at
+slow and 0.555 ns at fast, the advance check of whole-6). The chip sees this only as
 the block's clock arrival, which the timing models carry.
 
 The two clocks are asynchronous and can come from unrelated sources. No port path runs
@@ -432,8 +434,9 @@ each crossing is synchronized or qualified:
      - asserted asynchronously, released by a two-flop synchronizer
 
 Each register port crossing is bounded to one core period (8.68 ns) in place of a check
-between two unrelated clocks and has no hold check. Sign-off's crossing check passed 7 of
-7 in whole-4.
+between two unrelated clocks and has no hold check in func. In shift the two crossings
+from clk_core to clk_reg keep their hold checks (see Scan). Sign-off's crossing check passed
+10 of 10 in whole-6, with the bypassed resets of shift taken on their written reason.
 
 Both resets are active low. Each is asserted asynchronously and released inside the
 block through two flops on its own clock, and each must be held low for at least
@@ -526,18 +529,22 @@ clk_core registers against 0.30 ns at slow and 0.15 ns at fast.
    * - Register tree of clk_core
      - Slow
      - Fast
-   * - skew over all registers
-     - 0.244 ns
-     - 0.126 ns
+   * - skew over all registers (budget 0.30 and 0.15 ns, open)
+     - 0.323 ns
+     - 0.170 ns
    * - widest spread behind one bank gate
-     - 0.066 ns
-     - 0.030 ns
+     - 0.160 ns
+     - 0.116 ns
    * - widest spread behind one unit gate
-     - 0.206 ns
-     - 0.068 ns
+     - 0.106 ns
+     - 0.048 ns
    * - mean insertion delay
-     - 2.72 ns
-     - 1.19 ns
+     - 2.79 ns
+     - 1.22 ns
+
+These are the figures of whole-6. The skew misses the plan's budget, set by two ``u_fill``
+flops across a frame buffer macro from the rest of their banks (runs/clock-tree-spares.rst).
+Hold, which the budget protects, is met at both corners in sign-off (+0.130 ns).
 
 The report extracts the layout on its own, so its insertion delay is not exactly the mean
 arrival that sign-off gives in Clocks and resets. The port budgets are counted from
@@ -545,13 +552,13 @@ sign-off's figure.
 
 A gate's enable is timed against the gate's own clock arrival, which is earlier than that
 of the registers behind it, so a path into an enable has less time than a path into one of
-those registers. In whole-4 the worst enable setup is +1.141 ns from ``smp_valid`` into
-``clockgate$_289`` (func, slow), which is also the worst setup path from any input port,
-and +1.190 ns from a register. The worst enable hold is +0.160 ns from ``rpt_ready`` into
-``clockgate$_684`` (func, fast).
+those registers. In whole-6 the worst enable setup is +1.135 ns from ``smp_valid``
+(func, slow), which is also the worst setup path from any input port, and +1.366 ns from
+a register. The worst enable hold is +0.194 ns from an input and +0.261 ns from a register
+(func, fast).
 
-In the workload of Supplies and grid the block draws 18.95 mW in whole-4, against
-25.87 mW for release 1.0, which had the unit gates only. The 933 gates themselves draw
+In the workload of Supplies and grid the block draws 19.03 mW in whole-6 (18.95 mW in
+whole-4), against 25.87 mW for release 1.0, which had the unit gates only. The 933 gates themselves draw
 1.11 mW (Power breakdown of release 1.0, Release 1.1 candidate).
 
 Supplies and grid
@@ -574,15 +581,12 @@ cross every strap and can join them through TopVia2.
    * - Figure
      - Value
      - Run
-   * - static IR drop, VDD
-     - 0.058% of the supply (0.70 mV), limit 3%
-     - whole-4
-   * - static IR drop, VSS
-     - 0.065% (0.78 mV), limit 3%
-     - whole-4
+   * - static IR drop, worse rail
+     - 0.055% of the supply (0.66 mV), limit 3%
+     - whole-6
    * - power
-     - 18.9 mW at the typical corner, func mode
-     - whole-4
+     - 19.0 mW at the typical corner, func mode
+     - whole-6
 
 The IR figure treats all 49 TopMetal1 pin shapes of each rail as ideal sources, because
 the chip's bumps and grid are not known to the block. It therefore covers the drop
@@ -679,18 +683,118 @@ no chain ends on a first stage.
 The chains hold 5,922 flops, and none inverts its data. A bit shifted into ``scan_in[i]``
 ahead of a rising edge appears on ``scan_out[i]`` after as many edges as the chain has
 flops. These lengths were traced in the final netlist and shifted through in simulation
-with the own checks of whole-4.
+with the own checks of whole-6. The 112 spare flops are in no chain.
 
-In scan shift ``scan_en`` and ``test_mode`` are high, both clock ports carry the tester's
-shift clock at 25 MHz at most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high.
-``scan_en`` drives the scan enable of every flop and the test enable of every clock gate,
-which therefore pass the clock during shift (see Clock gating). ``test_mode`` bypasses the
-reset synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
+In test mode ``test_mode`` is high, both clock ports carry the tester clock at 25 MHz at
+most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high. ``scan_en`` is high for
+shift and low for each capture cycle. It drives the scan enable of every flop and the test
+enable of every clock gate, which therefore pass the clock during shift (see Clock
+gating) and follow their enables in a capture. ``test_mode`` bypasses the reset
+synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
 (``scan_out_gate_0`` to ``scan_out_gate_7``), so that it is 0 in functional mode.
 
-Only two modes are timed, func (``scan_en`` and ``test_mode`` at 0) and shift (both at 1).
-Capture (``scan_en`` low with ``test_mode`` high) and the change of ``scan_en`` are not
-timed, and no test patterns are delivered with the block.
+The shift mode times both. ``test_mode`` is 1 by case analysis, since it changes only on
+entry to test. ``scan_en`` is an input with the scan budget (8 ns of the 40 ns period each
+way), given against the mean clk_core register arrival, and reaches 6,855 pins: the scan
+enable of every flop and the test enable of every clock gate, through a buffer tree whose
+leaves take seven pins. The chip must drive the two clock ports with the same arrival in
+test mode, because the paths from ``scan_en`` to the 87 clk_reg flops of chain 7 are timed
+with the two ports at the same time. The capture paths (``scan_en`` low) are timed at the
+tester clock with the checks of the functional mode. The worst slacks are in the table of
+targets in the README and the paths in runs/worst-paths.rst.
+
+A capture that pulses both clocks also clocks the register port handshake across the two
+domains. The clk_core tree is about 2 ns longer than the clk_reg tree, so the acknowledge
+and read data crossings (clk_core to clk_reg) always take the value of the cycle before,
+and keep their hold checks in shift. The request and held access crossings (clk_reg to
+clk_core) are bounded to one core period for setup, which settles them within the tester
+period, and have no hold check, since their clk_core ends are clocked about 2 ns after the
+edge that launches them. These ends (349 data inputs in ``u_regs`` and the cube address
+registers, among them the request synchronizer's first stage) can take either value at a
+capture edge. Test patterns must treat them as unknown after such a capture, or pulse one
+clock in each capture cycle. No test patterns are delivered with the block.
+
+Capture at speed is not part of the block's test. To add it, the chip would need a clock
+controller that gives two pulses at the functional periods (8.68 ns on clk_core, 20.83 ns
+on clk_reg) after each shift, a ``scan_en`` that settles between the last shift edge and
+the launch pulse, and a third sign-off mode for the block that times the capture paths at
+those periods with ``test_mode`` high. That mode would also have to time the reset bypass
+and the memories' inputs at speed, which the shift mode bounds only at the tester period.
+
+Spare cells
+-----------
+
+The block holds 112 clusters of spare cells for changes in its metal layers once the
+base layers are fixed. The clusters stand on a grid of 150 um, moved where a macro, a halo
+or a pin register region is in the way (picture below, spares highlighted). Every cluster
+holds the same 16 cells, 196 um2, and the 112 hold 1,792 cells and 21,947 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - In the block
+   * - ``sg13g2_inv_2``
+     - 2
+     - 224
+   * - ``sg13g2_buf_2``
+     - 1
+     - 112
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 224
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 224
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 112
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 112
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 112
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 112
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 112
+   * - ``sg13g2_tielo``
+     - 4
+     - 448
+
+.. image:: ../runs/grillet_spares.png
+   :width: 100%
+
+A spare is named ``spare_rRRcCC_KIND_N``, by grid row (from the south), grid column (from
+the west), cell and index, and its tie nets ``spare_rRRcCC_low_K``. Every input is tied low
+and every output is open. The spare flop is held in reset, its clock tied low, and it is
+in no scan chain and on no clock net. The spares are in the hand-off netlists and the
+GDS, and they are absent from the Liberty views, since no path reaches them. Their
+power is under 0.1% of the block's (runs/power-breakdown.rst).
+
+A metal-only change is a routed ECO script on the final database, in the way of the
+flow's own routed ECO stage:
+
+#. Take the spares of the cluster nearest the logic to change. Disconnect each input that
+   the change uses from its tie net and connect it, and the spare's output, to the design
+   nets. No cell is added, removed, moved or resized, and unused spares keep their ties.
+#. A spare flop takes its clock from a leaf net of its clock's tree that has fewer than
+   eight loads (the clock tree report lists the leaves), its reset and scan enable from
+   the nearest leaf of the reset and ``scan_en`` trees, each of which has a free pin, and
+   its scan data from the chain that passes nearest, by breaking one hop.
+#. Route the touched nets again: incremental global routing, the old wires of every
+   touched net destroyed, then detailed routing and the antenna check.
+#. Check that every cell's master, place and orientation equal the base layout's, so that
+   only the metal and via layers changed, then time both modes at both corners on the
+   extracted layout and run equivalence against the changed RTL, LVS and DRC.
+
+The plan (Spare cells) derives the spacing: a spare level costs about 0.41 ns at the
+farthest design cell, 183 um from its cluster, and a configuration field of up to eight
+bits fits within the slack of the register file's staging registers.
 
 Memory test
 -----------

@@ -304,7 +304,9 @@ taken off it, and each branch behind a unit clock gate or a bank clock gate is b
 against the ungated registers. Synthesis puts a gate on every bank of four register bits
 or more that share an enable (925 gates over 5,357 bits), and the tree builder adds cells
 behind a gate where its branch needs them. The tree is built with no skew on purpose, because the spread that the tree
-builder and the repair otherwise choose took the registers over the budget below. The macros close Metal2 to Metal4, so a clock wire between the channels above
+builder and the repair otherwise choose took the registers over the budget below. It is
+built of buffers alone, the wires that stay round a macro get the strongest buffer, and
+the register tree is evened out before the memory pins join it. The macros close Metal2 to Metal4, so a clock wire between the channels above
 and below a macro runs round the end of its column, which the tree builder's estimate
 does not see. After the tree is built, every tree cell or register that sits across a
 macro from its driver is moved to a net of the same branch on its own side.

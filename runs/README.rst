@@ -209,6 +209,78 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.843
      - `release-1.1.rst`_
+   * - se-1
+     - sign-off timing on whole-4 layout, scan_en against both clocks; shift hold fails
+     - +0.620
+     - 0.000
+     - -0.798
+     - not run
+     - not run
+     - 0.843
+     - `scan-enable.rst`_
+   * - se-2
+     - sign-off timing on whole-4 layout, scan_en against clk_core; passes
+     - +0.620
+     - 0.000
+     - +0.134
+     - not run
+     - not run
+     - 0.843
+     - `scan-enable.rst`_
+   * - spare-1
+     - spare insertion trial on whole-4 placement; 68 clusters, 92 points lost
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+     - `spare-cells.rst`_
+   * - spare-2
+     - floorplan check finds spare flop clocks open; fixed, 112 clusters
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+     - `spare-cells.rst`_
+   * - whole-5
+     - whole sign-off, spares and scan_en timed (c8c7854); FAIL on crossings in shift, 19.29 mW
+     - +1.060
+     - 0.000
+     - +0.131
+     - 0
+     - 0 (drc pass)
+     - 0.874
+     - `signoff.rst`_
+   * - pw-3
+     - buffers alone in the tree; skew 0.472/0.248 ns, 19.26 mW
+     - +0.800
+     - 0.000
+     - +0.139
+     - 0
+     - not read
+     - not read
+     - `clock-tree-spares.rst`_
+   * - tree-3
+     - tree evened out, strongest driver on detours (trial); skew 0.323/0.170 ns
+     - +1.055 (flow)
+     - 0.000
+     - +0.130 (flow)
+     - 0
+     - not read
+     - not read
+     - `clock-tree-spares.rst`_
+   * - whole-6
+     - whole sign-off (09725bf), SIGNOFF PASS; skew 0.323/0.170 ns open, 19.03 mW
+     - +1.056
+     - 0.000
+     - +0.130
+     - 0
+     - 0 (drc pass)
+     - 0.861
+     - `signoff.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -222,3 +294,6 @@ without the ten macros (1.393 mm2).
 .. _worst-paths.rst: worst-paths.rst
 .. _clock-gating.rst: clock-gating.rst
 .. _power-breakdown.rst: power-breakdown.rst
+.. _scan-enable.rst: scan-enable.rst
+.. _spare-cells.rst: spare-cells.rst
+.. _clock-tree-spares.rst: clock-tree-spares.rst

@@ -174,3 +174,53 @@ DRC, LVS           pass, pass        pass, pass
 
 The survivors are 3, 15 and 18 over all modules and 109 and 110 in control logic; mutant 90
 was caught this time. The worst paths are in ``worst-paths.rst``.
+
+whole-5
+-------
+
+``signoff run --record`` on the first layout with spare cells and ``scan_en`` timed in
+shift (commit c8c7854) failed on crossings in shift alone (``scan-enable.rst``)::
+
+    fail unlisted/shift: 836 crossings with no [[crossing]] entry: rst_core_n (asynchronous) to
+         u_report.tag_valid[2] (clk_core), rst_reg_n (asynchronous) to u_reg_reset.stage (clk_reg)
+    SIGNOFF FAIL grillet (not signed off): 28 passed; failed: crossings
+
+Every other check passed with the spares in, equiv, rtl, gatesim and lvs among them. The
+run drew 19.294 mW, and its tree had a skew of 0.539 ns by sign-off's figure
+(``clock-tree-spares.rst``). Fix: a shift-only crossing entry for the bypassed resets, and
+the clock tree work of ``clock-tree-spares.rst``. ``--only crossings`` then passed.
+
+whole-6
+-------
+
+``signoff run --record`` on the layout of commit 09725bf (spare cells, ``scan_en`` timed in
+shift, tree of buffers evened out) gave ``SIGNOFF PASS grillet: 29 passed``. ``make
+eq-final`` proved the final netlist equal to the RTL (EQUIVALENT), and of the project's own
+checks all passed but the clock tree report, which stays open: the floorplan check with the
+spare rule, the four-state reset check, the scan shift through all eight chains with the
+112 spare flops left out, the port equivalence (134 beats identical, 52,571 cycles), the
+one-source check, the SRAM clock advance (worst 1.277 ns slow, 0.555 ns fast), the survivor
+proofs, the power breakdown, ``make handoff`` and every bad case::
+
+    slow  FAIL clk_core  all registers   5835   2.676   2.793   3.000   0.323
+    fast  FAIL clk_core  all registers   5835   1.154   1.221   1.324   0.170
+
+=====================  ======================  ======================
+Figure                 whole-4 (1.1)           whole-6
+=====================  ======================  ======================
+setup slack            +0.620 ns (func, slow)  +1.056 ns (func, slow)
+hold slack             +0.134 ns (fast)        +0.130 ns (fast)
+scan enable, shift     not timed               +20.160 ns setup, +0.215 ns hold
+clock skew (sign-off)  0.242 ns                0.324 ns
+port skew              0.092 ns                0.209 ns
+power                  18.946 mW               19.026 mW
+IR drop                0.065% (0.78 mV)        0.055% (0.66 mV)
+synthesized cells      43,808                  43,808
+placed cells           52,744                  54,892 (1,792 spare)
+cell area              0.843 mm2               0.861 mm2 (0.022 spare)
+utilization            58.6%                   59.1%
+wire length            3.84 m                  3.81 m
+mutants                27/30, 18/20            27/30, 18/20
+coverage               98.5%, 97.2%            98.5%, 97.2%
+DRC, LVS               pass, pass              pass, pass
+=====================  ======================  ======================
