@@ -10,52 +10,57 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
-The block is **signed off** on its gated layout: the whole sign-off run whole-4 on the
-layout of commit e16d781 gave `SIGNOFF PASS grillet`, and every project check of
-`make signoff` passed on the same layout (runs/signoff.rst). Release 1.1 gates the register
-banks and draws 18.9 mW where release 1.0 drew 25.9 mW, in the same outline, floorplan and
-pins, and its release run from clean checkouts of commit 10d5726 passed the release bars
-(Release 1.1 below).
+Release 1.1 (commit 10d5726) is the block's **signed-off** release. The work for release
+1.2 adds spare cells for metal-only changes and times the scan enable and the capture
+cycle in shift mode, in the same outline, floorplan and pins. Its layout passes the whole
+sign-off run (whole-6, `SIGNOFF PASS grillet: 29 passed`, runs/signoff.rst) and every
+project check but one, and it is **not signed off**: the clk_core tree misses the plan's
+skew budget (0.323 ns slow and 0.170 ns fast against 0.30 and 0.15 ns), and the block draws
+19.03 mW against release 1.1's 18.95 mW. Both stand open in signoff/pending, so release 1.2
+has not been made.
 
 ## Targets and results
 
-Figures from whole-4 (`signoff run --record` on the layout of commit e16d781,
-runs/signoff.rst) unless the row names another run. Timing is sign-off's, on its own
-extraction, at the slow corner (1.08 V, 125 C) for setup and both corners for hold, with
-5% derates.
+Figures from whole-6 (`signoff run --record` on the layout of commit 09725bf,
+runs/signoff.rst) and the project's own checks on that layout, unless the row names
+another run. Timing is sign-off's, on its own extraction, at the slow corner (1.08 V,
+125 C) for setup and both corners for hold, with 5% derates.
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | worst setup +0.620 ns (func, clk_core register paths); shift +1.257 ns | whole-4, e16d781 | met |
-| hold | 50 ps uncertainty, slow and fast corners | +0.134 ns (fast) | whole-4, e16d781 | met |
-| register port clock | 48 MHz, uncertainty 0.62 ns, asynchronous | crossing bounds clk_reg to clk_core +1.257 ns; all clk_reg paths met (runs/worst-paths.rst) | whole-4, e16d781 | met |
-| sample stream in (`smp_*`) | 3.5 ns from the mean clock arrival | func +1.141 ns setup, +0.192 ns hold | whole-4, e16d781 | met |
-| `smp_ready` out | 3.5 ns | func +2.645 ns setup, +0.648 ns hold | whole-4, e16d781 | met |
-| report stream out (`rpt_*`) | 3.9 ns | func +2.937 ns setup, +0.225 ns hold | whole-4, e16d781 | met |
-| `rpt_ready` in | 3.9 ns | func +1.370 ns setup, +0.160 ns hold | whole-4, e16d781 | met |
-| register port in (`reg_*`) | 10.4 ns | func +7.890 ns setup, +0.143 ns hold | whole-4, e16d781 | met |
-| register port out (`reg_*`) | 10.4 ns | func +9.048 ns setup, +0.157 ns hold | whole-4, e16d781 | met |
-| scan ports (`scan_*`) | 8 ns in shift | shift: in +29.993 ns setup, +0.180 ns hold; out +29.636 ns setup, +0.206 ns hold | whole-4, e16d781 | met |
-| port skew | registers on port paths within sign-off's bound | 0.092 ns | whole-4, e16d781 | met |
-| clock tree skew | 0.30 ns slow, 0.15 ns fast (doc/plan.rst, Clock tree) | 0.244 ns slow, 0.126 ns fast over all clk_core registers, every gate branch reported (`make check-clock-tree`); sign-off 0.242 ns | whole-4 own checks, e16d781 | met |
-| modes | func and shift, full scan, clock gating | both modes timed; 8 chains of 833 to 834 flops and 87 on clk_reg shift through all 933 clock gates (`make check-scan`) | whole-4 own checks, e16d781 | met |
-| search cycles, four pens | at most 55,000 | 52,571 (`+test=workload`) | whole-4, e16d781 | met |
-| power | at least 15% below release 1.0's 25.9 mW | 18.946 mW, 26.8% below | whole-4, e16d781 | met |
-| outline | near 1.6:1, 56% starting utilization, frozen | die 2,493.60 x 1,564.92 um (3,902,285 um2 goal met), 58.6% after routing | whole-4, e16d781 | met |
-| edges | samples west, reports and register port east | held by the floorplan check | ci-flow, e16d781 | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing passes with top layer Metal5 | whole-4, e16d781 | met |
-| static IR drop | 3% per rail | 0.065% (0.78 mV) at 18.9 mW, fed over the TopMetal1 pins | whole-4, e16d781 | met, see note |
-| SRAM clock advance | at least 0.9 ns slow, 0.35 ns fast | 1.163 ns slow, 0.508 ns fast (`make check-advance`) | whole-4 own checks, e16d781 | met |
-| port equivalence | bit-identical reports, sky130 reference against the routed IHP netlist | 134 beats identical, 52,571 cycles each, both netlists gated alike (`make check-port`) | whole-4 own checks, e16d781 | met |
-| equivalence | final netlist equal to the RTL | `make eq-final`: EQUIVALENT on the routed, ECO'd netlist; sign-off's `rtl` check passes but notes 611 of 20,755 compare points resting on 20,000 random cycles | whole-4 own checks, e16d781 | met |
-| one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | whole-4 own checks, e16d781 | met |
-| coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | whole-4, e16d781 | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; survivors 3 and 109 proved, 15, 18, 110 argued (tb/README.rst) | whole-4, e16d781 | met |
-| global route before detailed routing | no overflow | 0 gcell edges over | whole-4 layout, e16d781 | met |
-| DRC, LVS | no marker, every pin on its net | pass, pass | whole-4, e16d781 | met |
-| size | synthesized cells within 1.5 times the 64,000 ceiling | 43,808 synthesized, 52,744 placed | whole-4, e16d781 | met |
+| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | worst setup +1.056 ns (func, clk_core register paths); shift +1.756 ns | whole-6, 09725bf | met |
+| hold | 50 ps uncertainty, slow and fast corners | +0.130 ns (fast) | whole-6, 09725bf | met |
+| register port clock | 48 MHz, uncertainty 0.62 ns, asynchronous | crossing bounds clk_reg to clk_core +1.756 ns; clk_core to clk_reg hold in shift +1.161 ns; all clk_reg paths met (runs/worst-paths.rst) | whole-6, 09725bf | met |
+| sample stream in (`smp_*`) | 3.5 ns from the mean clock arrival | func +1.135 ns setup, +0.188 ns hold | whole-6, 09725bf | met |
+| `smp_ready` out | 3.5 ns | func +2.292 ns setup, +0.794 ns hold | whole-6, 09725bf | met |
+| report stream out (`rpt_*`) | 3.9 ns | func +3.042 ns setup, +0.247 ns hold | whole-6, 09725bf | met |
+| `rpt_ready` in | 3.9 ns | func +1.589 ns setup, +0.194 ns hold | whole-6, 09725bf | met |
+| register port in (`reg_*`) | 10.4 ns | func +8.045 ns setup, +0.130 ns hold | whole-6, 09725bf | met |
+| register port out (`reg_*`) | 10.4 ns | func +9.011 ns setup, +0.161 ns hold | whole-6, 09725bf | met |
+| scan ports (`scan_*`) | 8 ns in shift | shift: in +30.259 ns setup, +0.170 ns hold; out +29.642 ns setup, +0.268 ns hold | whole-6, 09725bf | met |
+| scan enable (`scan_en`) | 8 ns in shift, against clk_core, to every scan enable and clock gate test enable | +20.160 ns setup (slow), +0.215 ns hold (fast) over 6,855 pins | whole-6, 09725bf | met |
+| port skew | registers on port paths within sign-off's bound | 0.209 ns | whole-6, 09725bf | met |
+| clock tree skew | 0.30 ns slow, 0.15 ns fast (doc/plan.rst, Clock tree) | 0.323 ns slow, 0.170 ns fast over all clk_core registers (`make check-clock-tree`); sign-off 0.324 ns | whole-6 own checks, 09725bf | **not met**, pending (runs/clock-tree-spares.rst) |
+| modes | func and shift, full scan, clock gating | both modes timed, shift with `scan_en` free and capture at the tester clock; 8 chains of 833 to 834 flops and 87 on clk_reg shift through all 933 clock gates (`make check-scan`) | whole-6 own checks, 09725bf | met |
+| search cycles, four pens | at most 55,000 | 52,571 (`+test=workload`) | whole-6, 09725bf | met |
+| power | at least 15% below release 1.0's 25.9 mW | 19.026 mW, 26.5% below | whole-6, 09725bf | met |
+| power, release 1.2 | no more than release 1.1's 18.946 mW plus the spares' own (0.0002 mW) | 19.026 mW, 0.080 mW over; the register tree draws 0.093 mW more | whole-6, 09725bf | **not met**, pending |
+| spare cells | clusters about 150 um apart over every standard-cell area, near 2% of the cell area | 112 clusters of 16 cells (1,792 cells, 21,947 um2, 2.6% of the design's cells), every design cell within 184 um of a cluster (`make check-floorplan`) | whole-6, 09725bf | met, 2.6% by the plan's mix (doc/plan.rst, Spare cells) |
+| outline | near 1.6:1, 56% starting utilization, frozen | die 2,493.60 x 1,564.92 um (3,902,285 um2 goal met), 59.1% after routing | whole-6, 09725bf | met |
+| edges | samples west, reports and register port east | held by the floorplan check; pins as in release 1.1 | ci-flow, 09725bf | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing passes with top layer Metal5 | whole-6, 09725bf | met |
+| static IR drop | 3% per rail | 0.055% (0.66 mV) at 19.0 mW, fed over the TopMetal1 pins | whole-6, 09725bf | met, see note |
+| SRAM clock advance | at least 0.9 ns slow, 0.35 ns fast | 1.277 ns slow, 0.555 ns fast (`make check-advance`) | whole-6 own checks, 09725bf | met |
+| port equivalence | bit-identical reports, sky130 reference against the routed IHP netlist | 134 beats identical, 52,571 cycles each (`make check-port`) | whole-6 own checks, 09725bf | met |
+| equivalence | final netlist equal to the RTL | `make eq-final`: EQUIVALENT on the routed, ECO'd netlist with the spares; sign-off's `rtl` check passes but notes 610 of 20,755 compare points resting on 20,000 random cycles | whole-6 own checks, 09725bf | met |
+| one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | whole-6 own checks, 09725bf | met |
+| coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | whole-6, 09725bf | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; survivors 3 and 109 proved, 15, 18, 110 argued (tb/README.rst) | whole-6, 09725bf | met |
+| global route before detailed routing | no overflow | 0 gcell edges over | whole-6 layout, 09725bf | met |
+| DRC, LVS | no marker, every pin on its net | pass, pass | whole-6, 09725bf | met |
+| size | the specification estimates about 32,000 placed cells; the plan corrects this to 54,084 cells (0.737 mm2) at 6 lanes after the first synthesis (doc/plan.rst, Size and outline); sign-off's bar is 1.5 times the limits' 64,000 planned cells for the synthesized netlist | 43,808 synthesized; 54,892 placed, of which 1,792 spare; cell area 0.861 mm2, of which 0.022 mm2 spare | whole-6, 09725bf | estimate exceeded, as the plan records; sign-off's bar met |
 | sky130 reference | synthesized at 76.8 MHz | 27,604 cells with 696 bank gates, 18 SRAMs, 0.309 mm2 of cells (typical corner only, an estimate) | make ref, e16d781 | met |
-| sign-off | SIGNOFF PASS in one whole run | SIGNOFF PASS | whole-4, e16d781 | met |
+| sign-off | SIGNOFF PASS in one whole run, and the project's checks | SIGNOFF PASS; the clock tree report fails on the skew budget | whole-6, 09725bf | **not met** (skew) |
 
 The IR figure feeds the grid over all of its TopMetal1 pins as ideal sources, since the
 chip's bumps are not known here, so it leaves out the chip's own drop down to those pins.
@@ -64,30 +69,35 @@ typical view, and are estimates. The hold and setup slack of each port interface
 worst over both corners (runs/worst-paths.rst, Worst slack by interface); shift mode keeps
 the same budgets on every port.
 
-## Release 1.0 and release 1.1
+## Release 1.1 and the release 1.2 layout
 
-| Figure | Release 1.0 (whole-3, 28aeb33) | Release 1.1 (whole-4, e16d781) |
+| Figure | Release 1.1 (whole-4, e16d781) | Release 1.2 layout (whole-6, 09725bf) |
 |---|---|---|
-| power, sign-off | 25.87 mW | 18.95 mW |
-| register clock pins | 10.76 mW | 4.18 mW |
-| clock network: register tree, delay chain, SRAM tree, gates | 4.65, 0.10, 0.93, 0.02 mW | 3.67, 0.19, 0.99, 1.11 mW |
-| register data side, hold multiplexers | 2.91, 0.18 mW | 3.01, 0.00 mW |
-| other logic, SRAM macros | 4.62, 1.66 mW | 4.01, 1.66 mW |
-| standard-cell area | 0.896 mm2 | 0.843 mm2 |
-| cells, synthesized and placed | 54,494 and 62,416 | 43,808 and 52,744 |
-| registers | 5,922 | 5,922 |
-| clock gates | 8 unit gates | 8 unit gates and 925 bank gates over 5,357 bits |
-| setup, hold | +0.916 ns, +0.134 ns | +0.620 ns, +0.134 ns |
-| clock tree skew, slow and fast | 0.270 ns, 0.103 ns | 0.244 ns, 0.126 ns |
-| IR drop | 0.098% | 0.065% |
+| power, sign-off | 18.946 mW | 19.026 mW (spares 0.0002 mW) |
+| clock network: register tree, delay chain, SRAM tree, gates | 3.67, 0.19, 0.99, 1.11 mW | 3.76, 0.19, 1.00, 1.10 mW |
+| standard-cell area, with spares | 0.843 mm2 | 0.861 mm2 |
+| standard-cell area, without spares | 0.843 mm2 | 0.839 mm2 |
+| cells, synthesized | 43,808 | 43,808 |
+| cells, placed, without spares | 52,744 | 53,100 |
+| spare cells | none | 1,792 in 112 clusters, 21,947 um2 |
+| setup, hold | +0.620 ns, +0.134 ns | +1.056 ns, +0.130 ns |
+| scan enable slack, shift | not timed | +20.160 ns setup, +0.215 ns hold |
+| clock tree skew, slow and fast | 0.244 ns, 0.126 ns | 0.323 ns, 0.170 ns |
+| IR drop | 0.065% | 0.055% |
 | search cycles | 52,571 | 52,571 |
 
-Power by group comes from `make power-breakdown`, which splits sign-off's figure from the
-same activity and parasitics (runs/power-breakdown.rst): 25.83 mW against sign-off's
-25.87 mW for release 1.0, and 18.82 mW against 18.95 mW for release 1.1. The register clock
-pins fell most, since 5,357 register bits now stop their clocks while they hold, and the
-gates themselves draw 1.11 mW. The SRAM clock tree (5.3%) and the delay chain (1.0%) were
-left as they were (runs/clock-gating.rst).
+Power by group comes from `make power-breakdown` (runs/power-breakdown.rst, and
+runs/clock-tree-spares.rst for the release 1.2 layout). Release 1.0 (whole-3, 28aeb33) drew
+25.87 mW with 0.896 mm2 of cells and 62,416 placed cells.
+
+## Release 1.2
+
+Release 1.2 has not been made. Its layout passes sign-off, but the clock tree skew and the
+power against release 1.1 stand open in signoff/pending, and the release needs every
+target met, so the clean-checkout `make signoff`, `make handoff` and
+`signoff run signoff/grillet.toml --release` were not run for it. On the working build of
+whole-6, `make handoff` wrote and checked every view (Liberty arcs within 3.6 ps of the
+layout's timing, 242 LEF pins, the shift SDC constraining `scan_en`).
 
 ## Release 1.1
 
@@ -96,7 +106,9 @@ Release 1.1 is commit 10d5726. From clean checkouts of it, `make signoff` gave
 proved equal to the RTL and the power breakdown run, `make handoff` wrote and checked every
 view, and `signoff run signoff/grillet.toml --release` gave `SIGNOFF PASS grillet: 30 passed`
 with the record within 2% of runs/signoff.csv. Nothing was open. Both checkouts built the
-layout of whole-4. See runs/release-1.1.rst for what ran and the main figures.
+layout of whole-4. See runs/release-1.1.rst for what ran and the main figures. It stays
+buildable from its commit: `git checkout 10d5726`, then `make signoff` and `make handoff` in
+a clean checkout rebuild its layout, sign-off run and views.
 
 ## Release 1.0
 
@@ -110,15 +122,23 @@ figures stand in the table above.
 
 ## Closed and open
 
-Closed: every target above, with no pending row in signoff/pending. Synthesis gates the
-register banks once it sees the resets and test inputs timed (runs/clock-gating.rst), the
-tree is built with no skew on purpose, and the final netlist is proved equal to the RTL in
-`make signoff`.
+Closed in the release 1.2 work: `scan_en` is an input of the shift mode with the scan
+budget, its tree is timed and repaired in both modes, capture is timed at the tester clock,
+and the crossings of a capture are timed or bounded with their reasons (runs/scan-enable.rst,
+doc/integration.rst, Scan); spare cells are placed, tied and counted apart, and every check
+takes them (runs/spare-cells.rst); the plan's changes were reviewed before the first run
+(doc/design_review.rst, S1 to S7).
 
-Open, and not a target: three mutant survivors (15, 18, 110) are argued and not proved;
-the IR figure assumes ideal sources on the block's TopMetal1 pins; the SRAMs' BIST ports
-are tied off and the memories are not covered by scan (doc/integration.rst); sign-off's own
-`rtl` check is not a full proof on 611 compare points, which `make eq-final` covers.
+Open: the clock tree skew budget (0.323 and 0.170 ns against 0.30 and 0.15 ns) after three
+attempts, and the power limit of release 1.2 (0.080 mW over), both in signoff/pending with
+their cause (runs/clock-tree-spares.rst). Not targets: three mutant survivors (15, 18, 110)
+are argued and not proved; the IR figure assumes ideal sources on the block's TopMetal1
+pins; the SRAMs' BIST ports are tied off and the memories are not covered by scan
+(doc/integration.rst); sign-off's own `rtl` check is not a full proof on 610 compare
+points, which `make eq-final` covers; the scan enable tree, repaired against 40 ns, had up
+to 1.7 ns of slew at the slow corner (limit 2.5 ns) and about 7 ns of insertion in whole-5; 349
+clk_core ends of the register port crossings must be masked after a capture that pulses
+both clocks.
 
 ## Layout of the repository
 
