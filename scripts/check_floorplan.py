@@ -18,6 +18,14 @@ SPARE_MIX = {"inv_2": 2, "buf_2": 1, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "o
 SPARE_TIE = "tielo"
 SPARE_TIE_FANOUT = 8
 SPARE_REACH_UM = 200.0
+# clock wires: a north-south run can't cross a macro, and a macro within this
+# of the core edge closes the strip beside it too
+DETOUR_LIMIT_UM = 100.0
+EDGE_REACH_UM = 25.0
+# a macro's clock pin reaches this far into its edge
+PIN_DEPTH_UM = 1.0
+TREE_CELL = r"sg13g2_(buf|inv|dlygate)"
+CLOCK_GATE = r"sg13g2_s?lgcp"
 
 
 class Failure(Exception):
@@ -101,7 +109,7 @@ def read_def(path):
     net_use = {}
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", re.split(r"\s\+\s", statement, 1)[0])
         use = re.search(r"\+ USE (\w+)", statement)
         net_use[name] = use.group(1) if use else "SIGNAL"
         routed = re.findall(r"(?:ROUTED|NEW) (\S+)", statement)
@@ -730,6 +738,114 @@ class Checker:
                     "within their cluster, outputs open; every design cell within %.1f um of a cluster "
                     "(most %.0f)" % (len(clusters), cells, area, farthest, SPARE_REACH_UM))
 
+    # clock loads across a macro from their driver
+    def detour_boxes(self):
+        x0, y0, x1, y1 = self.core
+        boxes = []
+        for name in self.macros:
+            b = self.boxes[name]
+            boxes.append((x0 if b[0] - x0 <= EDGE_REACH_UM else b[0], y0 if b[1] - y0 <= EDGE_REACH_UM else b[1],
+                          x1 if x1 - b[2] <= EDGE_REACH_UM else b[2], y1 if y1 - b[3] <= EDGE_REACH_UM else b[3]))
+        return boxes
+
+    def detour(self, boxes, a, b):
+        # extra wire that a run between a and b needs to clear every macro,
+        # north-south by the nearest open column and east-west by the nearest
+        # open row
+        turned = [(box[1], box[0], box[3], box[2]) for box in boxes]
+        return max(self.column_detour(boxes, a, b, self.core[0], self.core[2]),
+                   self.column_detour(turned, a[::-1], b[::-1], self.core[1], self.core[3]))
+
+    def column_detour(self, boxes, a, b, start, end):
+        low, high = min(a[1], b[1]), max(a[1], b[1])
+        left, right = min(a[0], b[0]), max(a[0], b[0])
+        columns = [left, right] + [edge for box in boxes for edge in (box[0] - 0.001, box[2] + 0.001)]
+        best = None
+        for x in columns:
+            if x < start or x > end:
+                continue
+            if any(box[0] < x < box[2] and box[1] + PIN_DEPTH_UM < high and box[3] - PIN_DEPTH_UM > low
+                   for box in boxes):
+                continue
+            extra = 2 * (left - x) if x < left else (2 * (x - right) if x > right else 0.0)
+            best = extra if best is None else min(best, extra)
+        return float("inf") if best is None else best
+
+    def terminal_xy(self, owner, pin):
+        component = self.design["components"][owner]
+        master = self.masters[component["master"]]
+        box = self.boxes[owner]
+        if master["class"] != "BLOCK" or not master["shapes"].get(pin):
+            return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        x0, y0, x1, y1 = master["shapes"][pin][0]
+        x, y = (x0 + x1) / 2, (y0 + y1) / 2
+        if component["orient"] == "FS":
+            y = master["height"] - y
+        return (box[0] + x, box[1] + y)
+
+    def unit_below(self, owner, seen=None):
+        # the unit of the registers and memories that a clock load reaches
+        seen = set() if seen is None else seen
+        if owner in seen:
+            return []
+        seen.add(owner)
+        master = self.design["components"][owner]["master"]
+        if re.match(TREE_CELL, master) or re.match(CLOCK_GATE, master):
+            units = []
+            for out in self.output_pin(master):
+                for load, _ in self.net_pins.get(self.pin_net.get((owner, out)), []):
+                    if load != "PIN" and load != owner:
+                        units += self.unit_below(load, seen)
+            return units
+        return [re.split(r"[./]", owner)[0]]
+
+    def check_clock_detours(self):
+        boxes = self.detour_boxes()
+        stack = [self.pin_net.get(("PIN", "clk_core"))]
+        nets, seen = [], set()
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            nets.append(net)
+            for owner, pin in self.net_pins.get(net, []):
+                if owner == "PIN":
+                    continue
+                master = self.design["components"][owner]["master"]
+                if (pin == "A" and re.match(TREE_CELL, master)) or (pin == "CLK" and re.match(CLOCK_GATE, master)):
+                    stack.extend(self.pin_net.get((owner, out)) for out in self.output_pin(master))
+        loads = 0
+        across = []
+        for net in nets:
+            source = self.driver(net)
+            if source is None or source[0] == "PIN":
+                continue
+            start = self.terminal_xy(*source)
+            for owner, pin in self.net_pins.get(net, []):
+                if owner == "PIN" or (owner, pin) == source:
+                    continue
+                loads += 1
+                extra = self.detour(boxes, start, self.terminal_xy(owner, pin))
+                if extra > DETOUR_LIMIT_UM:
+                    across.append((extra, owner, pin, source[0]))
+        if not loads:
+            raise Failure("no clk_core load behind a gate or tree cell")
+        if across:
+            units = {}
+            for _, owner, _, _ in across:
+                below = self.unit_below(owner)
+                unit = max(set(below), key=below.count) if below else owner
+                units[unit] = units.get(unit, 0) + 1
+            worst = "; ".join("%s/%s %.0f um from %s" % (owner, pin, extra, driver)
+                              for extra, owner, pin, driver in sorted(across, reverse=True)[:5])
+            raise Failure("%d clk_core loads lie across a macro from their driver (%s), worst %s" % (
+                len(across), ", ".join("%s %d" % item for item in sorted(units.items())), worst))
+        self.record("clock-detours", True, "no clk_core load of %d behind %d gate and tree nets lies "
+                    "across a macro from its driver (limit %.0f um of detour)" % (
+                        loads, len([n for n in nets if self.driver(n) and self.driver(n)[0] != "PIN"]),
+                        DETOUR_LIMIT_UM))
+
 
 def masters_site_height(masters):
     return min(m["height"] for m in masters.values() if m["class"] == "CORE" and m["height"] > 0)
@@ -747,6 +863,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unstitched", action="store_true",
                         help="accept scan flops whose chains are not stitched yet")
+    parser.add_argument("--only", action="append", help="run only this rule")
     args = parser.parse_args()
 
     layers, masters = read_lef(args.lef)
@@ -757,14 +874,19 @@ def main():
         print("0 passed, 1 failed")
         return 1
     checker = Checker(design, read_settings(args.config), layers, masters)
-    checker.run("outline", checker.check_outline)
-    checker.run("macros", checker.check_macros)
-    checker.run("openings", checker.check_openings)
-    checker.run("keep-outs", checker.check_keep_outs)
-    checker.run("ports", checker.check_ports)
-    checker.run("layers", checker.check_layers)
-    checker.run("chains", lambda: checker.check_chains(args.unstitched))
-    checker.run("spares", checker.check_spares)
+    rules = [("outline", checker.check_outline), ("macros", checker.check_macros),
+             ("openings", checker.check_openings), ("keep-outs", checker.check_keep_outs),
+             ("ports", checker.check_ports), ("layers", checker.check_layers),
+             ("chains", lambda: checker.check_chains(args.unstitched)), ("spares", checker.check_spares),
+             ("clock-detours", checker.check_clock_detours)]
+    unknown = sorted(set(args.only or []) - {name for name, _ in rules})
+    if unknown:
+        print("FAIL read: no rule %s" % ", ".join(unknown))
+        print("0 passed, 1 failed")
+        return 1
+    for name, function in rules:
+        if not args.only or name in args.only:
+            checker.run(name, function)
 
     for name, ok, detail in checker.results:
         print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))

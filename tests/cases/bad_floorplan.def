@@ -9,7 +9,7 @@ ROW ROW_0 CoreSite 10080 1001700 N DO 5044 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 10080 1005480 FS DO 5044 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 10080 1009260 N DO 5044 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 10080 1013040 FS DO 5044 BY 1 STEP 480 0 ;
-COMPONENTS 58 ;
+COMPONENTS 60 ;
     - u_fb.bank\[0\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 1332000 ) S ;
     - u_fb.bank\[1\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 769680 ) FS ;
     - u_fb.bank\[2\].u_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 10080 570780 ) N ;
@@ -68,6 +68,8 @@ COMPONENTS 58 ;
     - spare_r00c01_mux2_1_0 sg13g2_mux2_1 + PLACED ( 926400 1013040 ) FS ;
     - spare_r00c01_xor2_1_0 sg13g2_xor2_1 + PLACED ( 931200 1013040 ) FS ;
     - spare_r00c01_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( 935040 1013040 ) FS ;
+    - u_fill_gate.u_cell sg13g2_slgcp_1 + PLACED ( 300000 400000 ) N ;
+    - u_fill.beat_reg sg13g2_sdfrbpq_1 + PLACED ( 300000 1001700 ) N ;
 END COMPONENTS
 PINS 23 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -163,8 +165,8 @@ PINS 23 ;
         + LAYER TopMetal1 ( -1100 -700000 ) ( 1100 700000 )
         + FIXED ( 85680 767340 ) N ;
 END PINS
-NETS 38 ;
-    - clk_core ( PIN clk_core ) ( u_fill.a_reg CLK ) ( u_regs.u_request_sync.stage_reg CLK ) ( u_regs.u_request_sync.q_reg CLK ) ( u_mix.b_reg CLK ) ( u_despread.c2_reg CLK ) ( u_despread.c3_reg CLK ) ( u_despread.c4_reg CLK ) ( u_despread.c5_reg CLK ) ( u_despread.c6_reg CLK ) ( spare_r00c01_sdfrbpq_1_0 CLK ) + USE CLOCK ;
+NETS 39 ;
+    - clk_core ( PIN clk_core ) ( u_fill.a_reg CLK ) ( u_regs.u_request_sync.stage_reg CLK ) ( u_regs.u_request_sync.q_reg CLK ) ( u_mix.b_reg CLK ) ( u_despread.c2_reg CLK ) ( u_despread.c3_reg CLK ) ( u_despread.c4_reg CLK ) ( u_despread.c5_reg CLK ) ( u_despread.c6_reg CLK ) ( spare_r00c01_sdfrbpq_1_0 CLK ) ( u_fill_gate.u_cell CLK ) + USE CLOCK ;
     - clk_reg ( PIN clk_reg ) ( u_front.hold_reg CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_fill.a_reg SCD ) + USE SIGNAL ;
     - chain_0 ( u_fill.a_reg Q ) ( u_regs.u_request_sync.stage_reg SCD ) + USE SIGNAL ;
@@ -202,5 +204,6 @@ NETS 38 ;
     - spare_r00c01_low_1 ( spare_r00c01_tielo_1 L_LO ) ( spare_r00c01_nor2_1_1 A ) ( spare_r00c01_nor2_1_1 B ) ( spare_r00c01_a21oi_1_0 A1 ) ( spare_r00c01_a21oi_1_0 A2 ) ( spare_r00c01_a21oi_1_0 B1 ) ( spare_r00c01_o21ai_1_0 A1 ) ( spare_r00c01_o21ai_1_0 A2 ) ( spare_r00c01_o21ai_1_0 B1 ) + USE SIGNAL ;
     - spare_r00c01_low_2 ( spare_r00c01_tielo_2 L_LO ) ( spare_r00c01_mux2_1_0 A0 ) ( spare_r00c01_mux2_1_0 A1 ) ( spare_r00c01_mux2_1_0 S ) ( spare_r00c01_xor2_1_0 A ) ( spare_r00c01_xor2_1_0 B ) ( spare_r00c01_sdfrbpq_1_0 D ) ( spare_r00c01_sdfrbpq_1_0 RESET_B ) ( spare_r00c01_sdfrbpq_1_0 SCD ) + USE SIGNAL ;
     - spare_r00c01_low_3 ( spare_r00c01_tielo_3 L_LO ) ( spare_r00c01_sdfrbpq_1_0 SCE ) + USE SIGNAL ;
+    - u_fill_gate_clock ( u_fill_gate.u_cell GCLK ) ( u_fill.beat_reg CLK ) + USE SIGNAL ;
 END NETS
 END DESIGN

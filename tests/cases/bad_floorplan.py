@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Writes bad_floorplan.def, a placed block that breaks one rule of each kind
-# that check_floorplan.py holds, the spare cell rule among them.
+# that check_floorplan.py holds, the spare cell and clock detour rules among them.
 # bad_floorplan.expect lists the checks that must fail on it.
 
 import pathlib
@@ -101,6 +101,14 @@ for owner, pin, net in SPARE_MOVED:
     dict(NETS)[net].append((owner, pin))
 
 
+# the fill's unit gate sits in frame buffer channel B and clocks a register in
+# channel A, which its wire can reach only round the macro column
+DETOUR_GATE = "u_fill_gate.u_cell"
+DETOUR_FLOP = "u_fill.beat_reg"
+NETS[0][1].append((DETOUR_GATE, "CLK"))
+NETS.append(("u_fill_gate_clock", [(DETOUR_GATE, "GCLK"), (DETOUR_FLOP, "CLK")]))
+
+
 def main():
     lines = ["# written by bad_floorplan.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;',
              "DESIGN grillet ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 2441280 1534680 ) ;",
@@ -110,7 +118,7 @@ def main():
              "ROW ROW_3 CoreSite 10080 1013040 FS DO 5044 BY 1 STEP 480 0 ;"]
 
     cells = CORE_FLOPS + [REGISTER_FLOP]
-    lines.append("COMPONENTS %d ;" % (len(MACROS) + len(cells) + len(GATED) + len(SPARES)))
+    lines.append("COMPONENTS %d ;" % (len(MACROS) + len(cells) + len(GATED) + len(SPARES) + 2))
     for name, kind, x, y, orient in MACROS:
         lines.append("    - %s RM_IHPSG13_%s_c2_bm_bist + FIXED ( %d %d ) %s ;" % (name, kind, x, y, orient))
     for index, name in enumerate(cells):
@@ -121,6 +129,8 @@ def main():
         lines.append("    - scan_out_gate_%d sg13g2_and2_1 + PLACED ( %d 1005480 ) FS ;" % (index, 900000 + index * 20160))
     for name, master, x, y, orient in SPARES:
         lines.append("    - %s %s + PLACED ( %d %d ) %s ;" % (name, master, x, y, orient))
+    lines.append("    - %s sg13g2_slgcp_1 + PLACED ( 300000 400000 ) N ;" % DETOUR_GATE)
+    lines.append("    - %s sg13g2_sdfrbpq_1 + PLACED ( 300000 1001700 ) N ;" % DETOUR_FLOP)
     lines.append("END COMPONENTS")
 
     lines.append("PINS %d ;" % (len(PINS) + 2))
