@@ -187,8 +187,10 @@ proc line {verdict text} {
 
 # wires
 set unrouted {}
+# a stage's estimate stands for wires that are not routed yet
+set estimated [expr {[info exists ::env(CLOCK_TREE_EXTRACT)] && !$::env(CLOCK_TREE_EXTRACT)}]
 dict for {net _} $tree_nets {
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && !$estimated} {
     lappend unrouted [$net getName]
   }
 }
