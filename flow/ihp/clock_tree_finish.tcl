@@ -1,65 +1,14 @@
 # clock wires across the macro columns
-# The macros close Metal2 to Metal4, so a clock wire can't run north-south over
-# one and goes round the end of its column, while the tree builder's estimate
-# draws it straight. Where a tree cell or register sits across a macro from its
-# driver, it is moved to a net of the same clock and branch on its own side whose arrival
-# is nearest the one that the builder planned. The strip between a macro and
-# the core edge is closed to the vertical layers at global routing, so it
-# counts as part of the macro.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set edge_reach [ord::microns_to_dbu 25]
-set ::clock_core_span [list [$core xMin] [$core xMax]]
-set ::clock_macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - [$core xMin] <= $edge_reach ? [$core xMin] : [$box xMin]}]
-    set x1 [expr {[$core xMax] - [$box xMax] <= $edge_reach ? [$core xMax] : [$box xMax]}]
-    lappend ::clock_macro_boxes [list $x0 [$box yMin] $x1 [$box yMax]]
-  }
-}
-set detour_limit [ord::microns_to_dbu 100]
+# Where a tree cell or register sits across a macro from its driver, it is
+# moved to a net of the same clock and branch on its own side whose arrival is
+# nearest the one that the builder planned.
+source $::env(DESIGN_DIR)/macro_detour.tcl
+set detour_limit $::clock_detour_limit
 set fanout_limit 8
 
 # A moved load shifts its whole subtree by the difference of arrivals, so that
 # difference is held to a third of the slow corner's skew budget.
 set arrival_limit 0.1
-
-# extra wire that a north-south run between two points needs to clear the macros
-proc clock_macro_detour {x1 y1 x2 y2} {
-  set low [expr {min($y1, $y2)}]
-  set high [expr {max($y1, $y2)}]
-  set left [expr {min($x1, $x2)}]
-  set right [expr {max($x1, $x2)}]
-  set columns [list $left $right]
-  foreach box $::clock_macro_boxes {
-    lappend columns [expr {[lindex $box 0] - 1}] [expr {[lindex $box 2] + 1}]
-  }
-  set best ""
-  lassign $::clock_core_span core_left core_right
-  foreach x $columns {
-    if {$x < $core_left || $x > $core_right} {
-      continue
-    }
-    set closed 0
-    foreach box $::clock_macro_boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$x > $bx0 && $x < $bx1 && $by0 < $high && $by1 > $low} {
-        set closed 1
-        break
-      }
-    }
-    if {$closed} {
-      continue
-    }
-    set extra [expr {$x < $left ? 2 * ($left - $x) : ($x > $right ? 2 * ($x - $right) : 0)}]
-    if {$best eq "" || $extra < $best} {
-      set best $extra
-    }
-  }
-  return [expr {$best eq "" ? 1e12 : $best}]
-}
 
 proc clock_iterm_xy {iterm} {
   return [lrange [$iterm getAvgXY] 1 2]
@@ -105,9 +54,8 @@ proc clock_branch {net} {
 }
 
 # estimated arrival at the slow corner, midway between early and late
-proc clock_pin_arrival {iterm} {
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $name]}
+proc clock_pin_arrival {iterm {scene slow}} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 [sta::db_to_sta_pin $iterm]}
   if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> early late fall_early fall_late]} {
     return ""
   }
@@ -137,7 +85,7 @@ proc clock_subtree {inst} {
 }
 
 # tree nets that can take another load
-set ::clock_detour_nets {}
+set ::clock_detour_loads {}
 set candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -232,9 +180,9 @@ foreach crossing $crossings {
     estimate_parasitics -placement
   }
   if {$kept eq ""} {
-    utl::warn FLW 961 [format "clock tree: %s stays %.0f um round a macro from its driver on %s, since no net of its branch on its side can take it within %.2f ns of its arrival" \
+    utl::report [format "clock tree: %s lies %.0f um round a macro from its driver on %s, and no net of its branch on its side can take it within %.2f ns of its arrival" \
       $name [ord::dbu_to_microns $detour] [$net getName] $arrival_limit]
-    lappend ::clock_detour_nets $net
+    lappend ::clock_detour_loads [list $load $net]
     continue
   }
   lassign $kept other late delay
@@ -244,17 +192,186 @@ foreach crossing $crossings {
 }
 utl::report "clock tree: $moved loads moved off wires across the macros"
 
-# A load that stays round a macro, such as a flop placed across a macro from
-# the rest of its gate's branch, arrived about 0.3 ns after the register mean
-# on a weak driver. The drivers of those wires get the strongest buffer.
-set strongest [[ord::get_db] findMaster sg13g2_buf_16]
-foreach net [lsort -unique $::clock_detour_nets] {
-  set driver [clock_net_driver $net]
-  if {$driver ne "NULL" && [regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-    [$driver getInst] swapMaster $strongest
-    utl::report "clock tree: [[$driver getInst] getName] on [$net getName], round a macro, is now sg13g2_buf_16"
+# gate copies on their registers' planned arrival
+# A gate copied at placement for the loads on the far side of a macro sits
+# among those loads, and the tree builder hangs it on its parent's tree where
+# the gate itself is due, while its registers may lie closer to it than those
+# of the original. The copy's clock pin is moved to the net of the same branch
+# that brings its registers nearest the arrival that the tree gives the
+# original gate's registers.
+proc clock_registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      set output [[clock_net_driver_of $inst] getNet]
+      set found [concat $found [clock_registers_below $output]]
+    } elseif {[regexp {^sg13g2_\w*lgcp_\d+$} $master]} {
+      set found [concat $found [clock_registers_below [[$inst findITerm GCLK] getNet]]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend found $iterm
+    }
   }
+  return $found
 }
+
+proc clock_net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_mean_arrival {iterms {scene slow}} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [clock_pin_arrival $iterm $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+# The offset is judged at both corners against a third of each skew budget.
+set copy_limits {slow 0.1 fast 0.05}
+proc copy_offsets {registers goals} {
+  set offsets {}
+  dict for {scene goal} $goals {
+    dict set offsets $scene [expr {[clock_mean_arrival $registers $scene] - $goal}]
+  }
+  return $offsets
+}
+proc copy_miss {offsets limits} {
+  set miss 0.0
+  dict for {scene offset} $offsets {
+    set miss [expr {max($miss, abs($offset) / [dict get $limits $scene])}]
+  }
+  return $miss
+}
+
+set retapped 0
+foreach copy [$block getInsts] {
+  if {![regexp {^(.*)_side_\d+$} [$copy getName] -> original_name]} {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL" || ![regexp {^sg13g2_\w*lgcp_\d+$} [[$copy getMaster] getName]]} {
+    continue
+  }
+  set below [clock_registers_below [[$original findITerm GCLK] getNet]]
+  set registers [clock_registers_below [[$copy findITerm GCLK] getNet]]
+  if {![llength $below] || ![llength $registers]} {
+    utl::warn FLW 962 "clock tree: no registers behind [$copy getName] or its original"
+    continue
+  }
+  set goals {}
+  foreach scene {slow fast} {
+    dict set goals $scene [clock_mean_arrival $below $scene]
+  }
+  set clock_pin [$copy findITerm CLK]
+  set net [$clock_pin getNet]
+  set offsets [copy_offsets $registers $goals]
+  set miss [copy_miss $offsets $copy_limits]
+  if {$miss <= 1.0} {
+    utl::report [format "clock tree: %s registers %.3f ns slow, %.3f ns fast from those of %s, kept on %s" \
+      [$copy getName] [dict get $offsets slow] [dict get $offsets fast] $original_name [$net getName]]
+    continue
+  }
+  set branch [clock_branch $net]
+  set wanted [expr {[clock_pin_arrival $clock_pin] - [dict get $offsets slow]}]
+  lassign [clock_iterm_xy $clock_pin] px py
+
+  # targets on the copy's side that keep a free load for a spare flop
+  set choices {}
+  foreach entry $candidates {
+    lassign $entry other driver other_branch other_arrival
+    if {$other eq $net || $other_branch ne $branch || [$driver getInst] eq $copy} {
+      continue
+    }
+    set loads [llength [lmap iterm [$other getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    lassign [clock_iterm_xy $driver] dx dy
+    if {$loads >= $fanout_limit - 1 || [clock_macro_detour $dx $dy $px $py] > $detour_limit ||
+        abs($dx - $px) + abs($dy - $py) > [ord::microns_to_dbu 400]} {
+      continue
+    }
+    lappend choices [list $other [expr {abs($other_arrival - $wanted)}]]
+  }
+  set kept ""
+  foreach choice [lrange [lsort -real -index 1 $choices] 0 4] {
+    lassign $choice other
+    set before [clock_load_arrivals $other]
+    $clock_pin disconnect
+    $clock_pin connect $other
+    estimate_parasitics -placement
+    set after [copy_offsets $registers $goals]
+    set delay 0.0
+    dict for {iterm earlier} $before {
+      set delay [expr {max($delay, [clock_pin_arrival $iterm] - $earlier)}]
+    }
+    if {[copy_miss $after $copy_limits] < $miss && $delay <= $arrival_limit} {
+      set kept [list $other $after]
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+  if {$kept eq ""} {
+    utl::warn FLW 963 [format "clock tree: %s registers stay %.3f ns slow, %.3f ns fast from those of %s" \
+      [$copy getName] [dict get $offsets slow] [dict get $offsets fast] $original_name]
+    continue
+  }
+  lassign $kept other after
+  incr retapped
+  utl::report [format "clock tree: %s moved from %s to %s, its registers %.3f ns slow, %.3f ns fast from those of %s" \
+    [$copy getName] [$net getName] $other [dict get $after slow] [dict get $after fast] $original_name]
+}
+utl::report "clock tree: $retapped gate copies moved to another tap"
+
+# repeaters at the end of a macro column
+# A load that no net of its branch on its own side can take, such as a tree
+# cell that the builder put across a macro from its driver, gets a repeater
+# beside the open column that its wire must take, midway along the run. The
+# estimate then sees the wire that routing will draw, and the register tree is
+# evened out on it below.
+set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
+set halo [ord::microns_to_dbu 21]
+set repeaters 0
+foreach entry $::clock_detour_loads {
+  lassign $entry load net
+  lassign [clock_iterm_xy [clock_net_driver $net]] dx dy
+  lassign [clock_iterm_xy $load] lx ly
+  lassign [clock_open_column $dx $dy $lx $ly] column extra
+  set x [expr {$column - $halo - [$repeater_master getWidth]}]
+  foreach box $::clock_macro_boxes {
+    if {$column == [lindex $box 2] + 1} {
+      set x [expr {$column + $halo}]
+    }
+  }
+  set name clock_column_$repeaters
+  set repeater [odb::dbInst_create $block $repeater_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $output
+  $load disconnect
+  $load connect $output
+  $repeater setLocation [expr {int($x)}] [expr {int(($dy + $ly) / 2)}]
+  $repeater setPlacementStatus PLACED
+  incr repeaters
+  utl::report [format "clock tree: %s on %s takes %s round a macro at x %.0f um" ${name}_buffer [$net getName] \
+    [[$load getInst] getName]/[[$load getMTerm] getName] [ord::dbu_to_microns $x]]
+}
+utl::report "clock tree: $repeaters repeaters at the ends of the macro columns"
 estimate_parasitics -placement
 
 # even out the register tree
@@ -312,3 +429,6 @@ foreach scene {slow fast} {
 close $report
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/4_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $::env(REPORTS_DIR)/4_cts_timing.rpt
+
+# estimates of each scene for the clock tree report
+estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/4_cts_estimate.spef

@@ -51,7 +51,7 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_finish.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_place.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(DESIGN_DIR)/memory_clock_detach.tcl
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree_setup.tcl
 export CTS_CLUSTER_SIZE = 8
 # The tree builder and the repair after it spend skew on purpose unless a
 # limit is set, which took the register arrivals 0.39 ns apart at the slow

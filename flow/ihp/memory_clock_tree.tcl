@@ -6,6 +6,7 @@
 # flop output, and the goal keeps a margin over the 0.9 ns and 0.35 ns that
 # routing must leave.
 source $::env(DESIGN_DIR)/memory_clock_arrivals.tcl
+source $::env(DESIGN_DIR)/macro_detour.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::memory_clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
@@ -77,16 +78,36 @@ foreach group $groups index [lsearch -all $groups *] {
     }
   }
 
-  # link from the root, with a repeater at most every link_length along an L path
-  set path_length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+  # link from the root along an L path, with a repeater at most every
+  # link_length. Where the north-south run would cross a macro, the path goes
+  # by the nearest open column instead, so that no link of the tree runs round
+  # a macro unseen.
+  lassign [clock_open_column $x $root_y $x $y] column extra
+  if {$extra <= $::clock_detour_limit} {
+    set corners [list [list $root_x $root_y] [list $x $root_y] [list $x $y]]
+  } else {
+    set corners [list [list $root_x $root_y] [list $column $root_y] [list $column $y] [list $x $y]]
+  }
+  set path_length 0.0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set path_length [expr {$path_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
   set stages [expr {int(ceil($path_length / $link_length))}]
   set input $memory_root
   for {set stage 1} {$stage < $stages} {incr stage} {
     set along [expr {$path_length * $stage / $stages}]
-    set run_x [expr {min($along, abs($x - $root_x))}]
-    set stage_x [expr {$root_x + ($x >= $root_x ? $run_x : -$run_x)}]
-    set run_y [expr {$along - $run_x}]
-    set stage_y [expr {$root_y + ($y >= $root_y ? $run_y : -$run_y)}]
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      lassign $from from_x from_y
+      lassign $to to_x to_y
+      set run [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      if {$along <= $run} {
+        set fraction [expr {$run > 0 ? $along / $run : 0.0}]
+        set stage_x [expr {$from_x + ($to_x - $from_x) * $fraction}]
+        set stage_y [expr {$from_y + ($to_y - $from_y) * $fraction}]
+        break
+      }
+      set along [expr {$along - $run}]
+    }
     set output [clock_net memory_clock_${index}_$stage]
     place_buffer memory_clock_${index}_$stage $stage_x $stage_y $input $output
     set input $output
