@@ -31,8 +31,8 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
-  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl fanout_trees.tcl \
-  spare_cells.tcl report_place.tcl)
+  $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl macro_detour.tcl \
+  clock_gate_sides.tcl fanout_trees.tcl spare_cells.tcl report_place.tcl)
 PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
@@ -40,8 +40,8 @@ PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
 PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
 
 PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
-  $(addprefix flow/ihp/,memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl \
-  both_modes.tcl)
+  $(addprefix flow/ihp/,clock_tree_setup.tcl clock_channel_taps.tcl memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl \
+  macro_detour.tcl both_modes.tcl)
 PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
 PNR_ROUTE_INPUTS := $(PNR_CONFIG)
 PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
@@ -49,6 +49,7 @@ PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
 PNR_FINAL_INPUTS := $(PNR_CONFIG)
 PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
 
+CTS_DEF := $(PNR_RESULTS)/4_cts.def
 GRT_DEF := $(PNR_RESULTS)/5_1_grt.def
 ECO_DB := $(PNR_RESULTS)/5_4_eco.odb
 ECO_DIR := $(PNR_DIR)/eco
@@ -132,6 +133,10 @@ $(PLACED_PICTURE): $(PLACED_DEF) $(PNR_DIR)/stamps/picture.sha256
 
 $(PNR_RESULTS)/4_cts.odb: $(PNR_RESULTS)/3_place.odb $(PNR_DIR)/stamps/cts.sha256
 	$(PNR_FLOW) do-cts
+
+$(CTS_DEF): $(PNR_RESULTS)/4_cts.odb
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(PNR_LAYPNR) $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(PNR_DIR)/logs/4_cts_def.log 2>&1
 
 $(PNR_RESULTS)/5_1_grt.odb: $(PNR_RESULTS)/4_cts.odb $(PNR_DIR)/stamps/grt.sha256
 	$(PNR_FLOW) do-5_1_grt
@@ -258,14 +263,15 @@ measure-advance-placed:
 # clock tree insertion delay and skew, one corner a session, on sign-off's extraction
 CLOCK_TREE_DIR := build/route/clock_tree
 
-# $(call measure_clock_tree,DEF,FOLDER)
+# $(call measure_clock_tree,DEF,FOLDER[,ESTIMATE]), on the stage's estimates ESTIMATE_CORNER.spef if given
 define measure_clock_tree
 	@mkdir -p $(2)
 	@status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(ADVANCE_SLOW_LIBS)"; else libs="$(ADVANCE_FAST_LIBS)"; fi; \
 	  rm -f $(2)/$$corner.rpt; \
 	  CLOCK_TREE_DEF=$(abspath $(1)) CLOCK_TREE_CORNER=$$corner CLOCK_TREE_LIBS="$$libs" CLOCK_TREE_LEFS="$(PNR_KIT_LEFS)" \
-	    CLOCK_TREE_SDC=$(abspath $(PNR_SDC)) CLOCK_TREE_SPEF=$(abspath $(2))/$$corner.spef \
+	    CLOCK_TREE_SDC=$(abspath $(PNR_SDC)) \
+	    CLOCK_TREE_SPEF=$(if $(3),$(abspath $(3))_$$corner.spef,$(abspath $(2))/$$corner.spef) CLOCK_TREE_EXTRACT=$(if $(3),0,1) \
 	    CLOCK_TREE_REPORT=$(abspath $(2))/$$corner.rpt \
 	    $(PNR_LAYPNR) scripts/clock_tree_report.tcl > $(2)/$$corner.log 2>&1 || status=1; \
 	  cat $(2)/$$corner.rpt 2>/dev/null || tail -n 5 $(2)/$$corner.log; \
@@ -278,6 +284,14 @@ endef
 
 check-clock-tree: $(FINAL_DEF)
 	$(call measure_clock_tree,$(FINAL_DEF),$(CLOCK_TREE_DIR)/final)
+
+# the same on the estimates of the tree and global route stages
+.PHONY: check-clock-tree-cts check-clock-tree-grt
+check-clock-tree-cts: $(CTS_DEF)
+	$(call measure_clock_tree,$(CTS_DEF),$(CLOCK_TREE_DIR)/cts,$(PNR_RESULTS)/4_cts_estimate)
+
+check-clock-tree-grt: $(GRT_DEF)
+	$(call measure_clock_tree,$(GRT_DEF),$(CLOCK_TREE_DIR)/grt,$(PNR_RESULTS)/5_1_grt_estimate)
 
 check-clock-tree-case: $(PLACED_DEF)
 	@mkdir -p $(CLOCK_TREE_DIR)
@@ -297,6 +311,11 @@ PNR_CHECK := python3 scripts/check_floorplan.py --config $(PNR_CONFIG) $(addpref
 
 check-floorplan: $(PLACED_DEF)
 	$(PNR_CHECK) $(PLACED_DEF)
+
+# no clock load across a macro from its driver, on the placed, tree and global route layouts
+.PHONY: check-clock-detours
+check-clock-detours: $(PLACED_DEF) $(CTS_DEF) $(GRT_DEF)
+	@status=0; for def in $^; do echo "$$def"; $(PNR_CHECK) --only clock-detours $$def || status=1; done; exit $$status
 
 check-floorplan-case:
 	@mkdir -p $(PNR_DIR)
