@@ -9,7 +9,9 @@ come from a second review of the plan. G1 to G3 are faults that the register ban
 gating of release 1.1 showed in its own runs, each with the case that failed; no separate
 review by outside reviewers was held for that change. S1 to S7 come from a review of the
 scan enable timing and the spare cells of release 1.2, held before their first run by one
-reviewer who took no part in them and had only the requirements and the plan.
+reviewer who took no part in them and had only the requirements and the plan. K1 to K12
+come from a review of the clock gates split by side of the macro columns, held in the same
+way before the change was landed.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +224,89 @@ reviewer who took no part in them and had only the requirements and the plan.
      - The plan states their reason: changes to the chip in its metal layers once its base
        layers are fixed, where no cell can be added.
      - the plan (Spare cells)
+   * - K1
+     - A gate copy across the column from its enable logic lengthens the enable by up to
+       about 1,000 um of route, and nothing checked the clock gating setup of the copy or
+       of its gate, whose enable net gained a load.
+     - serious
+     - The gating check is an ordinary setup check on the gate's enable pin, which the
+       repair of the tree stage and the routed ECO repair in both modes at both corners.
+       The stage reports the enable slack of each copy and its gate after the split.
+     - the placement log's enable slack lines; sign-off ``timing`` in whole-7
+   * - K2
+     - A copy's test enable joins its gate's ``scan_en`` leaf, so two copies on one leaf of
+       seven would give nine pins.
+     - serious
+     - No change needed: the ``scan_en`` and reset trees are rebuilt from their pins by
+       location after the split, seven pins a leaf, so each copy and moved register joins
+       a leaf on its own side. The plan now says so.
+     - the placement log's tree lines; sign-off ``electrical`` in whole-7
+   * - K3
+     - The move rule could take a port register from its edge, a memory pin register from
+       its macro or one stage of a synchronizer from its partner.
+     - serious
+     - Those registers never move: they go to a gate copy.
+     - the placement log of cs-3 and later runs (the sample stream registers stay)
+   * - K4
+     - The move cost missed the route round the column, the other loads of the moved
+       register's input nets and the skew that the ideal clocks of placement leave out.
+     - serious
+     - The cost is taken on the routed length (straight run plus detour) at 1.7 ps/um for
+       each data net, which bounds the reviewer's 0.83 ps/um from above, the slack is the
+       worst over the register and the drivers of its inputs, and the margin is 1.2 ns
+       (0.91 ns plus the 0.30 ns skew budget).
+     - the placement log of cs-3 and later runs
+   * - K5
+     - The side rule would fail in CI if the copies were made after the layout that CI
+       checks.
+     - none
+     - No fault: the split runs inside placement, ahead of the placed layout and netlist
+       that CI checks and proves.
+     - ``make ci-flow`` and the equivalence check in CI
+   * - K6
+     - A repeater added after the tree was evened out would leave its subtree late.
+     - serious
+     - No change needed: the moves, copy taps and repeaters all come before the tree is
+       evened out, and the memory pins join after it. The plan now gives the order.
+     - ``make check-clock-tree`` in whole-7
+   * - K7
+     - A copy whose registers' mean arrival lies within 0.1 ns of its gate's can still
+       spread the registers over the fast budget.
+     - serious
+     - The copy's offset is judged at both corners against a third of each budget (0.1 ns
+       slow, 0.05 ns fast), and the spread over every register is held by the tree report
+       at both corners.
+     - the tree log's copy lines; ``make check-clock-tree`` in whole-7
+   * - K8
+     - A copy could be moved to a tap across a macro or to a leaf that already has eight
+       loads.
+     - serious
+     - A new tap must not lie across a macro from the copy, and must keep at most seven
+       loads, leaving a place for a spare flop.
+     - ``make check-clock-detours``
+   * - K9
+     - A gate whose loads all lie across a macro would be left driving nothing.
+     - minor
+     - Such a gate moves to its loads instead of being copied.
+     - the placement log
+   * - K10
+     - The rule looked at north-south runs alone, and missed a wire round a chip buffer
+       macro near the north or south edge.
+     - minor
+     - The rule takes east-west runs by the nearest open row as well, and a macro within
+       25 um of the core edge closes the strip beside it in both directions.
+     - the floorplan check's ``clock-detours`` rule and its bad case
+   * - K11
+     - The plan spoke of one clock gate per unit enable, so the copies and how equivalence
+       sees them were missing from the integration notes.
+     - minor
+     - The plan and the integration notes name the copies (``_side_N``). The equivalence
+       check proves the layout netlist, copies included, against the RTL.
+     - ``make eq-final`` in whole-7
+   * - K12
+     - A spare flop taken into use could take its clock from a free leaf across a macro,
+       which a metal-only change can't repair.
+     - minor
+     - The metal-only procedure in the integration notes takes the clock from a leaf on
+       the flop's own side, and the ``clock-detours`` rule checks the changed layout.
+     - the floorplan check's ``clock-detours`` rule on the changed layout

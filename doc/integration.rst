@@ -783,7 +783,9 @@ flow's own routed ECO stage:
    the change uses from its tie net and connect it, and the spare's output, to the design
    nets. No cell is added, removed, moved or resized, and unused spares keep their ties.
 #. A spare flop takes its clock from a leaf net of its clock's tree that has fewer than
-   eight loads (the clock tree report lists the leaves), its reset and scan enable from
+   eight loads (the clock tree report lists the leaves) and whose driver lies on the
+   flop's own side of every macro, which the floorplan check's ``clock-detours`` rule
+   holds on the changed layout. It takes its reset and scan enable from
    the nearest leaf of the reset and ``scan_en`` trees, each of which has a free pin, and
    its scan data from the chain that passes nearest, by breaking one hop.
 #. Route the touched nets again: incremental global routing, the old wires of every
@@ -850,6 +852,12 @@ netlists are flat and keep the hierarchical names as escaped identifiers.
      - ``sg13g2_slgcp_1``
      - register bank clock gates, pins as the unit gates, ``SCE`` on ``scan_en`` in the
        IHP netlist
+   * - ``u_fill_gate.u_cell_side_1``, ``u_cancel_gate.u_cell_side_1``,
+       ``clockgate$_278_side_1``, ``clockgate$_289_side_1``, in the IHP layout alone
+     - none
+     - ``sg13g2_slgcp_1``
+     - copies of a gate for its loads across a frame buffer macro, with the gate's
+       ``CLK``, ``GATE`` and ``SCE`` nets
    * - ``u_regs.u_request_sync.stage$_DFF_PP0_``, ``.q$_DFF_PP0_``
      - ``sky130_fd_sc_hd__dfrtp_1``
      - ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbpq_2``

@@ -244,6 +244,8 @@ acknowledge raised before the reset completes its access.
 There is one ``clock_gate`` per unit enable: fill, mixers, integrator, despreader, peak
 search, cancellation, report and configuration registers (IHP sg13g2_slgcp_1, sky130
 sdlclkp). The test enable of each gate is ``scan_en``. The SRAM clocks are not gated.
+In the IHP layout a gate whose loads lie on both sides of a macro column has a copy on
+each further side (Clock tree).
 
 There are two sign-off modes. In ``func`` both clocks run at speed and ``scan_en`` and
 ``test_mode`` are 0 by case analysis. In ``shift`` both clock ports carry the 25 MHz tester
@@ -305,11 +307,65 @@ against the ungated registers. Synthesis puts a gate on every bank of four regis
 or more that share an enable (925 gates over 5,357 bits), and the tree builder adds cells
 behind a gate where its branch needs them. The tree is built with no skew on purpose, because the spread that the tree
 builder and the repair otherwise choose took the registers over the budget below. It is
-built of buffers alone, the wires that stay round a macro get the strongest buffer, and
-the register tree is evened out before the memory pins join it. The macros close Metal2 to Metal4, so a clock wire between the channels above
-and below a macro runs round the end of its column, which the tree builder's estimate
-does not see. After the tree is built, every tree cell or register that sits across a
-macro from its driver is moved to a net of the same branch on its own side.
+built of buffers alone, and the register tree is evened out before the memory pins join
+it.
+
+The macros close Metal2 to Metal4, so a clock wire between the channels above and below a
+macro runs round the end of its column, which the tree builder's estimate does not see. A
+wire that must do so costs about 0.3 ns at the slow corner, the whole skew budget, so no
+clk_core load may lie across a macro from its driver. A load counts as across when the
+shortest north-south run between it and its driver that clears every macro needs more
+than 100 um of wire beyond the straight run. The floorplan check holds this rule on the
+placed layout, and again on the tree and global route layouts.
+
+The fill and the cancellation write into all four frame buffer macros, so their registers
+and bank gates lie in both frame buffer channels while each unit has one unit clock gate.
+Some bank gates also mix the bits of two registers, such as the beat count and the sample
+word, which placement puts in different channels. Before the tree is built, every clock
+gate is compared with its loads, from the leaves up, so that a copy of a bank gate is itself
+placed on the right side of its unit gate. A register across a macro from its gate is
+moved beside the nearest load on the gate's side if its worst data path keeps 1.0 ns of
+setup slack beyond the cost of the move (1.7 ps/um on each of its data nets). The margin
+is the largest loss of slack seen from the tree stage to sign-off's extraction (0.91 ns).
+Every other load across a macro, a bank gate among them, moves to a copy of its gate that
+is placed among the loads on its own side. The copy takes the gate's enable, test enable
+and clock net, and is named after the gate with ``_side_N``. The loads that lay across a
+macro were bank gates, which carry whole banks on their side and can't move, and sample
+stream registers next to the west edge, whose move to their gate's channel would cost
+5.7 ns against 4.2 ns of slack. So all of them went to gate copies. A gate copy has the
+function of its gate, and equivalence checking proves the layout netlist against the RTL
+with it.
+
+The scan enable and reset trees are rebuilt from their pins by location after the split,
+seven pins a leaf, so every copy and moved register joins a leaf on its own side.
+
+The tree builder divides the core into boxes without regard to the macro columns, and in
+a trial one of its branches served registers of both frame buffer channels and ran
+between them round the column several times on its way down. So before the tree is built,
+the clk_core loads in each channel between two macros of a column get a tap buffer of
+their own at the channel's mouth, and the builder makes each channel a branch that it
+reaches from the open side of the column. The estimates of the tree stage take the kit's
+extraction rules and cut resistances, as sign-off does.
+
+After the tree is built, these steps follow in this order:
+
+#. A tree cell or register that the builder still leaves across a macro from its driver
+   moves to a net of the same branch on its own side whose arrival is within 0.1 ns of
+   the one that the builder planned.
+#. The registers behind each copy are compared with those of its gate at both corners.
+   Where their mean arrivals differ by more than 0.1 ns slow or 0.05 ns fast, a third of
+   each budget, the copy's clock pin moves to the net of the same branch that brings them
+   nearest, so that its tap follows the registers' planned arrival and not the gate's.
+   The new tap must lie on the copy's side and keep at most seven loads.
+#. A load that no net on its own side can take gets a repeater beside the open column
+   that its wire must take, midway along the run, so that the estimate sees the wire that
+   routing will draw.
+#. The register tree is evened out, and the memory clock pins then join the memory clock
+   tree, whose links run by the open columns in the same way.
+
+On the global routes, long clock wires came out up to a third slower than on the
+placement estimate, so the register tree is evened out again there, with the memory pins
+off it meanwhile, before the final global route.
 
 Skew moves slack between the two checks of a register pair. A capture clock that is
 later than the launch clock costs hold, and an earlier one costs setup. The budget bounds
