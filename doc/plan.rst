@@ -363,7 +363,7 @@ After the tree is built, these steps follow in this order:
 #. The register tree is evened out, and the memory clock pins then join the memory clock
    tree, whose links run by the open columns in the same way.
 
-On the global routes, long clock wires came out up to a third slower than on the
+On the global routes, long clock wires came out 30 to 40% slower than on the
 placement estimate, so the register tree is evened out again there, with the memory pins
 off it meanwhile, before the final global route.
 
