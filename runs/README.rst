@@ -281,6 +281,96 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.861
      - `signoff.rst`_
+   * - cs-1
+     - final; gates split by side at placement (4 copies), repeaters at the open column; skew 0.365/0.209 ns
+     - +0.754 (flow)
+     - 0.000
+     - +0.115 (flow)
+     - not read
+     - not read
+     - not read
+     - `clock-sides.rst`_
+   * - cs-2
+     - final; tree estimates on the kit's extraction rules; skew 0.422/0.211 ns
+     - +0.638 (flow)
+     - 0.000
+     - +0.136 (flow)
+     - not read
+     - not read
+     - not read
+     - `clock-sides.rst`_
+   * - cs-3
+     - global route; review fixes K3 to K10; tree estimate 0.269/0.150 ns, global route estimate 0.504 ns slow
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not run
+     - not read
+     - `clock-sides.rst`_
+   * - cs-4
+     - global route; a tap for each macro channel; global route estimate 0.300/0.218 ns
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not run
+     - not read
+     - `clock-sides.rst`_
+   * - cs-5
+     - global route; tree evened out again at global route; estimate 0.266/0.195 ns
+     - not judged
+     - not judged
+     - not judged
+     - not read
+     - not run
+     - not read
+     - `clock-sides.rst`_
+   * - cs-6
+     - final (6fd63dc); channel taps at the mouths; skew 0.253/0.133 ns, 18.409 mW, no load across a macro
+     - +0.544
+     - 0.000
+     - +0.135
+     - 10 gcell edges, 11 tracks (none short of tracks)
+     - 0 (routing pass)
+     - 0.856
+     - `clock-sides.rst`_
+   * - rec7
+     - sign-off timing, layout and size groups on cs-6 with --record; 16 checks pass
+     - +0.544
+     - 0.000
+     - +0.135
+     - as cs-6
+     - not run
+     - 0.856
+     - `signoff.rst`_
+   * - gr-1
+     - final (trial on cs-6); partial blockages 60 um into the channels at the pairs' ends; skew 0.337/0.195 ns, not taken
+     - not judged
+     - not judged
+     - not judged
+     - 1 gcell edge, 1 track
+     - not run
+     - not read
+     - `clock-sides.rst`_
+   * - gr-2
+     - global route (trial on cs-6); hard blockages at the pairs' inner corners after global placement; tree estimate 0.281/0.238 ns, not taken
+     - not judged
+     - not judged
+     - not judged
+     - 1 gcell edge, 1 track
+     - not run
+     - not read
+     - `clock-sides.rst`_
+   * - gr-3
+     - global route (trial on cs-6); the same blockages before the final global route of cs-6; tree estimate 0.268/0.200 ns, not taken
+     - not judged
+     - not judged
+     - not judged
+     - 1 gcell edge, 1 track
+     - not run
+     - not read
+     - `clock-sides.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -297,3 +387,4 @@ without the ten macros (1.393 mm2).
 .. _scan-enable.rst: scan-enable.rst
 .. _spare-cells.rst: spare-cells.rst
 .. _clock-tree-spares.rst: clock-tree-spares.rst
+.. _clock-sides.rst: clock-sides.rst

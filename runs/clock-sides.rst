@@ -135,26 +135,50 @@ columns where channel B opens into the middle region (x 770 to 800 um, y 547 to 
 the frame buffer column, and x 1,677 to 1,699 um, y 583 to 590 um in the cube column),
 with one pair of edges at the upper corner of the frame buffer pair (y 965 to 979 um).
 Most of their nets are those of repair buffers; the rest are read data of FB2 and
-operands of the cancellation. Without the second evening out at global route the same layout had
-9 such edges, so that step is not their cause. Detailed routing of cs-6 ends with no
+operands of the cancellation. Without the second evening out at global route the same
+layout had 9 such edges, so that step is not their cause. Detailed routing of cs-6 ends with no
 violation, and sign-off's routing check passes. The plan's target is no overflow at all,
 so this is a miss against whole-6.
 
-gr-1, a trial on cs-6, reached the partial blockages at the pairs' ends 60 um into each
-channel, so that placement keeps the channel side of the corner at 40% density as well as
-the middle side. Its global route left 1 edge over by 1 track, at the frame buffer corner
-(x 792 to 799 um, y 576 to 583 um, vertical: 13 nets between channel B and channel A,
-mostly repair buffers). The class stayed at zero at placement, tree and global route, but
-the clock tree missed its budget: 0.281/0.212 ns on the global route estimate, and
-0.337/0.195 ns on the extraction of its final layout. The latest registers were the
-aligner's, on a leaf of their unit gate's branch, and the earliest the despreader's, on
-another unit gate's branch, with no detour between them. gr-1 was not taken further, and
-cs-6 stays the layout of release 1.2.
+Three trials went after those edges, each judged at global route with ``make
+check-clock-tree-grt`` (the tree on the global route estimate) beside the router's count:
 
-So the tree meets its budget on the cs-6 placement, and a metal-only change keeps that
-placement, but a new global placement moved its spread back over the budget through the
-balance between unit gate branches, which the second evening out did not correct. That
-weakness is open.
+=====  ==========================================================  ==============  ===============
+Trial  Change                                                      Edges over      Tree estimate
+=====  ==========================================================  ==============  ===============
+cs-6   none                                                        10, 11 tracks   0.233 / 0.159
+gr-1   partial blockages at the pairs' ends reach 60 um into each  1, 1 track      0.281 / 0.212
+       channel, so global placement keeps the channel side of the
+       corner at 40% density too
+gr-2   hard blockages 35 um each way round the four inner corners  1, 1 track      0.281 / 0.238
+       after global placement, so detailed placement moves the
+       cells there out
+gr-3   the same blockages on the cs-6 layout after the tree was    1, 1 track      0.268 / 0.200
+       evened out at global route, before its final route (cells
+       moved 22 um at most, 517 um in all)
+=====  ==========================================================  ==============  ===============
+
+Every trial left the same single edge, vertical, at x 792 to 799 um and y 576 to 583 um:
+the gcell just below the south-east corner of FB2, whose capacity the macro cuts to 12
+tracks, crossed by 13 nets that run between channels B and A round the inner end of the
+pair (most of them repair buffers). The router ends with it over its own margin and with
+free tracks on it. The class of detours stayed at zero in each trial, at placement, tree
+and global route (``make check-clock-detours``). gr-1 was routed, and its tree spread 0.337/0.195 ns on
+the extraction of its final layout: the latest registers were the aligner's, on a leaf of
+their unit gate's branch, and the earliest the despreader's, on another unit gate's
+branch, with no detour between them.
+
+gr-3 changed nothing before the final global route but the cells at the corners, and the
+tree's estimate still moved from 0.233/0.159 ns to 0.268/0.200 ns, its latest registers
+now on a leaf of the cube channel A tap. So the spread follows the global routes of the
+clock nets as well as the placement, and the evening out before the final route does not
+hold it there. No trial was taken further, and cs-6 stays the layout of release 1.2, with
+the global route target missed by 10 edges.
+
+What is open: the tree meets its budget on the cs-6 placement and routes, which a
+metal-only change keeps, but not over a new placement or a new global route of its clock
+nets; and the last global route edge waits on that, since each placement that removed
+the other nine moved the spread over the budget.
 
 What was not done
 -----------------
