@@ -30,10 +30,14 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# The extraction is the flow's own for sign-off's corners, written to a SPEF and read
+# back: extraction alone leaves the timing without wires.
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(ADVANCE_RULES)
-  set wires extracted
+  set parasitics_corner $corner
+  set parasitics_spef $::env(ADVANCE_REPORT).spef
+  source [file join [file dirname [info script]] .. flow ihp corner_parasitics.tcl]
+  read_spef $parasitics_spef
+  set wires "extracted at $corner and read back"
 } else {
   source $::env(ADVANCE_RC)
   estimate_parasitics -placement
