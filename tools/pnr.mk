@@ -237,7 +237,7 @@ define measure_advance
 	@status=0; for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(ADVANCE_SLOW_LIBS)"; else libs="$(ADVANCE_FAST_LIBS)"; fi; \
 	  ADVANCE_DEF=$(abspath $(1)) ADVANCE_CORNER=$$corner ADVANCE_LIBS="$$libs" ADVANCE_LEFS="$(PNR_KIT_LEFS)" \
-	    ADVANCE_SDC=$(abspath $(PNR_SDC)) ADVANCE_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	    ADVANCE_SDC=$(abspath $(PNR_SDC)) \
 	    ADVANCE_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
 	    ADVANCE_REPORT=$(abspath $(2))/$$corner.rpt \
 	    $(PNR_LAYPNR) scripts/sram_clock_advance.tcl > $(2)/$$corner.log 2>&1 || status=1; \
