@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import re
 import sys
 
 
@@ -47,7 +48,9 @@ def clock_of(pin, clocks, ports):
     names = clocks.get(instance_of(pin))
     if not names and instance_of(pin).endswith("u_macro"):
         return "memory"
-    if not names and (instance_of(pin).endswith("_gate.u_cell") or instance_of(pin).startswith("clockgate$")):
+    # a gate copy made by side of a macro column keeps its gate's name with _side_N
+    gate = re.sub(r"_side_\d+$", "", instance_of(pin))
+    if not names and (gate.endswith("_gate.u_cell") or gate.startswith("clockgate$")):
         return "clock gate"
     if not names:
         return "unclocked"
