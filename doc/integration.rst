@@ -9,9 +9,10 @@ reference netlist of the port. This page gives what a chip needs to place, conne
 power and test the block.
 
 Each figure names the run that produced it (see the run table, Runs). Pin positions and
-layout figures are those of the layout of commit 09725bf, with register bank clock
-gating, spare cells and ``scan_en`` timed in shift, which the whole sign-off run whole-6
-checked. The pins are where they were in release 1.1 (commit e16d781, whole-4).
+layout figures are those of release 1.2, the layout of commit e16bde2, with register
+bank clock gating, spare cells, ``scan_en`` timed in shift and the clock tree built by side
+of the macro columns, which the whole sign-off run whole-7 checked. The pins are where
+they were in release 1.1 (commit e16d781, whole-4).
 
 Block views
 -----------
@@ -82,7 +83,7 @@ The sky130 reference has 27,604 cells, 18 SRAMs and 0.309 mm2 of standard cells 
 typical corner, for a 13.02 ns (76.8 MHz) core clock (``make ref`` at commit e16d781). It
 has no layout, so every figure on it is an estimate from synthesis. Its port behaviour
 equals that of the routed IHP netlist, with 134 report beats identical over 52,571 cycles
-(the port check of whole-4, and again of whole-6).
+(the port check of whole-4, and again of whole-6 and whole-7).
 
 Ports
 -----
@@ -381,20 +382,20 @@ Clocks and resets
      - 8.68 ns (115.2 MHz)
      - 40 ns
      - 0.26 ns
-     - 2.71, 1.74, 1.19 ns
+     - 2.36, 1.50, 1.01 ns
    * - clk_reg
      - ``clk_reg``
      - 20.83 ns (48 MHz)
      - 40 ns
      - 0.62 ns
-     - 0.60, 0.37, 0.24 ns
+     - 0.52, 0.33, 0.23 ns
 
-Hold uncertainty is 0.05 ns on both clocks. The clock skew of 0.324 ns and the port skew
-of 0.209 ns are from whole-6, and the arrivals in the table from whole-4 (2.78 ns for
-clk_core and 0.50 ns for clk_reg at the slow corner in whole-6). The clk_core tree is long because the twelve
-SRAM clock pins have a tree of their own from the port and the register tree is delayed
-behind it, so that the SRAMs see their clock ahead of the registers (at least 1.277 ns at
-slow and 0.555 ns at fast, the advance check of whole-6). The chip sees this only as
+Hold uncertainty is 0.05 ns on both clocks. The clock skew of 0.250 ns, the port skew
+of 0.130 ns and the arrivals in the table are sign-off's, from whole-7. The clk_core tree
+is long because the twelve SRAM clock pins have a tree of their own from the port and the
+register tree is delayed behind it, so that the SRAMs see their clock ahead of the
+registers (at least 1.285 ns at slow and 0.504 ns at fast, the advance check on the layout
+of whole-7 with its extracted wires). The chip sees this only as
 the block's clock arrival, which the timing models carry.
 
 The two clocks are asynchronous and can come from unrelated sources. No port path runs
@@ -436,7 +437,7 @@ each crossing is synchronized or qualified:
 Each register port crossing is bounded to one core period (8.68 ns) in place of a check
 between two unrelated clocks and has no hold check in func. In shift the two crossings
 from clk_core to clk_reg keep their hold checks (see Scan). Sign-off's crossing check passed
-10 of 10 in whole-6, with the bypassed resets of shift taken on their written reason.
+10 of 10 in whole-7, with the bypassed resets of shift taken on their written reason.
 
 Both resets are active low. Each is asserted asynchronously and released inside the
 block through two flops on its own clock, and each must be held low for at least
@@ -516,12 +517,22 @@ the scan flops, so every gate of the routed netlist is on ``scan_en``. In shift 
 gate follows its enable.
 
 The clk_core port drives the SRAM clock tree directly and the register tree through a
-delay chain of nine ``sg13g2_buf_16`` (``memory_clock_delay_0_buffer`` to
-``memory_clock_delay_8_buffer``), which gives the SRAM clock advance of Clocks and
-resets. The gates sit inside the register tree. The tree is built with no useful skew, so
-a gated branch ends in the same window as the ungated registers. The clock tree report
-(``make check-clock-tree``) lists the branch of every gate and checks the skew over all
-clk_core registers against 0.30 ns at slow and 0.15 ns at fast.
+delay chain of ``sg13g2_buf_16`` cells, as many as the SRAM clock advance of Clocks and
+resets needs: the tree stage adds one at a time until the advance is met on its estimate,
+and in the layout of whole-7 there are two (``memory_clock_delay_0_buffer`` and
+``memory_clock_delay_1_buffer``). The gates sit inside the register tree. The tree is
+built with no useful skew, so a gated branch ends in the same window as the ungated
+registers. The clock tree report (``make check-clock-tree``) lists the branch of every
+gate and checks the skew over all clk_core registers against 0.30 ns at slow and 0.15 ns
+at fast.
+
+No clk_core load of a gate or tree cell lies across a macro from its driver: the
+floorplan check's ``clock-detours`` rule holds this on the placed, tree and global route
+layouts. To keep it, the layout splits a gate whose loads lie on both sides of a macro
+column into copies, one a side (four in the layout of whole-7, Memory and clock cell
+map), gives each channel between two macros of a column a tap buffer at its mouth
+(``clock_channel_0_buffer`` to ``clock_channel_4_buffer``), and puts repeaters on tree
+links at the open column between the macro columns (doc/plan.rst, Clock tree).
 
 .. list-table::
    :header-rows: 1
@@ -529,22 +540,26 @@ clk_core registers against 0.30 ns at slow and 0.15 ns at fast.
    * - Register tree of clk_core
      - Slow
      - Fast
-   * - skew over all registers (budget 0.30 and 0.15 ns, open)
-     - 0.323 ns
-     - 0.170 ns
+   * - skew over all registers (budget 0.30 and 0.15 ns)
+     - 0.253 ns
+     - 0.133 ns
    * - widest spread behind one bank gate
-     - 0.160 ns
-     - 0.116 ns
-   * - widest spread behind one unit gate
-     - 0.106 ns
-     - 0.048 ns
+     - 0.009 ns
+     - 0.007 ns
+   * - widest spread of the registers on one unit gate (``u_mix_gate``)
+     - 0.180 ns
+     - 0.092 ns
    * - mean insertion delay
-     - 2.79 ns
-     - 1.22 ns
+     - 2.36 ns
+     - 1.01 ns
 
-These are the figures of whole-6. The skew misses the plan's budget, set by two ``u_fill``
-flops across a frame buffer macro from the rest of their banks (runs/clock-tree-spares.rst).
-Hold, which the budget protects, is met at both corners in sign-off (+0.130 ns).
+These are the figures of the clock tree report on the layout of whole-7 (runs/clock-sides.rst,
+cs-6). The skew is within the plan's budget at both corners. It was met on this
+placement and these routes, which a metal-only change keeps. Trial layouts with a new
+placement or a new global route of the clock nets spread it to 0.337 ns slow and 0.195 ns
+fast on extraction (gr-1), and up to 0.238 ns fast on the global route estimate (gr-2;
+runs/clock-sides.rst, Global route of cs-6), so a change that places or routes the tree
+again must measure it again.
 
 The report extracts the layout on its own, so its insertion delay is not exactly the mean
 arrival that sign-off gives in Clocks and resets. The port budgets are counted from
@@ -552,14 +567,14 @@ sign-off's figure.
 
 A gate's enable is timed against the gate's own clock arrival, which is earlier than that
 of the registers behind it, so a path into an enable has less time than a path into one of
-those registers. In whole-6 the worst enable setup is +1.135 ns from ``smp_valid``
-(func, slow), which is also the worst setup path from any input port, and +1.366 ns from
-a register. The worst enable hold is +0.194 ns from an input and +0.261 ns from a register
-(func, fast).
+those registers. In whole-7 the worst enable setup is +0.544 ns from ``smp_valid`` into
+the fill gate's copy (func, slow), which is also the worst setup path of the block, and
++1.459 ns from a register. The worst enable hold is +0.192 ns from an input and +0.218 ns
+from a register (func, fast).
 
-In the workload of Supplies and grid the block draws 19.03 mW in whole-6 (18.95 mW in
-whole-4), against 25.87 mW for release 1.0, which had the unit gates only. The 933 gates themselves draw
-1.11 mW (Power breakdown of release 1.0, Release 1.1 candidate).
+In the workload of Supplies and grid the block draws 18.41 mW in whole-7 (18.95 mW in
+whole-4, release 1.1), against 25.87 mW for release 1.0, which had the unit gates only.
+The gates themselves draw 1.08 mW (runs/power-breakdown.rst, Release 1.2).
 
 Supplies and grid
 -----------------
@@ -582,11 +597,11 @@ cross every strap and can join them through TopVia2.
      - Value
      - Run
    * - static IR drop, worse rail
-     - 0.055% of the supply (0.66 mV), limit 3%
-     - whole-6
+     - 0.043% of the supply (0.51 mV), limit 3%
+     - whole-7
    * - power
-     - 19.0 mW at the typical corner, func mode
-     - whole-6
+     - 18.4 mW at the typical corner, func mode
+     - whole-7
 
 The IR figure treats all 49 TopMetal1 pin shapes of each rail as ideal sources, because
 the chip's bumps and grid are not known to the block. It therefore covers the drop
@@ -683,7 +698,7 @@ no chain ends on a first stage.
 The chains hold 5,922 flops, and none inverts its data. A bit shifted into ``scan_in[i]``
 ahead of a rising edge appears on ``scan_out[i]`` after as many edges as the chain has
 flops. These lengths were traced in the final netlist and shifted through in simulation
-with the own checks of whole-6. The 112 spare flops are in no chain.
+with the own checks of whole-7. The 112 spare flops are in no chain.
 
 In test mode ``test_mode`` is high, both clock ports carry the tester clock at 25 MHz at
 most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high. ``scan_en`` is high for

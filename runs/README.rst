@@ -371,6 +371,15 @@ without the ten macros (1.393 mm2).
      - not run
      - not read
      - `clock-sides.rst`_
+   * - whole-7
+     - whole sign-off (e16bde2, cs-6 layout), SIGNOFF PASS; 18.41 mW, skew 0.253/0.133 ns; advance check found to time without wires, fixed in 1252a31
+     - +0.544
+     - 0.000
+     - +0.135
+     - 10 gcell edges, 11 tracks (none short of tracks)
+     - 0 (drc pass)
+     - 0.856
+     - `signoff.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst

@@ -64,3 +64,10 @@ whole-6 draws 19.026 mW against 18.946 mW for release 1.1, of which the spare ce
 the register tree (3.761 mW against 3.668 mW), whose wire and buffers changed with the
 attempts above. The limit of release 1.1's power plus that of the spares is missed by
 0.080 mW (0.4%) and stays open (``power-release-1.1``).
+
+Closed later
+------------
+
+Both items were closed by the clock tree by side of the macro columns (``clock-sides.rst``):
+its layout, cs-6, measured 0.253 ns slow and 0.133 ns fast over all clk_core registers and
+drew 18.409 mW in sign-off's power check, and the two rows left signoff/pending.

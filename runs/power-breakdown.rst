@@ -156,3 +156,35 @@ registers without an enable. The delay chain grew from five to nine buffers
 2.59 mW, since its registers load nearly every cycle of a pass and its gates add their
 own clock power. The SRAM clock tree (5.3%) and the delay chain (1.0%) remain; neither was
 changed.
+
+Release 1.2
+-----------
+
+The same breakdown on the release 1.2 layout (commit e16bde2), with the activity and
+typical parasitics of whole-7 (``make power-breakdown``; 188,996 of 188,996 connected leaf
+pins annotated). Its total is 18.287 mW against sign-off's 18.409 mW (0.7% under, for the
+same SRAM view difference as above).
+
+===============================  ===========  ===========
+Group                            gated (mW)   1.2 (mW)
+===============================  ===========  ===========
+register clock pins              4.181        4.162
+clock network, register tree     3.667        3.427
+other combinational logic        4.006        4.013
+register data side               3.008        2.965
+SRAM macros                      1.664        1.664
+clock network, SRAM clock tree   0.992        0.931
+hold multiplexers                0.003        0.003
+clock network, delay chain       0.192        0.038
+clock network, clock gates       1.112        1.083
+spare cells                      none         0.0002
+total                            18.824       18.287
+===============================  ===========  ===========
+
+The register tree fell by 0.24 mW against release 1.1 and by 0.33 mW against whole-6
+(3.761 mW), and the delay chain by 0.15 mW, since it now has two buffers where release 1.1
+had nine: the tree by side of the macro columns (``clock-sides.rst``) puts more delay in
+the register tree itself, so the SRAM clock advance needs less of the chain. The 112 spare
+clusters draw 0.0002 mW, their leakage. By unit, u_fb draws 2.78 mW, u_mix 2.43 mW and
+u_cube 1.73 mW; the shared clock cells (root tree, taps, repeaters and delay chain) draw
+0.79 mW.

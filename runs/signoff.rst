@@ -224,3 +224,74 @@ mutants                27/30, 18/20            27/30, 18/20
 coverage               98.5%, 97.2%            98.5%, 97.2%
 DRC, LVS               pass, pass              pass, pass
 =====================  ======================  ======================
+
+rec7
+----
+
+``signoff run --only timing,layout,size --record`` on the cs-6 layout (``clock-sides.rst``)
+renewed the record before the release commit, since setup, power, cell area and wire
+length had moved by more than 2% since whole-6. All 16 checks it ran passed::
+
+    figures: synth_cells=43808 ... cell_area_um2=8.5622e+05 wire_length_um=3.8276e+06
+    power_mw=18.409 period_ns=8.68 setup_slack_ns=0.54365 hold_slack_ns=0.13547
+    timed_endpoints=36655 exceptions=12 excepted_endpoints=3179 max_delays_ns=8.68
+
+whole-7
+-------
+
+``signoff run --record`` on the layout of commit e16bde2 (the clock tree by side of the
+macro columns, cs-6) gave ``SIGNOFF PASS grillet: 29 passed`` and wrote the same record as
+rec7. DRC took 5,142 s with the kit's extra rules. ``make eq-final`` proved the final
+netlist equal to the RTL (EQUIVALENT), with the four gate copies in it. The project's own
+checks, run after it in the same checkout: the power breakdown (18.287 mW) and its bad
+activity files, the one-source check, the four-state reset check on the synthesized and
+the final netlist, the scan shift through all eight chains with the 112 spare flops left
+out, the clock tree report (0.253 ns slow, 0.133 ns fast over 5,835 registers) and its
+placed case, and the survivor proofs of mutants 3 and 109 with their bad mutants all
+passed.
+
+Two failed, and neither was a fault of the layout:
+
+- The port check (``check-port``) and its crash case found no sky130 reference netlist,
+  since these checks were started by hand without ``make ref``, which ``make signoff``
+  runs first. The reference was built afterwards and the two checks were run again (see
+  below).
+- The SRAM clock advance check read 0.701 ns slow and 0.301 ns fast, under its limits of
+  0.9 and 0.35 ns::
+
+      slow  worst advance 0.701 ns against 0.90 ns, 8 of 12 pins under the limit, wires extracted
+      fast  worst advance 0.301 ns against 0.35 ns, 6 of 12 pins under the limit, wires extracted
+
+  The clock tree report put the registers of the same layout at 2.24 to 2.49 ns and sign-off
+  at 2.355 ns on the mean, where the advance check had about 1.47 ns at the flops that
+  drive the cube macros. The check extracted the wires but never read them into timing,
+  so it timed the clock trees with cells alone; whole-6 and earlier passed it only because
+  their delay chains were longer. With the extraction written and read back, as the clock
+  tree report does (commit 1252a31), it reads 1.285 ns slow and 0.504 ns fast, and its
+  placed case still fails (0.042 ns fast).
+
+=====================  ========================  ========================
+Figure                 whole-6                   whole-7
+=====================  ========================  ========================
+setup slack            +1.056 ns (func, slow)    +0.544 ns (func, slow)
+hold slack             +0.130 ns (fast)          +0.135 ns (fast)
+scan enable, shift     +20.160 ns, +0.215 ns     +24.606 ns, +0.399 ns
+clock skew (sign-off)  0.324 ns                  0.250 ns
+clock tree report      0.323 ns, 0.170 ns        0.253 ns, 0.133 ns
+port skew              0.209 ns                  0.130 ns
+power                  19.026 mW                 18.409 mW
+IR drop                0.055% (0.66 mV)          0.043% (0.51 mV)
+synthesized cells      43,808                    43,808
+placed cells           54,892 (1,792 spare)      54,797 (1,792 spare)
+cell area              0.861 mm2 (0.022 spare)   0.856 mm2 (0.022 spare)
+utilization            59.1%                     59.0%
+wire length            3.81 m                    3.83 m
+mutants                27/30, 18/20              27/30, 17/20
+coverage               98.5%, 97.2%              98.5%, 97.2%
+DRC, LVS               pass, pass                pass, pass
+=====================  ========================  ========================
+
+The worst setup path is now the enable of the fill gate's copy from ``smp_valid``
+(+0.544 ns), which review finding K1 foresaw; the worst register to register path is
++0.783 ns. Mutant 90 survived in the control draw, as in whole-3 (tb/README.rst). The worst
+paths are in ``worst-paths.rst``.
