@@ -380,6 +380,15 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856
      - `signoff.rst`_
+   * - release-1.2
+     - clean checkouts: A make signoff and handoff (e16bde2, advance check fixed at 7a0f156), B and C --release (e16bde2, 7a0f156); SIGNOFF PASS
+     - +0.544
+     - 0.000
+     - +0.135
+     - as whole-7
+     - 0 (drc pass)
+     - 0.856
+     - `release-1.2.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -397,3 +406,4 @@ without the ten macros (1.393 mm2).
 .. _spare-cells.rst: spare-cells.rst
 .. _clock-tree-spares.rst: clock-tree-spares.rst
 .. _clock-sides.rst: clock-sides.rst
+.. _release-1.2.rst: release-1.2.rst

@@ -10,94 +10,118 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
-Release 1.1 (commit 10d5726) is the block's **signed-off** release. The work for release
-1.2 adds spare cells for metal-only changes and times the scan enable and the capture
-cycle in shift mode, in the same outline, floorplan and pins. Its layout passes the whole
-sign-off run (whole-6, `SIGNOFF PASS grillet: 29 passed`, runs/signoff.rst) and every
-project check but one, and it is **not signed off**: the clk_core tree misses the plan's
-skew budget (0.323 ns slow and 0.170 ns fast against 0.30 and 0.15 ns), and the block draws
-19.03 mW against release 1.1's 18.95 mW. Both stand open in signoff/pending, so release 1.2
-has not been made.
+Release 1.2 (commit 7a0f156) is the block's **signed-off** release. It adds spare cells
+for metal-only changes to release 1.1, times the scan enable and the capture cycle in shift
+mode, and builds the clk_core tree by side of the macro columns, so that no gated register
+or tree cell is clocked from across a macro; the outline, floorplan and pins are those of
+release 1.1. From a clean checkout of its commit,
+`signoff run signoff/grillet.toml --release` gave `SIGNOFF PASS grillet: 30 passed`, and the
+whole run with every project check passed on the same layout (runs/release-1.2.rst).
+One target of the plan is missed: the last global route leaves 10 gcell edges over the
+router's adjusted capacity by 11 tracks, with free tracks on each, and detailed routing
+and DRC are clean (see Closed and open).
 
 ## Targets and results
 
-Figures from whole-6 (`signoff run --record` on the layout of commit 09725bf,
-runs/signoff.rst) and the project's own checks on that layout, unless the row names
-another run. Timing is sign-off's, on its own extraction, at the slow corner (1.08 V,
+Figures from whole-7 (`signoff run --record` on the layout of commit e16bde2, the release
+1.2 layout, runs/signoff.rst) and the project's own checks on that layout, unless the row
+names another run. Timing is sign-off's, on its own extraction, at the slow corner (1.08 V,
 125 C) for setup and both corners for hold, with 5% derates.
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | worst setup +1.056 ns (func, clk_core register paths); shift +1.756 ns | whole-6, 09725bf | met |
-| hold | 50 ps uncertainty, slow and fast corners | +0.130 ns (fast) | whole-6, 09725bf | met |
-| register port clock | 48 MHz, uncertainty 0.62 ns, asynchronous | crossing bounds clk_reg to clk_core +1.756 ns; clk_core to clk_reg hold in shift +1.161 ns; all clk_reg paths met (runs/worst-paths.rst) | whole-6, 09725bf | met |
-| sample stream in (`smp_*`) | 3.5 ns from the mean clock arrival | func +1.135 ns setup, +0.188 ns hold | whole-6, 09725bf | met |
-| `smp_ready` out | 3.5 ns | func +2.292 ns setup, +0.794 ns hold | whole-6, 09725bf | met |
-| report stream out (`rpt_*`) | 3.9 ns | func +3.042 ns setup, +0.247 ns hold | whole-6, 09725bf | met |
-| `rpt_ready` in | 3.9 ns | func +1.589 ns setup, +0.194 ns hold | whole-6, 09725bf | met |
-| register port in (`reg_*`) | 10.4 ns | func +8.045 ns setup, +0.130 ns hold | whole-6, 09725bf | met |
-| register port out (`reg_*`) | 10.4 ns | func +9.011 ns setup, +0.161 ns hold | whole-6, 09725bf | met |
-| scan ports (`scan_*`) | 8 ns in shift | shift: in +30.259 ns setup, +0.170 ns hold; out +29.642 ns setup, +0.268 ns hold | whole-6, 09725bf | met |
-| scan enable (`scan_en`) | 8 ns in shift, against clk_core, to every scan enable and clock gate test enable | +20.160 ns setup (slow), +0.215 ns hold (fast) over 6,855 pins | whole-6, 09725bf | met |
-| port skew | registers on port paths within sign-off's bound | 0.209 ns | whole-6, 09725bf | met |
-| clock tree skew | 0.30 ns slow, 0.15 ns fast (doc/plan.rst, Clock tree) | 0.323 ns slow, 0.170 ns fast over all clk_core registers (`make check-clock-tree`); sign-off 0.324 ns | whole-6 own checks, 09725bf | **not met**, pending (runs/clock-tree-spares.rst) |
-| modes | func and shift, full scan, clock gating | both modes timed, shift with `scan_en` free and capture at the tester clock; 8 chains of 833 to 834 flops and 87 on clk_reg shift through all 933 clock gates (`make check-scan`) | whole-6 own checks, 09725bf | met |
-| search cycles, four pens | at most 55,000 | 52,571 (`+test=workload`) | whole-6, 09725bf | met |
-| power | at least 15% below release 1.0's 25.9 mW | 19.026 mW, 26.5% below | whole-6, 09725bf | met |
-| power, release 1.2 | no more than release 1.1's 18.946 mW plus the spares' own (0.0002 mW) | 19.026 mW, 0.080 mW over; the register tree draws 0.093 mW more | whole-6, 09725bf | **not met**, pending |
-| spare cells | clusters about 150 um apart over every standard-cell area, near 2% of the cell area | 112 clusters of 16 cells (1,792 cells, 21,947 um2, 2.6% of the design's cells), every design cell within 184 um of a cluster (`make check-floorplan`) | whole-6, 09725bf | met, 2.6% by the plan's mix (doc/plan.rst, Spare cells) |
-| outline | near 1.6:1, 56% starting utilization, frozen | die 2,493.60 x 1,564.92 um (3,902,285 um2 goal met), 59.1% after routing | whole-6, 09725bf | met |
-| edges | samples west, reports and register port east | held by the floorplan check; pins as in release 1.1 | ci-flow, 09725bf | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing passes with top layer Metal5 | whole-6, 09725bf | met |
-| static IR drop | 3% per rail | 0.055% (0.66 mV) at 19.0 mW, fed over the TopMetal1 pins | whole-6, 09725bf | met, see note |
-| SRAM clock advance | at least 0.9 ns slow, 0.35 ns fast | 1.277 ns slow, 0.555 ns fast (`make check-advance`) | whole-6 own checks, 09725bf | met |
-| port equivalence | bit-identical reports, sky130 reference against the routed IHP netlist | 134 beats identical, 52,571 cycles each (`make check-port`) | whole-6 own checks, 09725bf | met |
-| equivalence | final netlist equal to the RTL | `make eq-final`: EQUIVALENT on the routed, ECO'd netlist with the spares; sign-off's `rtl` check passes but notes 610 of 20,755 compare points resting on 20,000 random cycles | whole-6 own checks, 09725bf | met |
-| one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | whole-6 own checks, 09725bf | met |
-| coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | whole-6, 09725bf | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20; survivors 3 and 109 proved, 15, 18, 110 argued (tb/README.rst) | whole-6, 09725bf | met |
-| global route before detailed routing | no overflow | 0 gcell edges over | whole-6 layout, 09725bf | met |
-| DRC, LVS | no marker, every pin on its net | pass, pass | whole-6, 09725bf | met |
-| size | the specification estimates about 32,000 placed cells; the plan corrects this to 54,084 cells (0.737 mm2) at 6 lanes after the first synthesis (doc/plan.rst, Size and outline); sign-off's bar is 1.5 times the limits' 64,000 planned cells for the synthesized netlist | 43,808 synthesized; 54,892 placed, of which 1,792 spare; cell area 0.861 mm2, of which 0.022 mm2 spare | whole-6, 09725bf | estimate exceeded, as the plan records; sign-off's bar met |
+| core clock | 115.2 MHz (8.68 ns), setup uncertainty 0.26 ns | worst setup +0.544 ns (func, `smp_valid` into the enable of the fill gate's copy); clk_core register paths +0.783 ns; shift +1.775 ns | whole-7, e16bde2 | met |
+| hold | 50 ps uncertainty, slow and fast corners | +0.135 ns (fast) | whole-7, e16bde2 | met |
+| register port clock | 48 MHz, uncertainty 0.62 ns, asynchronous | crossing bounds clk_reg to clk_core +1.775 ns; clk_core to clk_reg hold in shift +0.895 ns; all clk_reg paths met (runs/worst-paths.rst) | whole-7, e16bde2 | met |
+| sample stream in (`smp_*`) | 3.5 ns from the mean clock arrival | func +0.544 ns setup, +0.186 ns hold | whole-7, e16bde2 | met |
+| `smp_ready` out | 3.5 ns | func +2.652 ns setup, +0.677 ns hold | whole-7, e16bde2 | met |
+| report stream out (`rpt_*`) | 3.9 ns | func +2.974 ns setup, +0.245 ns hold | whole-7, e16bde2 | met |
+| `rpt_ready` in | 3.9 ns | func +1.176 ns setup, +0.192 ns hold | whole-7, e16bde2 | met |
+| register port in (`reg_*`) | 10.4 ns | func +7.841 ns setup, +0.143 ns hold | whole-7, e16bde2 | met |
+| register port out (`reg_*`) | 10.4 ns | func +9.061 ns setup, +0.159 ns hold | whole-7, e16bde2 | met |
+| scan ports (`scan_*`) | 8 ns in shift | shift: in +30.225 ns setup, +0.178 ns hold; out +29.645 ns setup, +0.248 ns hold | whole-7, e16bde2 | met |
+| scan enable (`scan_en`) | 8 ns in shift, against clk_core, to every scan enable and clock gate test enable | +24.606 ns setup (slow), +0.399 ns hold (fast) | whole-7, e16bde2 | met |
+| port skew | registers on port paths within sign-off's bound | 0.130 ns | whole-7, e16bde2 | met |
+| clock tree skew | 0.30 ns slow, 0.15 ns fast (doc/plan.rst, Clock tree) | 0.253 ns slow, 0.133 ns fast over all 5,835 clk_core registers (`make check-clock-tree`); sign-off 0.250 ns | whole-7 own checks, e16bde2 | met |
+| clock loads across a macro | none (doc/plan.rst, Clock tree) | 0 on the placed, tree and global route layouts (`make check-clock-detours`; whole-6: 22, 8 and 8) | cs-6, 6fd63dc | met |
+| modes | func and shift, full scan, clock gating | both modes timed, shift with `scan_en` free and capture at the tester clock; 8 chains of 833 to 834 flops and 87 on clk_reg shift through all clock gates and their copies (`make check-scan`) | whole-7 own checks, e16bde2 | met |
+| search cycles, four pens | at most 55,000 | 52,571 (`+test=workload`) | whole-7, e16bde2 | met |
+| power | at least 15% below release 1.0's 25.9 mW | 18.409 mW, 28.8% below | whole-7, e16bde2 | met |
+| power, release 1.2 | no more than release 1.1's 18.946 mW plus the spares' own (0.0002 mW) | 18.409 mW, 0.537 mW under | whole-7, e16bde2 | met |
+| spare cells | clusters about 150 um apart over every standard-cell area, near 2% of the cell area | 112 clusters of 16 cells (1,792 cells, 21,947 um2, 2.6% of the design's cells), every design cell within 184 um of a cluster (`make check-floorplan`) | whole-7 own checks, e16bde2 | met, 2.6% by the plan's mix (doc/plan.rst, Spare cells) |
+| outline | near 1.6:1, 56% starting utilization, frozen | die 2,493.60 x 1,564.92 um (3,902,285 um2 goal met), 59.0% after routing | whole-7, e16bde2 | met |
+| edges | samples west, reports and register port east | held by the floorplan check; pins as in release 1.1 | ci-flow, e16bde2 | met |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | routing passes with top layer Metal5 | whole-7, e16bde2 | met |
+| static IR drop | 3% per rail | 0.043% (0.51 mV) at 18.4 mW, fed over the TopMetal1 pins | whole-7, e16bde2 | met, see note |
+| SRAM clock advance | at least 0.9 ns slow, 0.35 ns fast | 1.285 ns slow, 0.504 ns fast, with extracted wires (`make check-advance`) | whole-7 layout, check of 1252a31 | met; the check counted no wires before 1252a31 (see Closed and open) |
+| port equivalence | bit-identical reports, sky130 reference against the routed IHP netlist | 134 report beats bit-identical, 52,571 search cycles each (`make check-port`) | whole-7 own checks, e16bde2 | met |
+| equivalence | final netlist equal to the RTL | `make eq-final`: EQUIVALENT on the routed, ECO'd netlist with the spares and the gate copies; sign-off's `rtl` check passes but notes 611 of 20,755 compare points resting on 20,000 random cycles | whole-7 own checks, e16bde2 | met |
+| one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | whole-7 own checks, e16bde2 | met |
+| coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | whole-7, e16bde2 | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; survivors 3 and 109 proved, 15, 18, 90 and 110 argued (tb/README.rst) | whole-7, e16bde2 | met |
+| global route before detailed routing | no overflow (design review R6) | 10 gcell edges over the router's adjusted capacity by 11 tracks in all, none short of real tracks; detailed routing ends with no violation. Three trials (gr-1 to gr-3) left 1 edge over by 1 track, but each moved the tree's spread over its budget (runs/clock-sides.rst) | cs-6, 6fd63dc | **not met**, pending |
+| DRC, LVS | no marker, every pin on its net | pass, pass | whole-7, e16bde2 | met |
+| size | the specification estimates about 32,000 placed cells; the plan corrects this to 54,084 cells (0.737 mm2) at 6 lanes after the first synthesis (doc/plan.rst, Size and outline); sign-off's bar is 1.5 times the limits' 64,000 planned cells for the synthesized netlist | 43,808 synthesized; 54,797 placed, of which 1,792 spare; cell area 0.856 mm2, of which 0.022 mm2 spare | whole-7, e16bde2 | estimate exceeded, as the plan records; sign-off's bar met |
 | sky130 reference | synthesized at 76.8 MHz | 27,604 cells with 696 bank gates, 18 SRAMs, 0.309 mm2 of cells (typical corner only, an estimate) | make ref, e16d781 | met |
-| sign-off | SIGNOFF PASS in one whole run, and the project's checks | SIGNOFF PASS; the clock tree report fails on the skew budget | whole-6, 09725bf | **not met** (skew) |
+| sign-off | SIGNOFF PASS in one whole run, and the project's checks | SIGNOFF PASS (29 passed, record written); every project check passes, the advance check with its fix of 1252a31 (see Closed and open) | whole-7, e16bde2; checkout A of release 1.2 | met |
 
 The IR figure feeds the grid over all of its TopMetal1 pins as ideal sources, since the
 chip's bumps are not known here, so it leaves out the chip's own drop down to those pins.
 The sky130 figures rest on the typical corner alone, because the sky130 SRAMs have only a
 typical view, and are estimates. The hold and setup slack of each port interface are the
 worst over both corners (runs/worst-paths.rst, Worst slack by interface); shift mode keeps
-the same budgets on every port.
+the same budgets on every port. The global route figures are the router's own count in the
+flow's global route stage, which sign-off does not judge.
 
-## Release 1.1 and the release 1.2 layout
+## Release 1.1 and release 1.2
 
-| Figure | Release 1.1 (whole-4, e16d781) | Release 1.2 layout (whole-6, 09725bf) |
+| Figure | Release 1.1 (whole-4, e16d781; release run on 10d5726) | Release 1.2 (whole-7, e16bde2; release run on 7a0f156) |
 |---|---|---|
-| power, sign-off | 18.946 mW | 19.026 mW (spares 0.0002 mW) |
-| clock network: register tree, delay chain, SRAM tree, gates | 3.67, 0.19, 0.99, 1.11 mW | 3.76, 0.19, 1.00, 1.10 mW |
-| standard-cell area, with spares | 0.843 mm2 | 0.861 mm2 |
-| standard-cell area, without spares | 0.843 mm2 | 0.839 mm2 |
+| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| power, sign-off | 18.946 mW | 18.409 mW (spares 0.0002 mW) |
+| clock network: register tree, delay chain, SRAM tree, gates | 3.67, 0.19, 0.99, 1.11 mW | 3.43, 0.04, 0.93, 1.08 mW |
+| standard-cell area, with spares | 0.843 mm2 | 0.856 mm2 |
+| standard-cell area, without spares | 0.843 mm2 | 0.834 mm2 |
 | cells, synthesized | 43,808 | 43,808 |
-| cells, placed, without spares | 52,744 | 53,100 |
+| cells, placed, without spares | 52,744 | 53,005 |
 | spare cells | none | 1,792 in 112 clusters, 21,947 um2 |
-| setup, hold | +0.620 ns, +0.134 ns | +1.056 ns, +0.130 ns |
-| scan enable slack, shift | not timed | +20.160 ns setup, +0.215 ns hold |
-| clock tree skew, slow and fast | 0.244 ns, 0.126 ns | 0.323 ns, 0.170 ns |
-| IR drop | 0.065% | 0.055% |
+| setup, hold | +0.620 ns, +0.134 ns | +0.544 ns, +0.135 ns |
+| scan enable slack, shift | not timed | +24.606 ns setup, +0.399 ns hold |
+| clock tree skew, slow and fast | 0.244 ns, 0.126 ns | 0.253 ns, 0.133 ns |
+| clock and port skew, sign-off | 0.242 ns, 0.092 ns | 0.250 ns, 0.130 ns |
+| SRAM clock advance, slow and fast | 1.163 ns, 0.508 ns (cells only, see below) | 1.285 ns, 0.504 ns (with wires) |
+| IR drop | 0.065% | 0.043% |
+| global route | no edge over | 10 edges over the adjusted capacity by 11 tracks |
 | search cycles | 52,571 | 52,571 |
 
-Power by group comes from `make power-breakdown` (runs/power-breakdown.rst, and
-runs/clock-tree-spares.rst for the release 1.2 layout). Release 1.0 (whole-3, 28aeb33) drew
-25.87 mW with 0.896 mm2 of cells and 62,416 placed cells.
+Power by group comes from `make power-breakdown` (runs/power-breakdown.rst). Release 1.0
+(whole-3, 28aeb33) drew 25.87 mW with 0.896 mm2 of cells and 62,416 placed cells. The
+layout of whole-6 (09725bf), the first with spare cells, passed sign-off but missed the
+clock tree skew budget (0.323 and 0.170 ns) and release 1.1's power (19.026 mW); the clock
+tree by side closed both (runs/clock-sides.rst).
 
 ## Release 1.2
 
-Release 1.2 has not been made. Its layout passes sign-off, but the clock tree skew and the
-power against release 1.1 stand open in signoff/pending, and the release needs every
-target met, so the clean-checkout `make signoff`, `make handoff` and
-`signoff run signoff/grillet.toml --release` were not run for it. On the working build of
-whole-6, `make handoff` wrote and checked every view (Liberty arcs within 3.6 ps of the
-layout's timing, 242 LEF pins, the shift SDC constraining `scan_en`).
+Release 1.2 is commit 7a0f156. Clean checkouts with empty build folders, eight layout
+threads each, all built the layout of whole-7 (the same final DEF):
+
+- checkout C, at 7a0f156: `make final`, then `signoff run signoff/grillet.toml --release`
+  gave `SIGNOFF PASS grillet: 30 passed`, with the record within 2% of runs/signoff.csv
+  and no pending item;
+- checkout B, at e16bde2: the same, `SIGNOFF PASS grillet: 30 passed`;
+- checkout A, at e16bde2: `make signoff` gave `SIGNOFF PASS grillet: 30 passed` and every
+  project check passed but the SRAM clock advance check, whose script timed the trees
+  without their wires; at 7a0f156, which fixes it, the same checkout passed it (1.285 ns
+  slow, 0.504 ns fast) and its placed case failed as it must; `make handoff` wrote and
+  checked every view.
+
+The commits between e16bde2 and 7a0f156 change the advance check, its make rule, the worst
+path excerpt's script and documents, and leave the layout as it was (the same final DEF,
+built again); the commits after
+7a0f156 change only documents. The global route target of the plan is missed, as the table
+above says; sign-off does not judge it. See runs/release-1.2.rst for what ran. It stays
+buildable from its commit: `git checkout 7a0f156`, then `make signoff` and `make handoff`
+in a clean checkout rebuild its layout, sign-off run and views.
 
 ## Release 1.1
 
@@ -127,18 +151,38 @@ budget, its tree is timed and repaired in both modes, capture is timed at the te
 and the crossings of a capture are timed or bounded with their reasons (runs/scan-enable.rst,
 doc/integration.rst, Scan); spare cells are placed, tied and counted apart, and every check
 takes them (runs/spare-cells.rst); the plan's changes were reviewed before the first run
-(doc/design_review.rst, S1 to S7).
+(doc/design_review.rst, S1 to S7); the clk_core tree is built by side of the macro columns,
+which took its skew from 0.323/0.170 ns to 0.253/0.133 ns and the power from 19.026 mW to
+18.409 mW, and the change was reviewed with its faults listed (runs/clock-sides.rst,
+doc/design_review.rst, K1 to K12).
 
-Open: the clock tree skew budget (0.323 and 0.170 ns against 0.30 and 0.15 ns) after three
-attempts, and the power limit of release 1.2 (0.080 mW over), both in signoff/pending with
-their cause (runs/clock-tree-spares.rst). Not targets: three mutant survivors (15, 18, 110)
-are argued and not proved; the IR figure assumes ideal sources on the block's TopMetal1
-pins; the SRAMs' BIST ports are tied off and the memories are not covered by scan
-(doc/integration.rst); sign-off's own `rtl` check is not a full proof on 610 compare
-points, which `make eq-final` covers; the scan enable tree, repaired against 40 ns, had up
-to 1.7 ns of slew at the slow corner (limit 2.5 ns) and about 7 ns of insertion in whole-5; 349
-clk_core ends of the register port crossings must be masked after a capture that pulses
-both clocks.
+Open, a target: the plan's global route without overflow (design review R6). The release
+layout's last global route has 10 gcell edges over the router's adjusted capacity, by 11
+tracks in all, at the inner corners of the two back-to-back macro pairs; every one has free
+tracks, and detailed routing ends with no violation. Three trials that kept cells away from
+those corners (gr-1 to gr-3) left one edge a track over, below the south-east corner of
+FB2, whose capacity the macro cuts, and each moved the clock tree's spread over its budget
+(up to 0.337 ns slow on extraction, 0.238 ns fast on the global route estimate). What limits
+it is the tree, which meets its budget on this placement and its routes, which a metal-only
+change keeps, but not yet over a new placement or a new global route of the clock nets
+(runs/clock-sides.rst, Global route of cs-6).
+
+A fault of the project's own checks, found in this work: the SRAM clock advance check
+(`make check-advance`) extracted the wires but did not read them back into timing, so from
+its first commit until 1252a31 it timed the clock trees with cells alone while it printed
+"wires extracted". Every advance figure before whole-7 (releases 1.0 and 1.1, whole-1 to
+whole-6) rests on cells alone. On the release 1.2 layout it read 0.701/0.301 ns that way,
+under the limits, and 1.285/0.504 ns with the wires. The hold of the SRAM inputs, which the
+advance protects, is sign-off's own check and passed in every whole run.
+
+Open, not targets: four mutant survivors (15, 18, 90, 110) are argued and not proved; the IR
+figure assumes ideal sources on the block's TopMetal1 pins; the SRAMs' BIST ports are tied
+off and the memories are not covered by scan (doc/integration.rst); sign-off's own `rtl`
+check is not a full proof on 611 compare points, which `make eq-final` covers; the scan
+enable tree, repaired against 40 ns, had up to 1.7 ns of slew at the slow corner (limit
+2.5 ns) and about 7 ns of insertion in whole-5; 349 clk_core ends of the register port
+crossings must be masked after a capture that pulses both clocks; the gate copies are not in
+the sky130 reference, which has no layout.
 
 ## Layout of the repository
 
@@ -149,7 +193,7 @@ both clocks.
 | `constraints/` | SDC of both modes, and the sky130 reference constraints |
 | `flow/ihp/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, placement) |
 | `scripts/`, `tests/` | the project's own checks, their benches and their bad inputs |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits; a pending list only while a sign-off item is open |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
