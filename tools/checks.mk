@@ -176,6 +176,10 @@ MUTANT_DIR = $(CHECK_DIR)/mutants
 MUTANT_SECONDS ?= 900
 SWEEP_IDLE_SED ?= tests/mutants/sweep_idle.sed
 LAST_PENS_SED ?= tests/mutants/last_pens.sed
+SUM_SWEEP_SED ?= tests/mutants/sum_sweep.sed
+CANCEL_GATE_SED ?= tests/mutants/cancel_gate.sed
+HOLD_STATE_SED ?= tests/mutants/hold_state.sed
+READ_FLAG_SED ?= tests/mutants/read_flag.sed
 
 # $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
 define mutant_proof
@@ -206,9 +210,11 @@ define mutant_fault
 	  echo "faults: $(1) fails as expected"
 endef
 
-.PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens faults-mutants
+.PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep \
+	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag faults-mutants
 
-check-mutants: check-mutant-sweep-idle check-mutant-last-pens
+check-mutants: check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep check-mutant-cancel-gate \
+	check-mutant-hold-state check-mutant-read-flag
 
 check-mutant-sweep-idle:
 	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
@@ -217,9 +223,34 @@ check-mutant-last-pens:
 	$(call mutant_proof,last_pens,$(LAST_PENS_SED),rtl/survey_ctrl.sv,survey_ctrl,summary_miter,\
 	  rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
 
+check-mutant-sum-sweep:
+	$(call mutant_proof,sum_sweep,$(SUM_SWEEP_SED),rtl/despreader.sv,despreader,despread_miter,)
+
+check-mutant-cancel-gate:
+	$(call mutant_proof,cancel_gate,$(CANCEL_GATE_SED),rtl/kit/ihp/clock_gate.sv,clock_gate,cancel_miter,\
+	  rtl/cancel_unit.sv rtl/grillet_pkg.sv)
+
+check-mutant-hold-state:
+	$(call mutant_proof,hold_state,$(HOLD_STATE_SED),rtl/sample_align.sv,sample_align,pass_miter,\
+	  rtl/survey_ctrl.sv rtl/mixer_array.sv rtl/mixer_lane.sv rtl/chip_integrator.sv rtl/despreader.sv \
+	  rtl/kit/ihp/clock_gate.sv rtl/grillet_pkg.sv)
+
+check-mutant-read-flag:
+	$(call mutant_proof,read_flag,$(READ_FLAG_SED),rtl/kit/ihp/mem_1p_512x64.sv,mem_1p_512x64,cube_miter,\
+	  rtl/kit/ihp/mem_1p_512x64.sv rtl/cube.sv rtl/peak_search.sv rtl/cancel_unit.sv rtl/report_tx.sv \
+	  rtl/reg_file.sv rtl/sync_2ff.sv rtl/grillet_pkg.sv rtl/kit/ihp/clock_gate.sv tests/mutants/sram_cell.sv)
+
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants:
 	$(call mutant_fault,check-mutant-sweep-idle,SWEEP_IDLE_SED,tests/mutants/sweep_idle_bad.sed,\
 	  tests/mutants/sweep_idle_bad.expect)
 	$(call mutant_fault,check-mutant-last-pens,LAST_PENS_SED,tests/mutants/last_pens_bad.sed,\
 	  tests/mutants/last_pens_bad.expect)
+	$(call mutant_fault,check-mutant-sum-sweep,SUM_SWEEP_SED,tests/mutants/sum_sweep_bad.sed,\
+	  tests/mutants/sum_sweep_bad.expect)
+	$(call mutant_fault,check-mutant-cancel-gate,CANCEL_GATE_SED,tests/mutants/cancel_gate_bad.sed,\
+	  tests/mutants/cancel_gate_bad.expect)
+	$(call mutant_fault,check-mutant-hold-state,HOLD_STATE_SED,tests/mutants/hold_state_bad.sed,\
+	  tests/mutants/hold_state_bad.expect)
+	$(call mutant_fault,check-mutant-read-flag,READ_FLAG_SED,tests/mutants/read_flag_bad.sed,\
+	  tests/mutants/read_flag_bad.expect)
