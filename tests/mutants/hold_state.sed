@@ -1,0 +1,1 @@
+s/^\( *\)state <= HOLD;$/\1state <= state_t'(3'd7);/

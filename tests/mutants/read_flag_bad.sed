@@ -1,0 +1,1 @@
+s/^\( *\)if (pending_q) begin$/\1if (read_q) begin/
