@@ -69,8 +69,9 @@ After a core reset the block also drops beats up to and including the next
 ``smp_last``, because it cannot know where the sender stands. Dropped beats are accepted
 with ``smp_ready`` high.
 
-Each framing error adds one to ``FRAMING_ERRORS`` and sets the framing flag of the next
-summary packet. A window that is not surveyed sends no packet.
+Each framing error adds one to ``FRAMING_ERRORS``, up to 0xFFFF, and sets the framing
+flag of the next summary packet. A window that is not surveyed sends no packet. A framing error is counted
+in the cycle in which the beat that shows it is accepted.
 
 ``smp_ready`` is low while the core is in reset and while a window is being surveyed
 (``STATUS.busy``). It is high at every other time, so a whole window can be streamed at
@@ -245,7 +246,8 @@ to know ``R0`` exactly raises the next request no earlier than that. The core pe
 ``R0`` (the cycle that ends at that edge), unless it is in reset or the access is a cube
 read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles.
 Registers have no read side effects, and writing a value twice has the same effect as
-writing it once. Writes to read-only or unmapped addresses are acknowledged and
+writing it once, except at ``FRAMING_ERRORS``, where a second write clears the errors
+counted since the first. Writes to read-only or unmapped addresses are acknowledged and
 ignored. Reads of unmapped addresses return 0. For a write, ``reg_rdata`` is
 undefined.
 
@@ -253,7 +255,7 @@ Register map
 ~~~~~~~~~~~~
 
 Word addresses. Bits not listed read 0 and ignore writes. Every register resets to 0
-with the core reset, except ``ID``.
+with the core reset, except ``ID`` and ``REVISION``.
 
 ==============  =====================  ======  =========================================
 Address         Name                   Access  Bits
@@ -263,7 +265,9 @@ Address         Name                   Access  Bits
                                                3 active enable
 0x0002          FRAME                  RO      15:0 windows surveyed since reset
 0x0003          LAST_PENS              RO      2:0 pens found in the last window
-0x0004          FRAMING_ERRORS         RO      15:0 framing errors since reset
+0x0004          FRAMING_ERRORS         WC      15:0 framing errors since reset or the
+                                               last write, stopping at 0xFFFF
+0x0005          REVISION               RO      3:0 = 1, the block's revision
 0x0010 + f      BIN0 to BIN7           RW      6:0 staging bin of frequency f
 0x0018 + c      CODE0 to CODE7         RW      15:0 staging code c, bit k for chip k
 0x0020          THRESHOLD              RW      31:0 staging threshold
@@ -279,6 +283,13 @@ Address         Name                   Access  Bits
 0x1000 + 2i     CUBE_I (i = 0..2047)   RO      ``I`` of entry i
 0x1001 + 2i     CUBE_Q                 RO      ``Q`` of entry i
 ==============  =====================  ======  =========================================
+
+Access WC is read, and cleared by a write. ``FRAMING_ERRORS`` counts up to 0xFFFF and
+then stays there, however many errors follow. A write to it, with any data, clears it in
+the clk_core cycle in which the core performs the write, so a read performed later
+returns only the errors counted from that cycle on. A framing error counted in that same cycle is counted
+after the clear, and the register then reads 1. Writes to every other read-only address
+are still ignored.
 
 ``STATUS.busy`` is 1 from the cycle after the last beat of a surveyed window is accepted
 until its summary beat moves. ``FRAME`` and ``LAST_PENS`` change in the cycle in which the
@@ -303,6 +314,20 @@ is performed.
   so an I and Q pair read in that order is never torn. An I read while
   ``STATUS.cube_valid`` is 0 captures a pair of zeros in the same way. Any other
   ``CUBE_Q`` read reads the macro. A core reset clears the capture.
+
+Revisions
+---------
+
+Releases 1.0 to 1.2 are revision 0 and release 1.3 is revision 1. The two differ only in
+the registers below, and one read of address 0x0005 tells them apart.
+
+========  ==========================================  =====================================
+Address   Revision 0 (releases 1.0 to 1.2)            Revision 1 (release 1.3)
+========  ==========================================  =====================================
+0x0004    counts modulo 65,536, and writes are        stops at 0xFFFF, and a write clears it
+          ignored
+0x0005    unmapped, reads 0                           ``REVISION``, reads 1
+========  ==========================================  =====================================
 
 Resets and modes
 ----------------
