@@ -103,7 +103,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-flow ci-early eq
+ci: ci-function ci-eco1 ci-flow ci-early eq
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -259,12 +259,16 @@ check-handoff-sdc-case: $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet.v
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
-# whole sign-off of the routed block, then the project's own checks; every step runs,
-# and the target fails if any of them failed
+# whole sign-off of release 1.2's block and of the release 1.3 change side by side, each
+# followed by the project's own checks; every step runs, and the target fails if any of
+# them failed
 # The port check compares the sky130 reference with the routed netlist, so the
 # reference is built first.
-.PHONY: signoff
-signoff: final $(REF_NETLIST)
+.PHONY: signoff signoff-base
+signoff: final eco1-layout $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -j2 signoff-base eco1-signoff
+
+signoff-base: final $(REF_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eq-final || status=1; \
@@ -316,3 +320,110 @@ power-breakdown-case: scripts/power_breakdown.tcl tests/cases/bad_activity.expec
 
 clean::
 	rm -rf $(POWER_DIR)
+
+# Release 1.3: a change in the metal layers of the release 1.2 layout
+# Release 1.2's rtl/ and tb/ stay as they are. The change's RTL and bench are the patches in
+# eco/, applied to a copy in the build folder, whose design description names that copy.
+ECO1_DIR := build/eco1
+ECO1_SRC := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_FILES := $(ECO1_SRC)/files_ihp.f
+ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/grillet.v
+ECO1_SIGNOFF_CONFIG := signoff/grillet_eco1.toml
+ECO1_SOURCES = design.json $(shell find rtl tb -type f | sort) $(ECO1_PATCHES)
+
+.PHONY: eco1-source eco1-synth
+eco1-source: $(ECO1_DESIGN)
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_DIR)/source.sha256: FORCE
+	$(call stamp,$(ECO1_SOURCES),)
+
+$(ECO1_DESIGN): $(ECO1_DIR)/source.sha256
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	@cp -r rtl tb design.json $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@sed -e 's@^rtl/@$(ECO1_SRC)/rtl/@' rtl/files_ihp.f > $(ECO1_FILES)
+	@sed -e 's@"\(rtl\|tb\)/@"$(ECO1_SRC)/\1/@' $(ECO1_SRC)/design.json > $@.new
+	@mv $@.new $@
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_DESIGN) FORCE
+	$(call stamp,$(ECO1_FILES) $(call listed,$(ECO1_FILES)) $(IHP_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk,LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(ECO1_SYNTH_DIR)/stages $(ECO1_SYNTH_DIR)/hints
+	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(ECO1_FILES),$(IHP_SDC) $(SYNTH_VIEW_SDC),$(ECO1_SYNTH_DIR),$(LANES))
+	@cat $(ECO1_SYNTH_DIR)/counts.txt
+
+# cones of release 1.2's final netlist that the change moves: the points that do not prove
+# equal against the patched RTL
+ECO1_CONES_DIR := $(ECO1_DIR)/cones
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1_DESIGN) $(FINAL_NETLIST)
+	-$(call equivalence,$(ECO1_CONES_DIR),$(ECO1_FILES),$(LANES),$(FINAL_NETLIST),$(SYNTH_DIR)/hints)
+	@test -s $(ECO1_CONES_DIR)/run.log || { echo "eco1-cones: no equivalence log"; exit 1; }
+
+# equivalence of the changed final netlist with the patched RTL
+ECO1_EQ_DIR := $(ECO1_DIR)/eq-final
+ECO1_CHECK_DIR := $(ECO1_DIR)/checks
+ECO1_NETLIST := $(ECO1_DIR)/pnr/final.v
+ECO1_DEF := $(ECO1_DIR)/pnr/final.def
+
+.PHONY: eco1-eq-final eco1-checks eco1-signoff ci-eco1
+eco1-eq-final: $(ECO1_DESIGN)
+	@$(call need,eco1-eq-final,$(ECO1_NETLIST))
+	$(call equivalence,$(ECO1_EQ_DIR),$(ECO1_FILES),$(LANES),$(ECO1_NETLIST),$(SYNTH_DIR)/hints)
+	@grep -h Verdict $(ECO1_EQ_DIR)/run.log > $(ECO1_EQ_DIR)/verdict.txt
+
+# the project's own checks on the changed layout; the layout is built by eco1, not here
+ECO1_ON_LAYOUT := FINAL_DEF=$(ECO1_DEF) FINAL_NETLIST=$(ECO1_NETLIST) -o $(ECO1_DEF) -o $(ECO1_NETLIST)
+eco1-checks: $(ECO1_DESIGN)
+	status=0; \
+	$(MAKE) --no-print-directory own-checks own-checks-faults NETLIST=$(ECO1_NETLIST) CHECK_DIR=$(ECO1_CHECK_DIR) \
+	  ONESOURCE_ROOT=$(ECO1_SRC) || status=1; \
+	$(MAKE) --no-print-directory check-advance $(ECO1_ON_LAYOUT) ADVANCE_DIR=$(ECO1_CHECK_DIR)/advance || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree $(ECO1_ON_LAYOUT) CLOCK_TREE_DIR=$(ECO1_CHECK_DIR)/clock_tree || status=1; \
+	$(PNR_CHECK) --only clock-detours $(ECO1_DEF) || status=1; \
+	$(MAKE) --no-print-directory power-breakdown $(ECO1_ON_LAYOUT) POWER_SIGNOFF_DIR=build/signoff/grillet_eco1 \
+	  POWER_DIR=$(ECO1_CHECK_DIR)/power || status=1; \
+	exit $$status
+
+# whole sign-off of the change, after release 1.2's own
+eco1-signoff: eco1 $(ECO1_SYNTH_NETLIST)
+	status=0; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco1-eq-final || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-masks || status=1; \
+	exit $$status
+
+# hand-off views of the changed block, with the same rules and checks as release 1.2's
+ECO1_HANDOFF := FINAL_ODB=$(ECO1_DIR)/pnr/results/6_final.odb FINAL_GDS=$(ECO1_DIR)/pnr/final.gds \
+  FINAL_DEF=$(ECO1_DEF) HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO1_CHECK_DIR)/handoff \
+  -o $(ECO1_DIR)/pnr/results/6_final.odb -o $(ECO1_DIR)/pnr/final.gds -o $(ECO1_DEF)
+
+.PHONY: eco1-handoff
+eco1-handoff: eco1-layout
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF)
+
+# masks that a metal-only tape-out of the change orders: layers that differ from release 1.2
+.PHONY: eco1-masks
+eco1-masks:
+	@$(call need,eco1-masks,$(FINAL_GDS))
+	@$(call need,eco1-masks,$(ECO1_DIR)/pnr/final.gds)
+	@mkdir -p $(ECO1_CHECK_DIR)
+	$(HANDOFF_PYTHON) scripts/mask_changes.py $(FINAL_GDS) $(ECO1_DIR)/pnr/final.gds > $(ECO1_CHECK_DIR)/masks.txt
+	@cat $(ECO1_CHECK_DIR)/masks.txt
+
+# the change's function on every landing, with the patches applied
+ci-eco1: $(ECO1_DESIGN)
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco1
+
+-include tools/eco.mk
