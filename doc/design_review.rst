@@ -11,7 +11,11 @@ review by outside reviewers was held for that change. S1 to S7 come from a revie
 scan enable timing and the spare cells of release 1.2, held before their first run by one
 reviewer who took no part in them and had only the requirements and the plan. K1 to K12
 come from a review of the clock gates split by side of the macro columns, held in the same
-way before the change was landed.
+way before the change was landed. E1 to E4 come from a review of the metal change of
+release 1.3 by one reviewer who took no part in it, with the interface specification, the
+RTL patch, the plan's section and the stage's first layout. It was held after the stage's
+first trials and while the first sign-off run of the change ran, and before the run that
+signs it off.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +314,40 @@ way before the change was landed.
      - The metal-only procedure in the integration notes takes the clock from a leaf on
        the flop's own side, and the ``clock-detours`` rule checks the changed layout.
      - the floorplan check's ``clock-detours`` rule on the changed layout
+   * - E1
+     - The stage's list of rerouted nets held 106 nets, but 115 nets differ in their wires
+       between the two layouts. The detailed router also took up nine nets that the change
+       did not touch, two clock nets among them (``clknet_0__01105_``,
+       ``clknet_leaf_37__00645_``).
+     - minor
+     - The stage's list is named for what it is, the nets whose pins changed. The bound
+       is judged on sign-off's own ``nets_rerouted``, which compares every wire, and the
+       clock tree is measured again on the changed layout.
+     - sign-off's ``frozen`` and ``goals``; ``make check-clock-tree`` on the changed layout
+   * - E2
+     - The interface document still said that every error adds one, that a second write
+       has no effect, that every register but ``ID`` resets to 0, and called the access RC,
+       which reads as clear on read.
+     - minor
+     - The counting stops at 0xFFFF, a second write to ``FRAMING_ERRORS`` is named as the
+       one exception to idempotent writes, ``REVISION`` keeps its value through a reset,
+       and the access is WC.
+     - the patched bench (``+test=framing_count``)
+   * - E3
+     - The plan listed the counter, ``copy_start`` and ``framing_error`` as the registers
+       that differ, and missed ``window_end``, which the fill gate clocks in the same way.
+       The cone run stops at its first refuted output and left other points undecided.
+     - minor
+     - The plan lists ``window_end`` and says that the cone run is a first refutation with
+       its diagnosis, not a complete list. The final proof of the changed netlist against
+       the patched RTL covers every point.
+     - ``make eco1-eq-final``
+   * - E4
+     - The plan's timing put ``perform`` 5.1 ns after the clock edge, where that figure
+       includes 2.5 ns of clock latency, and placed the ``REVISION`` mux at the mean of its
+       inputs, about 400 um from ``read_data[0]`` on the old read path, which then took
+       0.70 ns more on every read of bit 0.
+     - minor
+     - The plan's timing is restated from the changed layout. A gate on an existing path
+       now goes beside its load.
+     - ``make eco1-timing``; sign-off's ``slack``

@@ -468,6 +468,113 @@ moves or removes them. The flop is left free, since the tree builder stops at a 
 that it may not touch. Spare cells are named ``spare_rRRcCC_KIND_N`` by grid row, grid
 column and kind, and are counted apart from the design's cells in every figure.
 
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 changes ``FRAMING_ERRORS`` and adds ``REVISION`` (interface, Revisions) on
+release 1.2's layout, in the signal metals and their vias alone. Release 1.2's RTL and
+bench stay as they are. The change is the patches in ``eco/``, which make applies to a
+copy of the sources, and its layout is a stage on release 1.2's final database.
+
+Cones that change
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized, and release 1.2's final netlist is compared with it by
+the equivalence checker (``make eco1-cones``). It stops at its first refuted output
+(``reg_rdata[0]``) and names the registers whose next state it found to differ: the
+sixteen counter bits, and ``copy_start`` and ``framing_error``, which the fill unit's clock
+gate clocks. ``window_end`` is clocked by that gate in the same way. The run is a first
+refutation and its diagnosis, not a complete list: the proof of the changed netlist
+against the patched RTL (``make eco1-eq-final``) covers every point.
+
+In release 1.2 the counter is behind three inferred clock gates, whose enable is the
+framing error condition (``count_error``), below the fill gate, and each bit's next state
+is the count plus one. The change keeps that structure:
+
+* the three gates' enable becomes ``count_error`` and not saturated, or the clear;
+* each bit loads 0 on the clear, and bit 0 loads ``count_error``, so an error in the
+  cycle of the clear is counted after it;
+* the fill gate's enable, ``accept`` or ``write_q``, also takes the clear, on the
+  ``write_q`` side, so the smp_valid path into that gate gains nothing;
+* ``read_data[0]`` loads 1 on a read of 0x0005.
+
+Patch logic
+~~~~~~~~~~~
+
+The patch uses the spare types alone and reuses release 1.2's nets where the logic is
+already there: the carry ``!(&count[14:0])`` into bit 15, the enable of the counter's
+gates, the next state of ``apply`` (a write performed) and its ``!perform`` input, and
+the address decode of the register read mux (bits 15 to 8 and 3 clear, bits 7 and 6
+clear, the low three bits equal to 4 and to 5).
+
+==================  ======================================  ==============================
+Function            Spare cells                             Reused nets
+==================  ======================================  ==============================
+address 0x0004/5    nor2 (bits 5 and 4), nand2, nor2        upper decode, bits 7 and 6
+clear               nand2, nor2, buf_2 root                 write performed, low bits = 4
+``REVISION``        nor2, nand2, nor2, mux2 (select as      ``!perform``, ``hold_write``,
+                    data)                                   low bits = 5, old next state
+saturation          inv (bit 15), o21ai                     carry, ``count_error``
+counter enable      inv (clear), nand2                      .
+counter bits        mux2 with its tied input, or inv or     each bit's next state
+                    xor and a nor2                          (xnor inputs for the xor)
+clear to the fill   three buf_2, nor2                       ``write_q``
+==================  ======================================  ==============================
+
+A bit takes a mux where one is within 40 um of the nearest inv or xor and nor2, and the
+pair otherwise. A gate on an existing path (the ``REVISION`` mux) goes
+beside its load, so that the path gains no wire. The clear reaches the counter through three buf_2 of at most seven
+loads each, under the library's fanout limit of eight. The counter's own gates go to the
+middle of the counter, since ``count_error`` already runs there from the fill unit.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the plan's cost of a spare level (``0.10 + 0.0017 d`` ns at ``d`` um, Spare cells),
+and the figures of the changed layout at the slow corner (``make eco1-timing``):
+
+* Clear to the fill gate enable. The write-performed flag is ready about 2.6 ns after
+  the register file's clock edge (5.1 ns with its clock latency). Three decode levels and
+  the root buffer near the register file take about 0.7 ns by the estimate, three
+  repeaters over 1,350 um about 1.2 ns, and the nor2 and the existing nand2 with its
+  0.4 pF to the two gate copies about 0.9 ns. The fill gate's clock arrives about 1.0 ns
+  before the launching flops' clock, since it is near the root, so the estimate leaves
+  about 0.5 ns. The layout gives +0.54 ns into ``u_fill_gate.u_cell_side_1``, the worst
+  setup path of the block, and +0.96 ns from the held address in its crossing bound.
+* Clear to the counter. The counter lies beside the register file (about 200 um from
+  the decode), and each bit's select keeps more than 1 ns.
+* Saturation. Two levels (o21ai, nand2) on ``count_error`` into the three gates cost
+  about 0.35 ns of their 1.46 ns; the layout gives +0.95 ns.
+* Bit next states. One level and up to 250 um each way, at most 0.9 ns of 4.3 ns; the
+  worst bit keeps +1.37 ns.
+* ``REVISION``. The select comes from the same decode, and the mux stands beside
+  ``read_data[0]``, so the old read path gains one mux level; the layout gives +1.29 ns.
+
+Hold is not at risk, since every new path starts at a register and crosses at least
+two spare levels and a few hundred um: the new endpoints keep at least 0.38 ns at the
+fast corner.
+
+Stage and bounds
+~~~~~~~~~~~~~~~~
+
+``make eco1`` runs the stage as a flow variant of its own on release 1.2's final
+database: incremental global route, the spares connected and the moved pins, the wires
+of every touched net destroyed, the end of the incremental route, and detailed route.
+The flow's report and GDS stages follow, and the routed timing of each corner and mode
+on the open tool's extraction. The stage's script finds the counter, its clock gates,
+the fill gate and the register file's flags from the registers and gates of release
+1.2, and checks each net that it takes against that structure. The decode nets are
+named. A spare is found by query (``spare_rRRcCC_KIND_N``) and each new gate goes to the
+nearest free spare of its type from the mean of the points that it connects. The stage
+writes its assignment table and the list of nets that it routed again.
+
+The change touches about 45 new nets (one for each gate), about 25 nets of release 1.2
+that gain or lose a pin, and about 40 tie nets of the spares taken into use, so about
+110 nets are routed again, and the detailed router may take up a few neighbours. Sign-off's
+bound on ``nets_rerouted``, which compares every wire, is 130. No cell is
+added, removed, moved or resized; a gate of release 1.2 whose output loses every load
+stays placed.
+
 Port budgets
 ------------
 
