@@ -1,0 +1,11 @@
+--- a/design.json
++++ b/design.json
+@@ -63,7 +63,7 @@
+       "+test=workload",
+       "+test=cancel",
+       "+test=stalls +seed=3",
+-      "+test=framing",
++      "+test=framing,error_count,error_clear",
+       "+test=core_reset",
+       "+test=reg_reset",
+       "+test=resets +seed=5",
