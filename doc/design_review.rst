@@ -332,7 +332,7 @@ signs it off.
      - The counting stops at 0xFFFF, a second write to ``FRAMING_ERRORS`` is named as the
        one exception to idempotent writes, ``REVISION`` keeps its value through a reset,
        and the access is WC.
-     - the patched bench (``+test=framing_count``)
+     - the patched bench (``+test=framing,error_count,error_clear``)
    * - E3
      - The plan listed the counter, ``copy_start`` and ``framing_error`` as the registers
        that differ, and missed ``window_end``, which the fill gate clocks in the same way.

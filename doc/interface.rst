@@ -242,8 +242,9 @@ The access is started at the first rising clk_reg edge ``R0`` at which ``reg_req
 high and the port is idle. After ``reg_ack`` falls, the port waits for the core's
 acknowledge to fall too, and is idle again from the fourth rising clk_reg edge after
 the edge at which ``reg_ack`` fell. A request raised earlier waits, so an MCU that needs
-to know ``R0`` exactly raises the next request no earlier than that. The core performs it at the third rising clk_core edge after
-``R0`` (the cycle that ends at that edge), unless it is in reset or the access is a cube
+to know ``R0`` exactly raises the next request no earlier than that. The core performs
+it at the third rising clk_core edge after ``R0`` (the cycle that ends at that edge),
+unless it is in reset or the access is a cube
 read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles.
 Registers have no read side effects, and writing a value twice has the same effect as
 writing it once, except at ``FRAMING_ERRORS``, where a second write clears the errors
@@ -288,8 +289,9 @@ Access WC is read, and cleared by a write. ``FRAMING_ERRORS`` counts up to 0xFFF
 then stays there, however many errors follow. A write to it, with any data, clears it in
 the clk_core cycle in which the core performs the write, so a read performed later
 returns only the errors counted from that cycle on. A framing error counted in that same cycle is counted
-after the clear, and the register then reads 1. Writes to every other read-only address
-are still ignored.
+after the clear, and the register then reads 1. A clear leaves the framing flag of the
+next summary packet as it was. Writes to every other read-only address are still
+ignored.
 
 ``STATUS.busy`` is 1 from the cycle after the last beat of a surveyed window is accepted
 until its summary beat moves. ``FRAME`` and ``LAST_PENS`` change in the cycle in which the
