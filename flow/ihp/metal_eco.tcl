@@ -338,6 +338,46 @@ foreach plan $bit_plans {
   }
 }
 
+# spares used and left, by kind and by region: the frame buffer column, the
+# middle region and the cube column
+set west_edge 0
+set east_edge 1e9
+foreach candidate [$block getInsts] {
+  set name [$candidate getName]
+  if {![string match RM_IHPSG13_* [[$candidate getMaster] getName]]} continue
+  set box [$candidate getBBox]
+  if {[string match u_fb.* $name]} {
+    set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+  } elseif {[string match u_cube.* $name]} {
+    set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+  }
+}
+proc region_of {inst_name} {
+  lassign [location $inst_name] x y
+  if {$x < $::west_edge} { return frame_buffer }
+  if {$x > $::east_edge} { return cube }
+  return middle
+}
+set used_spares [lmap entry [dict values $assignment] {lindex $entry 1}]
+set tally {}
+foreach candidate [$block getInsts] {
+  set name [$candidate getName]
+  if {![regexp {^spare_r\d+c\d+_(\w+)_\d+$} $name -> kind]} continue
+  if {$kind eq "tielo"} continue
+  set key "$kind [region_of $name]"
+  set state [expr {$name in $used_spares ? "used" : "left"}]
+  dict incr tally "$key $state"
+}
+utl::report [format "metal ECO: spares by kind and region (frame buffer column below x %.1f um, cube column above x %.1f um)" $west_edge $east_edge]
+utl::report [format "metal ECO: %-11s %-14s %5s %5s" kind region used left]
+foreach kind {inv_2 buf_2 nand2_1 nor2_1 a21oi_1 o21ai_1 mux2_1 xor2_1 sdfrbpq_1} {
+  foreach region {frame_buffer middle cube} {
+    set used [expr {[dict exists $tally "$kind $region used"] ? [dict get $tally "$kind $region used"] : 0}]
+    set left [expr {[dict exists $tally "$kind $region left"] ? [dict get $tally "$kind $region left"] : 0}]
+    utl::report [format "metal ECO: %-11s %-14s %5d %5d" $kind $region $used $left]
+  }
+}
+
 # reconnect
 set touched {}
 set spare_ties {}
