@@ -13,3 +13,17 @@ grillet,setup_slack_ns,0.54365
 grillet,synth_cells,43808
 grillet,timed_endpoints,36655
 grillet,wire_length_um,3.82756e+06
+grillet_eco1,bench_search_cycles,52571
+grillet_eco1,cell_area_um2,856217
+grillet_eco1,core_area_um2,3.81464e+06
+grillet_eco1,die_area_um2,3.90228e+06
+grillet_eco1,excepted_endpoints,3263
+grillet_eco1,exceptions,12
+grillet_eco1,hold_slack_ns,0.135473
+grillet_eco1,max_delays_ns,8.68
+grillet_eco1,period_ns,8.68
+grillet_eco1,power_mw,18.4133
+grillet_eco1,setup_slack_ns,0.541791
+grillet_eco1,synth_cells,43925
+grillet_eco1,timed_endpoints,36655
+grillet_eco1,wire_length_um,3.84057e+06
