@@ -813,6 +813,13 @@ The plan (Spare cells) derives the spacing: a spare level costs about 0.41 ns at
 farthest design cell, 183 um from its cluster, and a configuration field of up to eight
 bits fits within the slack of the register file's staging registers.
 
+Release 1.3 is the first such change (plan, Metal change of release 1.3). It uses 43
+spares, 35 of them in the middle region near the register file and the counter, and
+leaves 1,749. Its masks differ from release 1.2's on Metal2 to Metal5 and Via1 to Via4
+alone, so its base layers and Metal1 are release 1.2's. Its ports, pins and outline are
+release 1.2's, and its views are written and checked by ``make eco1-handoff``. Firmware tells the two apart by ``REVISION`` (0x0005), which reads
+0 on release 1.2 and 1 on release 1.3.
+
 Memory test
 -----------
 
