@@ -389,6 +389,78 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856
      - `release-1.2.rst`_
+   * - eco-a
+     - metal change stage on release 1.2's final database (first whole stage); 44 spares; a clear gate at 0.09 pF and a buffer of 17 loads
+     - -0.058
+     - -0.058
+     - +0.135
+     - 9 gcell edges, 11 tracks, as release 1.2
+     - 0 (router)
+     - 0.856
+     - `metal-eco.rst`_
+   * - eco-b
+     - the same with a root buffer and three clear buffers; the REVISION decode loads ``!perform``
+     - +0.461
+     - 0.000
+     - +0.135
+     - as eco-a
+     - 0 (router)
+     - 0.856
+     - `metal-eco.rst`_
+   * - eco-c
+     - the same with that gate beside its driver
+     - +0.543
+     - 0.000
+     - +0.135
+     - as eco-a
+     - 0 (router)
+     - 0.856
+     - `metal-eco.rst`_
+   * - eco-d
+     - the same with the REVISION mux beside ``read_data[0]`` (review E4); the release 1.3 layout
+     - +0.543
+     - 0.000
+     - +0.135
+     - as eco-a
+     - 0 (router)
+     - 0.856
+     - `metal-eco.rst`_
+   * - eco1-whole-1
+     - whole sign-off of eco-c; ``frozen`` failed on every signal layer, the layers being listed as held; stopped in DRC
+     - not read
+     - not read
+     - not read
+     - as eco-a
+     - not run
+     - 0.856
+     - `metal-eco.rst`_
+   * - eco-rec
+     - size, bench, timing, power, placement and routing of eco-d with --record; 13 checks pass
+     - +0.542
+     - 0.000
+     - +0.135
+     - as eco-a
+     - not run
+     - 0.856
+     - `release-1.3.rst`_
+   * - eco1-whole-2
+     - whole sign-off of eco-d (grillet_eco1, e1167b4) with --record, SIGNOFF PASS, 30 passed; frozen 9 of 9, 0 cells added, removed, resized or moved, 115 nets rerouted; 18.41 mW
+     - +0.542
+     - 0.000
+     - +0.135
+     - as eco-a
+     - 0 (drc pass)
+     - 0.856
+     - `release-1.3.rst`_
+   * - release-1.3
+     - clean checkout F of e1167b4: --release on grillet_eco1 SIGNOFF PASS (31 passed); make signoff exit 0 with both levels passing; make eco1-handoff
+     - +0.542
+     - 0.000
+     - +0.135
+     - as eco-a
+     - 0 (drc pass)
+     - 0.856
+     - `release-1.3.rst`_
 
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
@@ -407,3 +479,5 @@ without the ten macros (1.393 mm2).
 .. _clock-tree-spares.rst: clock-tree-spares.rst
 .. _clock-sides.rst: clock-sides.rst
 .. _release-1.2.rst: release-1.2.rst
+.. _metal-eco.rst: metal-eco.rst
+.. _release-1.3.rst: release-1.3.rst

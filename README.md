@@ -10,23 +10,32 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
-Release 1.2 (commit 7a0f156) is the block's **signed-off** release. It adds spare cells
-for metal-only changes to release 1.1, times the scan enable and the capture cycle in shift
-mode, and builds the clk_core tree by side of the macro columns, so that no gated register
-or tree cell is clocked from across a macro; the outline, floorplan and pins are those of
-release 1.1. From a clean checkout of its commit,
-`signoff run signoff/grillet.toml --release` gave `SIGNOFF PASS grillet: 30 passed`, and the
-whole run with every project check passed on the same layout (runs/release-1.2.rst).
-One target of the plan is missed: the last global route leaves 10 gcell edges over the
-router's adjusted capacity by 11 tracks, with free tracks on each, and detailed routing
-and DRC are clean (see Closed and open).
+Release 1.3 (commit e1167b4) is the block's **signed-off** release. It changes release
+1.2's layout in its metal layers alone: `FRAMING_ERRORS` stops at 0xFFFF and a write
+clears it, and `REVISION` (0x0005) reads 1. It reconnects 43 spare cells and adds,
+removes, moves or resizes none, and its tape-out orders eight masks (Metal2 to Metal5 and
+Via1 to Via4). From a clean checkout of its commit,
+`signoff run signoff/grillet_eco1.toml --release` gave `SIGNOFF PASS grillet_eco1: 31
+passed` (see Release 1.3 below).
+
+Release 1.2 (commit 7a0f156), its base, adds spare cells for metal-only changes to
+release 1.1, times the scan enable and the capture cycle in shift mode, and builds the
+clk_core tree by side of the macro columns, so that no gated register or tree cell is
+clocked from across a macro; the outline, floorplan and pins are those of release 1.1.
+From a clean checkout of its commit, `signoff run signoff/grillet.toml --release` gave
+`SIGNOFF PASS grillet: 30 passed`, and the whole run with every project check passed on
+the same layout (runs/release-1.2.rst). One target of the plan is missed in both: the
+last global route leaves 10 gcell edges over the router's adjusted capacity by 11 tracks,
+with free tracks on each, and detailed routing and DRC are clean (see Closed and open).
 
 ## Targets and results
 
 Figures from whole-7 (`signoff run --record` on the layout of commit e16bde2, the release
 1.2 layout, runs/signoff.rst) and the project's own checks on that layout, unless the row
 names another run. Timing is sign-off's, on its own extraction, at the slow corner (1.08 V,
-125 C) for setup and both corners for hold, with 5% derates.
+125 C) for setup and both corners for hold, with 5% derates. Release 1.3's figures
+against the same targets stand beside release 1.2's in the table of the Release 1.3
+section, from eco1-whole-2 and the own checks on its layout (commit e1167b4).
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -58,7 +67,7 @@ names another run. Timing is sign-off's, on its own extraction, at the slow corn
 | equivalence | final netlist equal to the RTL | `make eq-final`: EQUIVALENT on the routed, ECO'd netlist with the spares and the gate copies; sign-off's `rtl` check passes but notes 611 of 20,755 compare points resting on 20,000 random cycles | whole-7 own checks, e16bde2 | met |
 | one source | kit code only in wrappers, clock gates, constraints | `make check-onesource` passes | whole-7 own checks, e16bde2 | met |
 | coverage | 90% of lines and branches | 98.5% lines, 97.2% branches | whole-7, e16bde2 | met |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; survivors 3 and 109 proved, 15, 18, 90 and 110 argued (tb/README.rst) | whole-7, e16bde2 | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20; all six survivors proved equal to their unit (tb/README.rst; 15, 18, 90 and 110 in the release 1.3 work) | whole-7, e16bde2; `make check-mutants` at b5f4a3b | met |
 | global route before detailed routing | no overflow (design review R6) | 10 gcell edges over the router's adjusted capacity by 11 tracks in all, none short of real tracks; detailed routing ends with no violation. Three trials (gr-1 to gr-3) left 1 edge over by 1 track, but each moved the tree's spread over its budget (runs/clock-sides.rst) | cs-6, 6fd63dc | **not met**, pending |
 | DRC, LVS | no marker, every pin on its net | pass, pass | whole-7, e16bde2 | met |
 | size | the specification estimates about 32,000 placed cells; the plan corrects this to 54,084 cells (0.737 mm2) at 6 lanes after the first synthesis (doc/plan.rst, Size and outline); sign-off's bar is 1.5 times the limits' 64,000 planned cells for the synthesized netlist | 43,808 synthesized; 54,797 placed, of which 1,792 spare; cell area 0.856 mm2, of which 0.022 mm2 spare | whole-7, e16bde2 | estimate exceeded, as the plan records; sign-off's bar met |
@@ -99,6 +108,62 @@ Power by group comes from `make power-breakdown` (runs/power-breakdown.rst). Rel
 layout of whole-6 (09725bf), the first with spare cells, passed sign-off but missed the
 clock tree skew budget (0.323 and 0.170 ns) and release 1.1's power (19.026 mW); the clock
 tree by side closed both (runs/clock-sides.rst).
+
+## Release 1.3
+
+Release 1.3 is the metal change of release 1.2 (base: commit 7a0f156, the layout of
+whole-7). Its RTL and bench changes are the patches in `eco/`, which make applies to a
+copy under `build/eco1/`; release 1.2's `rtl/` and `tb/` are unchanged, so make still
+rebuilds release 1.2. `make eco1` runs the change as a stage on release 1.2's final
+database (flow/ihp/metal_eco.tcl) and then the flow's report and GDS stages, and
+`signoff/grillet_eco1.toml` signs it off against the same limits, with a `[frozen]` table
+that holds ports, base layers, clock tree, pins, outline and the grid's top layers, and
+goals of no cell added, removed, resized or moved and at most 130 nets rerouted.
+
+To rebuild it from a clean checkout: `make final eco1` (release 1.2's layout, then the
+change), `make signoff` (both sign-off runs side by side, with every project check of
+each), `make eco1-handoff` (the changed block's views) and
+`signoff run signoff/grillet_eco1.toml --release`. The masks to order are those that
+`make eco1-masks` lists: Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3 and Via4.
+
+The whole sign-off run of the change, eco1-whole-2 on the layout of e1167b4, gave
+`SIGNOFF PASS grillet_eco1: 30 passed`, with `frozen` (no cell added, removed, resized or
+moved; 115 nets rerouted) and every goal passing, and every project check passed on that
+layout (runs/release-1.3.rst). From a clean checkout of e1167b4 with an empty build folder (checkout F),
+`signoff run signoff/grillet_eco1.toml --release` gave `SIGNOFF PASS grillet_eco1: 31
+passed`, with the record within 2% and nothing pending, and `make eco1-handoff` wrote and
+checked every view of the changed block.
+In the same checkout `make signoff` ran both whole sign-off runs side by side with every
+project check of each and exited 0 in 94 minutes: `SIGNOFF PASS grillet: 30 passed`, so
+release 1.2 still passes as released, and `SIGNOFF PASS grillet_eco1: 31 passed`
+(runs/release-1.3.rst). Release 1.3 stays buildable from e1167b4 and release 1.2 from
+7a0f156; the commits after e1167b4 change documents only.
+
+| Figure | Release 1.2 (whole-7, e16bde2; release run on 7a0f156) | Release 1.3 (eco1-whole-2 and own checks on the eco1 layout, e1167b4) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (eco1-whole-2) |
+| setup, func, slow / typ / fast | +0.544 / . / . ns | +0.542 / +2.257 / +3.156 ns |
+| setup, shift, slow | +1.775 ns | +0.967 ns (the clear from the held address into the fill gate copy) |
+| hold, func and shift, fast | +0.135 ns | +0.135 ns |
+| scan enable slack, shift | +24.606 ns setup, +0.399 ns hold | unchanged paths (no scan cell or net touched) |
+| clock tree skew, slow and fast (`check-clock-tree`) | 0.253, 0.133 ns | 0.256, 0.131 ns |
+| clock and port skew, sign-off | 0.250, 0.130 ns | 0.254, 0.132 ns |
+| clk_core loads across a macro | 0 | 0 (`clock-detours` rule on the changed DEF) |
+| SRAM clock advance, slow and fast | 1.285, 0.504 ns | 1.289, 0.506 ns |
+| power, sign-off | 18.409 mW | 18.413 mW (bar: 18.409 mW plus 1%, 18.593 mW); by group 18.291 mW, register tree 3.43 mW |
+| IR drop | 0.043% | 0.043% (0.51 mV) |
+| search cycles | 52,571 | 52,571 |
+| port equivalence | 134 beats bit-identical | 134 beats bit-identical |
+| coverage | 98.5% lines, 97.2% branches | 98.5% lines, 97.2% branches |
+| mutants | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 (none drawn in the change; three drawn by other seeds, all caught) |
+| DRC, LVS, antennas | pass | pass (0 DRC markers, LVS of 163,726 instances, 0 antenna nets) |
+| global route edges over capacity | 9 edges, 11 tracks (routed ECO stage's incremental route) | the same 9 edges, 11 tracks, none on a net of the change |
+| equivalence | EQUIVALENT (eq-final) | EQUIVALENT (`eco1-eq-final`, against the patched RTL) |
+| cells added, removed, resized, moved | . | 0, 0, 0, 0 (sign-off `frozen`) |
+| nets rerouted | . | 115 (bound 130) |
+| spare cells | 1,792 in 112 clusters | 43 used, 1,749 left (runs/release-1.3.rst, by kind and region) |
+| standard-cell area, wire | 0.856 mm2, 3.828 m | 0.856 mm2, 3.841 m |
+| synthesized cells | 43,808 | 43,925 (the patched RTL) |
 
 ## Release 1.2
 
@@ -146,6 +211,25 @@ figures stand in the table above.
 
 ## Closed and open
 
+Closed in the release 1.3 work: the change itself, signed off as `grillet_eco1` with its
+frozen table and goals (runs/release-1.3.rst); its review, whose four faults are fixed
+(doc/design_review.rst, E1 to E4); and the four mutant survivors that were argued, 15, 18,
+90 and 110, now each proved equal to its unit by `make check-mutants`, with a bad mutant
+that fails (tb/README.rst). The proof of 15 rests on where the cube's four readers take
+its data, which was read from their RTL and not proved.
+
+Open from the release 1.3 work, none a target: sign-off's draw put no mutant in the
+changed RTL, so the change's mutants rest on three other draws (`--seed 1` to `3`), which
+drew three there and caught them, and on the patched bench failing on release 1.2's RTL.
+A fourth draw (`--seed 4`) caught 24 of 30, under the bar, with six survivors in release
+1.2's RTL (the first stage of the core reset synchronizer, two integrator registers never
+reset, the aligner's sweep start, the register file's pair flag, and the cancellation's
+start flag); no test answers them yet. The issue's own wording of the `[frozen]` table
+listed the signal metals under `layers`, which sign-off reads as the layers held; the
+configuration holds the grid's top layers there instead, and `base_layers` holds the rest
+(runs/metal-eco.rst). The detailed router rerouted nine nets next to the change, two clock
+nets among them, which moved the tree's spread by 3 ps (design review E1).
+
 Closed in the release 1.2 work: `scan_en` is an input of the shift mode with the scan
 budget, its tree is timed and repaired in both modes, capture is timed at the tester clock,
 and the crossings of a capture are timed or bounded with their reasons (runs/scan-enable.rst,
@@ -175,8 +259,7 @@ whole-6) rests on cells alone. On the release 1.2 layout it read 0.701/0.301 ns 
 under the limits, and 1.285/0.504 ns with the wires. The hold of the SRAM inputs, which the
 advance protects, is sign-off's own check and passed in every whole run.
 
-Open, not targets: four mutant survivors (15, 18, 90, 110) are argued and not proved; the IR
-figure assumes ideal sources on the block's TopMetal1 pins; the SRAMs' BIST ports are tied
+Open, not targets: the IR figure assumes ideal sources on the block's TopMetal1 pins; the SRAMs' BIST ports are tied
 off and the memories are not covered by scan (doc/integration.rst); sign-off's own `rtl`
 check is not a full proof on 611 compare points, which `make eq-final` covers; the scan
 enable tree, repaired against 40 ns, had up to 1.7 ns of slew at the slow corner (limit
@@ -215,7 +298,10 @@ make eq         # equivalence of the placed netlist with the RTL
 make eq-final   # equivalence of the final netlist with the RTL
 make power-breakdown  # power by group and unit, after the sign-off run
 make handoff    # hand-off views and their checks against the layout
-make signoff    # the whole sign-off run and the project's own checks
+make signoff    # both sign-off runs (release 1.2's block and the 1.3 change) and the own checks
+make eco1       # release 1.3: the metal change on release 1.2's final database, GDS, timing
+make eco1-cones # the cones of release 1.2's netlist that the patched RTL moves
+make eco1-eq-final eco1-checks eco1-masks eco1-handoff  # the change's proof, checks, masks, views
 make pictures   # small copies of the layout pictures for runs/
 ```
 
