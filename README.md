@@ -145,7 +145,7 @@ release 1.2 still passes as released, and `SIGNOFF PASS grillet_eco1: 31 passed`
 | setup, func, slow / typ / fast | +0.544 / . / . ns | +0.542 / +2.257 / +3.156 ns |
 | setup, shift, slow | +1.775 ns | +0.967 ns (the clear from the held address into the fill gate copy) |
 | hold, func and shift, fast | +0.135 ns | +0.135 ns |
-| scan enable slack, shift | +24.606 ns setup, +0.399 ns hold | unchanged paths (no scan cell or net touched) |
+| scan enable slack, shift | +24.606 ns setup, +0.399 ns hold | not measured apart; no `scan_en` net was touched or rerouted, and shift mode passes at sign-off |
 | clock tree skew, slow and fast (`check-clock-tree`) | 0.253, 0.133 ns | 0.256, 0.131 ns |
 | clock and port skew, sign-off | 0.250, 0.130 ns | 0.254, 0.132 ns |
 | clk_core loads across a macro | 0 | 0 (`clock-detours` rule on the changed DEF) |
