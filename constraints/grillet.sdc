@@ -7,8 +7,14 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# The functional core period comes from CORE_PERIOD, as a Tcl or an environment variable, so
+# that every speed grade of the block reads this one file. It is 8.68 ns unless set.
+if {![info exists ::CORE_PERIOD]} {
+    set ::CORE_PERIOD [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 8.68}]
+}
+set func_core_period $::CORE_PERIOD
 if {$mode eq "func"} {
-    set core_period 8.68
+    set core_period $func_core_period
     set reg_period 20.83
 } else {
     set core_period 40.0
@@ -100,7 +106,7 @@ if {$mode eq "shift"} {
 # Both resets are asserted without a clock, so their paths get a bound on delay in place of
 # a setup check and no hold check. The bound is one core period.
 set async_resets [get_ports {rst_core_n rst_reg_n}]
-set_max_delay 8.68 -ignore_clock_latency -from $async_resets
+set_max_delay $func_core_period -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
 # register port crossings
@@ -117,25 +123,25 @@ set_false_path -hold -from $async_resets
 # the request level into its synchronizer
 set request_level [get_cells {u_front.request*}]
 set request_sync [get_cells {u_regs.u_request_sync.stage*}]
-set_max_delay 8.68 -ignore_clock_latency -from $request_level -to $request_sync
+set_max_delay $func_core_period -ignore_clock_latency -from $request_level -to $request_sync
 set_false_path -hold -from $request_level -to $request_sync
 
 # the access, held while the request is up
 set held_access [get_cells {u_front.hold_*}]
-set_max_delay 8.68 -ignore_clock_latency -from $held_access -to [get_clocks clk_core]
+set_max_delay $func_core_period -ignore_clock_latency -from $held_access -to [get_clocks clk_core]
 set_false_path -hold -from $held_access -to [get_clocks clk_core]
 
 # the acknowledge level into its synchronizer
 set acknowledge_level [get_cells {u_regs.acknowledge*}]
 set acknowledge_sync [get_cells {u_front.u_acknowledge_sync.stage*}]
-set_max_delay 8.68 -ignore_clock_latency -from $acknowledge_level -to $acknowledge_sync
+set_max_delay $func_core_period -ignore_clock_latency -from $acknowledge_level -to $acknowledge_sync
 if {$mode eq "func"} {
     set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 }
 
 # the read data, held while the acknowledge is up
 set read_data [get_cells {u_regs.read_data*}]
-set_max_delay 8.68 -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
+set_max_delay $func_core_period -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
 if {$mode eq "func"} {
     set_false_path -hold -from $read_data -to [get_clocks clk_reg]
 }

@@ -6,3 +6,12 @@ patience = 3
 synth = "build/grillet/synth/grillet.v"
 def = "build/grillet/pnr/final.def"
 gds = "build/grillet/pnr/final.gds"
+
+# both modes at the released core period
+[[mode]]
+name = "func"
+sdc = ["constraints/grillet.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grillet.sdc"]

@@ -4,14 +4,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/grillet.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/grillet.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -7,6 +7,15 @@ synth = "build/eco1/synth/grillet.v"
 def = "build/eco1/pnr/final.def"
 gds = "build/eco1/pnr/final.gds"
 
+# both modes at the released core period
+[[mode]]
+name = "func"
+sdc = ["constraints/grillet.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grillet.sdc"]
+
 # Release 1.2's layout, changed in the signal metals Metal1 to Metal5 and their vias
 # alone. The layers listed here are the ones held unchanged: the grid's top layers and
 # their vias, while base_layers holds every cell, place and fill.
