@@ -75,7 +75,7 @@ gds: $(FINAL_GDS)
 define pnr_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
-	@echo '$(LAYPNR_EXE) PNR_THREADS=$(PNR_THREADS) $(PNR_FLOW_ARGS)' >> $@.new
+	@echo '$(LAYPNR_EXE) PNR_THREADS=$(PNR_THREADS) $(PNR_FLOW_ARGS)$(if $(PERIOD_SETTING), $(PERIOD_SETTING))' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
