@@ -14,6 +14,13 @@ SYNTH_VIEW_SDC := constraints/synthesis.sdc
 # fewest register bits behind one inferred clock gate
 GATE_BITS ?= 4
 
+# The constraints read the functional core period from CORE_PERIOD, 8.68 ns when it is not
+# set. A speed grade sets it for every stage that it runs.
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+PERIOD_SETTING = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD))
+
 SYNTH_DIR ?= build/grillet/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/grillet.v
 REF_DIR := build/ref
@@ -47,7 +54,7 @@ synth: $(SYNTH_NETLIST)
 SYNTH_INPUTS = $(IHP_FILES) $(call listed,$(IHP_FILES)) $(HEADERS) $(IHP_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(PERIOD_SETTING) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
@@ -103,15 +110,17 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-eco1 ci-flow ci-early eq
+ci: ci-function ci-eco1 ci-flow ci-early eq ci-fast
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
 
 ci-flow: place check-floorplan check-floorplan-case
 
+CI_EARLY_OUT ?= build/signoff/ci-early
+
 ci-early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_EARLY_OUT)
 
 # small copies of the layout pictures for runs/ and the README
 RUN_PICTURES := runs/grillet_placed.png runs/grillet_routed.png runs/grillet_congestion.png runs/grillet_spares.png
@@ -259,16 +268,23 @@ check-handoff-sdc-case: $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet.v
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
-# whole sign-off of release 1.2's block and of the release 1.3 change side by side, each
-# followed by the project's own checks; every step runs, and the target fails if any of
-# them failed
+# whole sign-off of release 1.2's block, of the release 1.3 change and of the release 1.4
+# grade side by side, each followed by the project's own checks; every step runs, and the
+# target fails if any of them failed
 # The port check compares the sky130 reference with the routed netlist, so the
 # reference is built first.
-.PHONY: signoff signoff-base
-signoff: final eco1-layout $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j2 signoff-base eco1-signoff
+.PHONY: signoff signoff-base signoff-level
+signoff: final eco1-layout fast-final $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff fast-signoff
 
 signoff-base: final $(REF_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory check-mutants faults-mutants || status=1; \
+	exit $$status
+
+# one level's sign-off and the project's checks on its layout
+signoff-level: final $(REF_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory eq-final || status=1; \
@@ -277,7 +293,6 @@ signoff-base: final $(REF_NETLIST)
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree check-clock-tree-case || status=1; \
-	$(MAKE) --no-print-directory check-mutants faults-mutants || status=1; \
 	exit $$status
 
 # power by group and unit, from sign-off's activity and typical parasitics on the final layout
@@ -427,3 +442,52 @@ ci-eco1: $(ECO1_DESIGN)
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-eco1
 
 -include tools/eco.mk
+
+# Release 1.4: the 125 MHz grade of release 1.3
+# The grade builds release 1.3's patched sources from synthesis to GDS with the functional
+# core period at 8.0 ns, through the same floorplan, grid, placement, tree, routing and ECO
+# scripts as release 1.2, in a build folder of its own. Any rule above runs for the grade as
+# fast-RULE, such as fast-place, fast-final, fast-eq-final or fast-handoff.
+FAST_DIR := build/fast
+FAST_PERIOD := 8.0
+FAST_DESIGN := $(FAST_DIR)/design.json
+FAST_PNR_DIR := $(FAST_DIR)/pnr
+FAST_CHECK_DIR := $(FAST_DIR)/checks
+FAST_SIGNOFF_CONFIG := signoff/grillet_fast.toml
+FAST_FLOW_ARGS ?=
+FAST_LEVEL = CORE_PERIOD=$(FAST_PERIOD) IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(FAST_DIR)/synth \
+  PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \
+  EQ_DIR=$(FAST_DIR)/eq EQ_FINAL_DIR=$(FAST_DIR)/eq-final SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
+  CHECK_DIR=$(FAST_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) ADVANCE_DIR=$(FAST_CHECK_DIR)/advance \
+  CLOCK_TREE_DIR=$(FAST_CHECK_DIR)/clock_tree POWER_SIGNOFF_DIR=build/signoff/grillet_fast \
+  POWER_DIR=$(FAST_CHECK_DIR)/power HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_CHECK_DIR=$(FAST_CHECK_DIR)/handoff
+
+.PHONY: fast-source fast-signoff ci-fast
+fast-source: $(FAST_DESIGN)
+
+# the patched design description with the grade's clk_core
+$(FAST_DESIGN): $(ECO1_DESIGN)
+	@mkdir -p $(@D)
+	@sed -e 's/"\(period\|target\)_ns": 8.68/"\1_ns": $(FAST_PERIOD)/' $< > $@.new
+	@test $$(grep -c '"\(period\|target\)_ns": $(FAST_PERIOD)' $@.new) -eq 2 || \
+	  { echo "fast-source: clk_core's period not found in $<"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+fast-%: $(FAST_DESIGN) FORCE
+	@$(MAKE) --no-print-directory $* $(FAST_LEVEL)
+
+# the grade's sign-off, its own checks and the drop-in comparison with release 1.3
+fast-signoff: $(FAST_DESIGN) $(REF_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level $(FAST_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-clock-detours $(FAST_LEVEL) || status=1; \
+	exit $$status
+
+# the grade on every landing: its function, the flow through global placement with its
+# checks, the equivalence of the placed netlist and the early sign-off
+FAST_CI_CPUS ?= 7-14
+
+ci-fast: $(FAST_DESIGN)
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-fast
+	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(FAST_LEVEL) CPUS=$(FAST_CI_CPUS) \
+	  CI_EARLY_OUT=build/signoff/ci-fast-early
