@@ -481,7 +481,31 @@ fast-signoff: $(FAST_DESIGN) $(REF_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level $(FAST_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory check-clock-detours $(FAST_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory handoff-views $(FAST_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-dropin check-dropin-case || status=1; \
 	exit $$status
+
+# the grade against release 1.3: the hand-off LEF's pins, size and supply shapes, and the
+# final DEF's die area, pins and SRAM places; both layouts' views are written first
+DROPIN_REF_LEF := $(ECO1_DIR)/handoff/grillet.lef
+DROPIN_REF_DEF := $(ECO1_DEF)
+DROPIN_LEF := $(FAST_DIR)/handoff/grillet.lef
+DROPIN_DEF := $(FAST_PNR_DIR)/final.def
+DROPIN_CHECK_DIR := $(FAST_CHECK_DIR)/dropin
+DROPIN_CHECK = python3 scripts/check_dropin.py --reference-lef $(DROPIN_REF_LEF) --reference-def $(DROPIN_REF_DEF)
+
+.PHONY: check-dropin check-dropin-case
+check-dropin:
+	@for file in $(DROPIN_REF_LEF) $(DROPIN_REF_DEF) $(DROPIN_LEF) $(DROPIN_DEF); do \
+	  $(call need,check-dropin,$$file); done
+	$(DROPIN_CHECK) --lef $(DROPIN_LEF) --def $(DROPIN_DEF)
+
+check-dropin-case:
+	@for file in $(DROPIN_REF_LEF) $(DROPIN_REF_DEF); do $(call need,check-dropin-case,$$file); done
+	@mkdir -p $(DROPIN_CHECK_DIR)
+	python3 tests/cases/bad_dropin.py $(DROPIN_REF_LEF) $(DROPIN_REF_DEF) $(DROPIN_CHECK_DIR)/bad.lef $(DROPIN_CHECK_DIR)/bad.def
+	$(call expect_bad_case,bad_dropin,$(DROPIN_CHECK) --lef $(DROPIN_CHECK_DIR)/bad.lef --def $(DROPIN_CHECK_DIR)/bad.def)
 
 # the grade on every landing: its function, the flow through global placement with its
 # checks, the equivalence of the placed netlist and the early sign-off
