@@ -15,7 +15,10 @@ way before the change was landed. E1 to E4 come from a review of the metal chang
 release 1.3 by one reviewer who took no part in it, with the interface specification, the
 RTL patch, the plan's section and the stage's first layout. It was held after the stage's
 first trials and while the first sign-off run of the change ran, and before the run that
-signs it off.
+signs it off. F1 to F6 come from a review of the 125 MHz grade of release 1.4 by one
+reviewer who took no part in it, with the requirements, the plan's section, the
+constraints and the sign-off timing and layout of release 1.3. It was held before the
+grade's first run.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +354,52 @@ signs it off.
      - The plan's timing is restated from the changed layout. A gate on an existing path
        now goes beside its load.
      - ``make eco1-timing``; sign-off's ``slack``
+   * - F1
+     - The section placed the ``smp_valid`` path in channel A. The port buffer and the two
+       enable gates lay in channel B, so the port net (1,987 um) and the enable (2,086 um)
+       ran round the inner end of the frame buffer column, and the gate copy's enable had
+       1.03 ns less than a register's input, not 0.91 ns. Buffering alone cannot remove
+       the detour, and ``smp_valid`` is not registered at the boundary.
+     - serious
+     - The section gives the routed lengths and the three groups of loads, tries the fill
+       unit's logic beside the west pins first and repair at the new target second, and
+       names the RTL change (a boundary register on ``smp_valid``) if the class stays
+       short. Port budgets names the two ports that feed clock gate enables.
+     - the grade's placed timing and routed sign-off ``slack``
+   * - F2
+     - The slow skew budget was set as half the closest path's setup slack (0.60 ns at
+       8.68 ns). At 8.0 ns the same rule gives 0.05 ns, while the section called the
+       budgets independent of the period.
+     - serious
+     - The grade keeps 0.30 ns and 0.15 ns as targets, and its closest paths are closed
+       with the tree's real arrivals in the repair after the tree, the routed ECO stage
+       and sign-off.
+     - sign-off's ``slack`` at 8.0 ns; ``make fast-check-clock-tree``
+   * - F3
+     - The table left out the reset recovery from the synchronizer (+3.642 ns at 8.0 ns)
+       and the shift mode bounds, which also shrink (reset through the test bypass
+       +3.168 ns), and its hold row mixed the slow and fast corners.
+     - minor
+     - Rows added, and hold is the fast corner's in both columns.
+     - sign-off's ``slack`` in both modes
+   * - F4
+     - The spare-cell pitch was set from the slack at 8.68 ns. At 8.0 ns a new read-back
+       field through the register file's read mux with one spare level 183 um away would
+       miss by about 0.04 ns on release 1.3's figures.
+     - minor
+     - None in the layout, since the grade keeps release 1.2's spare plan. The plan and the
+       integration notes state that a metal change of the grade has that much less room.
+     - the grade's ``read_data`` slack in its run record
+   * - F5
+     - Nothing held the grade's power bound of 20.58 mW.
+     - minor
+     - A goal on ``power_mw`` in the grade's sign-off configuration.
+     - sign-off's ``goals``
+   * - F6
+     - The bench sends a beat every 30 cycles, which at 8.0 ns is 8.5% faster than the
+       decimator's 3.84 Mbeat/s, so the workload's activity is that of a stream that the
+       decimator cannot send.
+     - minor
+     - None, because the bench is the released one. The denser fill phase makes the power
+       figure err high, and the search cycles count from the last beat and do not change.
+     - sign-off's ``power`` and ``bench``

@@ -575,6 +575,150 @@ bound on ``nets_rerouted``, which compares every wire, is 130. No cell is
 added, removed, moved or resized; a gate of release 1.2 whose output loses every load
 stays placed.
 
+The 125 MHz grade of release 1.4
+--------------------------------
+
+Release 1.4 is a faster grade of release 1.3, with the core clock at 8.0 ns in ``func``.
+It has release 1.3's function and bench, and its outline, pins, pin layers and shapes,
+macro places and orientations, and TopMetal1 supply pins equal release 1.3's, so a chip
+can take either one. ``clk_reg``, scan shift and every port budget stay as they are.
+The port budgets are absolute times, so a path from or to a sample or report port loses
+the whole 0.68 ns from its internal share. The crossing and reset bounds follow the core
+period and shrink from 8.68 ns to 8.0 ns. At 52,571 cycles the search ends 421 us after
+the window's last sample.
+
+The grade is built from the patched sources of release 1.3, from synthesis to GDS, with
+the same floorplan, macro, grid, placement, tree, routing and spare-cell scripts as
+release 1.2, as a flow variant of its own (``make fast-final``, build folder
+``build/fast``). The pin script still sets the edges and spans, and every pin is then
+fixed at release 1.2's place, which is also release 1.3's, because the pin placer would
+otherwise follow the new placement. The constraints are the block's file, which takes
+the core period from ``CORE_PERIOD``, and each mode of the grade's sign-off sets it to
+8.0, so the bounds shrink in ``shift`` too.
+
+Paths at 8.0 ns
+~~~~~~~~~~~~~~~
+
+Each class below is taken from sign-off's timing of release 1.3 (eco1-whole-2) at the
+slow corner, with 0.68 ns taken off every path that a clk_core edge or a core period
+bounds. Clock edges in ``shift`` keep their 40 ns, but the reset and crossing bounds
+shrink there as well. Hold does not depend on the period.
+
+=========================================  ==========  ==========  ==============================
+Class                                      8.68 ns     8.0 ns      Worst end
+=========================================  ==========  ==========  ==============================
+inputs into clock gate enables             +0.542      -0.138      ``smp_valid`` to the fill gate
+                                                                   copy ``u_fill_gate.u_cell_side_1``
+register to register, peak search          +0.783      +0.103      cube read data to
+                                                                   ``u_peak.magnitude``
+register to register, cancellation         +0.890      +0.210      sample word to write data
+register to register, register file        +1.053      +0.373      state to ``read_data``
+register to register, mixers               +1.299      +0.619      sine to product
+register to register, despreader           +1.307      +0.627      chip Q read data to sum
+register to register, cube wrapper         +1.321      +0.641      amplitude state to address
+register to register, integrator           +1.360      +0.680      product to group sum
+register to register, frame buffer         +1.382      +0.702      sweep to address
+register to register, chip buffer          +1.447      +0.767      accumulator to write data
+register to register, other units          +1.858      +1.178      sequencer, report, aligner,
+                                                                   fill
+SRAM read, with the clock advance          +1.900      +1.220      cube bank 2 ``A_DOUT``
+SRAM input setup                           +5.282      +4.602      frame buffer bank 1 ``A_WEN``
+clock gate enables from registers          +1.408      +0.728      threshold to the
+                                                                   cancellation gate
+``rpt_ready`` into the report queue        +1.221      +0.541      ``u_report.queue``
+``smp_ready`` and report stream outputs    +2.646      +1.966      ``smp_ready``
+held access into clk_core (bound)          +1.496      +0.816      ``hold_write`` to
+                                                                   ``read_data``
+held address into the fill gate (bound)    +0.967      +0.287      the release 1.3 clear
+read data into clk_reg (bound)             +6.817      +6.137      ``read_data`` to ``reg_rdata``
+reset recovery from the synchronizer        +4.322      +3.642      ``u_core_reset.released``
+resets in ``shift`` (bound)                +3.848      +3.168      ``rst_core_n`` through the
+                                                                   test bypass
+hold, fast corner                          +0.135      +0.135      despreader tags
+=========================================  ==========  ==========  ==============================
+
+One class falls short on release 1.3's layout, and the peak search and the cancellation
+keep little margin for a new placement.
+
+Sample stream into the fill gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_valid`` enters the west edge at y = 1,010 um in channel A and is not registered at
+the boundary: it reaches 22 clock gate enables of the fill unit. Its port buffer and the
+two nand2 gates that form the fill gate's enable were placed at about (235, 510) um, in
+channel B, across the FB1 and FB2 pair, pulled there by the channel B loads. Both nets
+therefore run round the inner end of the column on Metal4. The port wire is 1,987 um
+long (367 fF, 0.49 ns), and the enable 2,086 um (407 fF, 1.36 ns, with a slew of 1.99 ns
+that raises the gate's setup time to 0.63 ns). The enable's loads lie in three places:
+about 12 gate enables in channel A, the fill gate, five bank gates and ``write_q`` in
+channel B, and the fill control registers in the middle region. The gate copy in channel
+A is clocked from a channel tap at 1.44 ns, and the budget counts from the reference
+register's late arrival of 2.48 ns, so its enable has 1.03 ns less than a register's
+input would. The repair at 8.68 ns left the path alone because it met timing.
+
+The fixes, in the order in which they are tried at placement:
+
+#. The fill unit against the west pins. The port buffer and the enable logic of the
+   channel A gates belong beside the pins in channel A, and the channel B and middle
+   loads need a buffered branch of their own, so that no wire of the path runs round
+   the column. The cost is a few buffers and a copy of two gates, with no change in
+   skew.
+#. Synthesis and repair at the new target. Timing-driven placement and repair see the
+   8.0 ns, weight the nets of the path and buffer what remains long. Buffering alone
+   cannot remove a detour round the column, so this fix serves only after the first.
+#. Where the gates and their copies sit in the tree. A gate copy clocked from a later
+   tap, with its branch below it shortened to keep its registers' arrival, gives its
+   enable the difference. The registers' arrival is held to 0.1 ns of the plan
+   (Clock tree), so the skew budget is unchanged, and a shorter branch below the gate
+   saves the clock power of the buffers that it loses.
+
+If the class still falls short, the RTL change that closes it is a register on
+``smp_valid`` and ``smp_ready`` at the boundary, so that the gate enables start at a
+register. That costs one cycle of latency on the stream and no throughput.
+
+Peak search and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak search's worst path is the 33-bit magnitude compare behind the cube bank's
+read register: three rebuffers to the four adders (1.1 ns) and about 40 levels (5.4 ns).
+The cancellation's is the rebuild's add and saturation into the write data. Both keep
++0.10 to +0.21 ns at 8.0 ns on release 1.3's layout, which synthesis at 8.68 ns built
+with 0.14 ns to spare by its own estimate. Synthesis at 8.0 ns restructures the adders for
+the new target, and the flow's setup margin of 0.2 ns and the routed ECO stage then hold
+them. Faster adders cost area, so synthesis at 8.0 ns is expected to add a few percent of
+cells and their power in those two units alone.
+
+Power and clock targets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so release 1.3's 18.413 mW on the workload becomes
+about 19.98 mW at 8.0 ns, and the grade's bound is 20.58 mW (8.68/8.0 of release 1.3,
+plus 3%), a goal of its sign-off. About 0.6 mW is therefore left for the cells that the
+faster target adds. Leakage and the clk_reg domain (about 0.35 mW together) do not scale,
+which leaves the bound about 0.03 mW looser. The bench sends a beat every 30 cycles, which
+at 8.0 ns is 8.5% faster than the decimator's 3.84 Mbeat/s, so the fill phase of the
+workload is denser than a real stream and the figure errs high.
+
+The SRAM clock advance (0.9 ns slow and 0.35 ns fast) and the rule on clock loads across
+a macro do not depend on the period, and the read path of the SRAM keeps +1.22 ns with the
+advance. The slow skew budget of 0.30 ns was set as half the setup slack of the closest
+register path at 8.68 ns (Clock tree). At 8.0 ns the same rule would give 0.05 ns, which
+no tree of this block meets. The grade keeps 0.30 ns and 0.15 ns as its targets, and its
+closest paths, in the peak search and the cancellation, are closed with the tree's real
+arrivals: the repair after the tree, the routed ECO stage and sign-off all time them with
+propagated clocks.
+
+The spare-cell grid is release 1.2's (Spare cells). Its pitch was set from the slack at
+8.68 ns, and at 8.0 ns a new read-back field through the register file's read mux, with
+one spare level 183 um away (0.41 ns), would miss by about 0.04 ns on release 1.3's
+figures. A metal change of the grade has that much less room than one of release 1.3.
+
+Settings of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Each setting that the grade changes from release 1.2's flow is listed here with the
+report that called for it. The first run (fast-1) changes only the core period.
+
 Port budgets
 ------------
 
@@ -589,9 +733,10 @@ scan ports        8 ns       shift mode only, 40 ns period, ``scan_en`` included
 
 Budgets count from the mean clock arrival at the registers. The stream and register port
 budgets stand in both modes, so that every port is timed in each, and the scan budgets
-in ``shift``, with ``scan_en`` against clk_core (Scan enable and capture). Every port is
-registered at the boundary, so each budget leaves at least 4 ns of the 8.68 ns period for
-the port's wire and one register.
+in ``shift``, with ``scan_en`` against clk_core (Scan enable and capture). Every port but
+``smp_valid`` and ``rpt_ready`` is registered at the boundary, so each budget leaves at
+least 4 ns of the 8.68 ns period for the port's wire and one register. Those two also feed
+clock gate enables of the fill unit and of the report output.
 
 Floorplan
 ---------

@@ -18,3 +18,8 @@ vars = { CORE_PERIOD = "8.0" }
 name = "shift"
 sdc = ["constraints/grillet.sdc"]
 vars = { CORE_PERIOD = "8.0" }
+
+# power on the workload at 8.0 ns: release 1.3's 18.413 mW scaled by 8.68/8.0, plus 3%
+[[goal]]
+figure = "power_mw"
+max = 20.58
