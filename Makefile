@@ -454,9 +454,12 @@ FAST_DESIGN := $(FAST_DIR)/design.json
 FAST_PNR_DIR := $(FAST_DIR)/pnr
 FAST_CHECK_DIR := $(FAST_DIR)/checks
 FAST_SIGNOFF_CONFIG := signoff/grillet_fast.toml
-FAST_FLOW_ARGS ?=
+# pins of the released layout (release 1.3's are release 1.2's)
+RELEASED_PINS := build/grillet/pnr/results/3_2_place_iop.tcl
+FAST_FLOW_ARGS ?= PRE_IO_PLACEMENT_TCL=$(abspath flow/ihp/released_pins.tcl) RELEASED_PINS=$(abspath $(RELEASED_PINS))
 FAST_LEVEL = CORE_PERIOD=$(FAST_PERIOD) IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(FAST_DIR)/synth \
-  PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \
+  PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' \
+  PNR_PLACE_EXTRA='$(RELEASED_PINS) flow/ihp/released_pins.tcl' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \
   EQ_DIR=$(FAST_DIR)/eq EQ_FINAL_DIR=$(FAST_DIR)/eq-final SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
   CHECK_DIR=$(FAST_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) ADVANCE_DIR=$(FAST_CHECK_DIR)/advance \
   CLOCK_TREE_DIR=$(FAST_CHECK_DIR)/clock_tree POWER_SIGNOFF_DIR=build/signoff/grillet_fast \
@@ -473,7 +476,10 @@ $(FAST_DESIGN): $(ECO1_DESIGN)
 	  { echo "fast-source: clk_core's period not found in $<"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-fast-%: $(FAST_DESIGN) FORCE
+$(RELEASED_PINS): build/grillet/pnr/results/3_place.odb
+	@test -s $@ || { echo "released pins: the placement of release 1.2 wrote no $@"; exit 1; }
+
+fast-%: $(FAST_DESIGN) $(RELEASED_PINS) FORCE
 	@$(MAKE) --no-print-directory $* $(FAST_LEVEL)
 
 # the grade's sign-off, its own checks and the drop-in comparison with release 1.3
