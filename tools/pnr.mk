@@ -8,6 +8,8 @@ PNR_DIR ?= build/grillet/pnr
 PNR_CPUS ?= $(or $(CPUS),0-7)
 PNR_THREADS ?= $(or $(THREADS),8)
 PNR_FLOW_ARGS ?=
+# files that PNR_FLOW_ARGS names for placement, such as a speed grade's released pins
+PNR_PLACE_EXTRA ?=
 PNR_CONFIG := flow/ihp/config.mk
 LAYPNR_EXE ?= $(shell command -v $(or $(LAYPNR),laypnr))
 OPENROAD_EXE_GUI ?= $(shell command -v openroad)
@@ -32,7 +34,7 @@ PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR_CONFIG) \
   $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl macro_detour.tcl \
-  clock_gate_sides.tcl fanout_trees.tcl spare_cells.tcl report_place.tcl)
+  clock_gate_sides.tcl fanout_trees.tcl spare_cells.tcl report_place.tcl) $(PNR_PLACE_EXTRA)
 PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
 
 PLACED_DEF := $(PNR_RESULTS)/3_place.def
