@@ -1,0 +1,1 @@
+s/^\( *rebuilt\[j\] <= 22'(\)((42'(signed'(high_sum\[j\])) <<< 16) + 42'(signed'(low_sum\[j\])) + 42'sd524288)/\1((((42'(signed'(high_sum[j])) <<< 16) + 42'(signed'(low_sum[j]))) | 42'sd16) + 42'sd524288)/
