@@ -180,6 +180,10 @@ SUM_SWEEP_SED ?= tests/mutants/sum_sweep.sed
 CANCEL_GATE_SED ?= tests/mutants/cancel_gate.sed
 HOLD_STATE_SED ?= tests/mutants/hold_state.sed
 READ_FLAG_SED ?= tests/mutants/read_flag.sed
+HALT_SWEEP_SED ?= tests/mutants/halt_sweep.sed
+REBUILD_ROUND_SED ?= tests/mutants/rebuild_round.sed
+TOTAL_VALID_SED ?= tests/mutants/total_valid.sed
+CANCEL_STARTED_SED ?= tests/mutants/cancel_started.sed
 
 # $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
 define mutant_proof
@@ -211,10 +215,12 @@ define mutant_fault
 endef
 
 .PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep \
-	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag faults-mutants
+	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started faults-mutants
 
 check-mutants: check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep check-mutant-cancel-gate \
-	check-mutant-hold-state check-mutant-read-flag
+	check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started
 
 check-mutant-sweep-idle:
 	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
@@ -240,6 +246,23 @@ check-mutant-read-flag:
 	  rtl/kit/ihp/mem_1p_512x64.sv rtl/cube.sv rtl/peak_search.sv rtl/cancel_unit.sv rtl/report_tx.sv \
 	  rtl/reg_file.sv rtl/sync_2ff.sv rtl/grillet_pkg.sv rtl/kit/ihp/clock_gate.sv tests/mutants/sram_cell.sv)
 
+check-mutant-halt-sweep:
+	$(call mutant_proof,halt_sweep,$(HALT_SWEEP_SED),rtl/sample_align.sv,sample_align,pass_miter,\
+	  rtl/survey_ctrl.sv rtl/mixer_array.sv rtl/mixer_lane.sv rtl/chip_integrator.sv rtl/despreader.sv \
+	  rtl/kit/ihp/clock_gate.sv rtl/grillet_pkg.sv)
+
+check-mutant-rebuild-round:
+	$(call mutant_proof,rebuild_round,$(REBUILD_ROUND_SED),rtl/cancel_unit.sv,cancel_unit,rebuild_miter,\
+	  rtl/grillet_pkg.sv)
+
+check-mutant-total-valid:
+	$(call mutant_proof,total_valid,$(TOTAL_VALID_SED),rtl/chip_integrator.sv,chip_integrator,integrator_miter,\
+	  rtl/chip_buffer.sv rtl/kit/ihp/mem_2p_256x32.sv rtl/kit/ihp/clock_gate.sv tests/mutants/sram_2p_cell.sv)
+
+check-mutant-cancel-started:
+	$(call mutant_proof,cancel_started,$(CANCEL_STARTED_SED),rtl/cancel_unit.sv,cancel_unit,start_miter,\
+	  rtl/grillet_pkg.sv)
+
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants:
 	$(call mutant_fault,check-mutant-sweep-idle,SWEEP_IDLE_SED,tests/mutants/sweep_idle_bad.sed,\
@@ -254,3 +277,11 @@ faults-mutants:
 	  tests/mutants/hold_state_bad.expect)
 	$(call mutant_fault,check-mutant-read-flag,READ_FLAG_SED,tests/mutants/read_flag_bad.sed,\
 	  tests/mutants/read_flag_bad.expect)
+	$(call mutant_fault,check-mutant-halt-sweep,HALT_SWEEP_SED,tests/mutants/halt_sweep_bad.sed,\
+	  tests/mutants/halt_sweep_bad.expect)
+	$(call mutant_fault,check-mutant-rebuild-round,REBUILD_ROUND_SED,tests/mutants/rebuild_round_bad.sed,\
+	  tests/mutants/rebuild_round_bad.expect)
+	$(call mutant_fault,check-mutant-total-valid,TOTAL_VALID_SED,tests/mutants/total_valid_bad.sed,\
+	  tests/mutants/total_valid_bad.expect)
+	$(call mutant_fault,check-mutant-cancel-started,CANCEL_STARTED_SED,tests/mutants/cancel_started_bad.sed,\
+	  tests/mutants/cancel_started_bad.expect)
