@@ -459,7 +459,7 @@ RELEASED_PINS := build/grillet/pnr/results/3_2_place_iop.tcl
 FAST_FLOW_ARGS ?= PRE_IO_PLACEMENT_TCL=$(abspath flow/ihp/released_pins.tcl) RELEASED_PINS=$(abspath $(RELEASED_PINS)) \
   PRE_DETAIL_PLACE_TCL=$(abspath flow/ihp/port_buffers.tcl)
 FAST_LEVEL = CORE_PERIOD=$(FAST_PERIOD) IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(FAST_DIR)/synth \
-  PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' \
+  PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' PNR_ROUTED_CLOCK=1 \
   PNR_PLACE_EXTRA='$(RELEASED_PINS) flow/ihp/released_pins.tcl flow/ihp/port_buffers.tcl' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \
   EQ_DIR=$(FAST_DIR)/eq EQ_FINAL_DIR=$(FAST_DIR)/eq-final SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
   CHECK_DIR=$(FAST_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) ADVANCE_DIR=$(FAST_CHECK_DIR)/advance \
