@@ -47,7 +47,8 @@ PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
 PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
 PNR_ROUTE_INPUTS := $(PNR_CONFIG)
 PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
-  $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl both_modes.tcl)
+  $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl both_modes.tcl) \
+  $(if $(filter 1,$(PNR_ROUTED_CLOCK)),flow/ihp/routed_clock.tcl)
 PNR_FINAL_INPUTS := $(PNR_CONFIG)
 PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
 
@@ -177,7 +178,19 @@ define routed_timing
 	done; done
 endef
 
-$(ECO_DB): $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/stamps/eco.sha256
+# A variant that sets PNR_ROUTED_CLOCK = 1 evens out its register tree once more on the
+# routed wires, and its routed ECO stage starts from that database.
+ROUTED_CLOCK_DB := $(PNR_RESULTS)/5_3_clock.odb
+ECO_INPUT_DB := $(if $(filter 1,$(PNR_ROUTED_CLOCK)),$(ROUTED_CLOCK_DB),$(PNR_RESULTS)/5_route.odb)
+
+$(ROUTED_CLOCK_DB): $(PNR_RESULTS)/5_route.odb $(PNR_DIR)/stamps/eco.sha256
+	ROUTED_DB=$(abspath $<) CLOCK_DB=$(abspath $@).new \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/ihp/routed_clock.tcl) RUN_LOG_NAME_STEM=5_3_clock \
+	  > /dev/null || { tail -n 5 $(PNR_DIR)/logs/5_3_clock.log; exit 1; }
+	@grep -E 'CTS-09(03|04|05)' $(PNR_DIR)/logs/5_3_clock.log
+	mv $@.new $@
+
+$(ECO_DB): $(ECO_INPUT_DB) $(PNR_DIR)/stamps/eco.sha256
 	$(call routed_timing,$<,before)
 	ROUTED_DB=$(abspath $<) ECO_DB=$(abspath $@).new \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_DIR))/before_slow.spef ECO_SPEF_FAST=$(abspath $(ECO_DIR))/before_fast.spef \
