@@ -457,7 +457,7 @@ FAST_SIGNOFF_CONFIG := signoff/grillet_fast.toml
 # pins of the released layout (release 1.3's are release 1.2's)
 RELEASED_PINS := build/grillet/pnr/results/3_2_place_iop.tcl
 FAST_FLOW_ARGS ?= PRE_IO_PLACEMENT_TCL=$(abspath flow/ihp/released_pins.tcl) RELEASED_PINS=$(abspath $(RELEASED_PINS)) \
-  PRE_DETAIL_PLACE_TCL=$(abspath flow/ihp/port_buffers.tcl)
+  PRE_DETAIL_PLACE_TCL=$(abspath flow/ihp/port_buffers.tcl) CLOCK_GATE_COLUMN_COPIES=1
 FAST_LEVEL = CORE_PERIOD=$(FAST_PERIOD) IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(FAST_DIR)/synth \
   PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' PNR_ROUTED_CLOCK=1 \
   PNR_PLACE_EXTRA='$(RELEASED_PINS) flow/ihp/released_pins.tcl flow/ihp/port_buffers.tcl' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \

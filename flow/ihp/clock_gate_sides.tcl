@@ -9,6 +9,7 @@
 # placed on the right side of its unit gate.
 source $::env(DESIGN_DIR)/macro_detour.tcl
 set ::gate_pattern {^sg13g2_\w*lgcp_\d+$}
+set ::gate_column_copies [expr {[info exists ::env(CLOCK_GATE_COLUMN_COPIES)] && $::env(CLOCK_GATE_COLUMN_COPIES)}]
 set dbu [$block getDbUnitsPerMicron]
 
 # A move costs up to 1.7 ps/um of its routed length on each of the register's
@@ -32,6 +33,23 @@ proc gate_side_detour {a b} {
 
 proc gate_side_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# the macro column whose x span holds a cell, and how many of its macros lie below it
+proc gate_side_channel {inst} {
+  lassign [gate_side_xy $inst] x y
+  set column ""
+  set below 0
+  foreach box $::clock_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1} {
+      set column $x0
+      if {$y1 <= $y} {
+        incr below
+      }
+    }
+  }
+  return [expr {$column eq "" ? "" : [list $column $below]}]
 }
 
 # gates between a gate and its clock port
@@ -142,6 +160,44 @@ foreach gate $gates {
       lappend own $iterm
     }
   }
+
+  # unit gates over both channels of a column
+  # With CLOCK_GATE_COLUMN_COPIES set, a unit gate whose own loads lie in two channels
+  # of one macro column leaves those outside its largest channel there to a copy, as if
+  # they lay across a macro from it. In the 125 MHz grade the cancellation's gate sat in
+  # the middle region, and the tree builder hung its seven channel A loads below a
+  # channel B buffer, whose wire then ran round the frame buffer column: those bank gates
+  # were the latest registers of every run, fast-1 to fast-5.
+  if {$::gate_column_copies && [regexp {^u_\w+_gate\.u_cell$} [$gate getName]]} {
+    set kept {}
+    set by_channel [dict create]
+    foreach iterm $own {
+      set channel [gate_side_channel [$iterm getInst]]
+      if {$channel eq ""} {
+        lappend kept $iterm
+      } else {
+        dict lappend by_channel $channel $iterm
+      }
+    }
+    set largest [dict create]
+    dict for {channel loads} $by_channel {
+      set column [lindex $channel 0]
+      if {![dict exists $largest $column] || [llength $loads] > [llength [dict get $by_channel [dict get $largest $column]]]} {
+        dict set largest $column $channel
+      }
+    }
+    dict for {channel loads} $by_channel {
+      if {[dict get $largest [lindex $channel 0]] eq $channel} {
+        lappend kept {*}$loads
+      } else {
+        lappend strays {*}$loads
+        utl::report [format "clock gate sides: %d loads of %s in another channel of its column" \
+          [llength $loads] [$gate getName]]
+      }
+    }
+    set own $kept
+  }
+
   if {![llength $strays]} {
     continue
   }
