@@ -322,11 +322,20 @@ def compare_lef(reference, candidate):
 
 def show_port(port):
     (status, location, orientation), shapes = port
-    return "%s %s %s with %s" % (status, show_point(location), orientation,
-                                 ", ".join(show_shape(shape) for shape in shapes))
+    return "%s %s with %s" % (show_point(location), orientation,
+                              ", ".join(show_shape(shape) for shape in shapes))
 
 
-def compare_def(reference, candidate):
+# A pin's status word (PLACED or FIXED) says only whether a tool may move it, so pins
+# are compared by place, orientation and shapes, and a different status is noted.
+def without_status(ports):
+    placed = collections.Counter()
+    for (place, shapes), count in ports.items():
+        placed[((None,) + tuple(place[1:]), shapes)] += count
+    return placed
+
+
+def compare_def(reference, candidate, notes):
     differences = []
     area = lambda values: show_point(values[:2]) + " " + show_point(values[2:]) + " um"
     compare_value(differences, "def diearea:", area(reference["area"]), area(candidate["area"]))
@@ -336,21 +345,25 @@ def compare_def(reference, candidate):
         old, new = reference["pins"][name], candidate["pins"][name]
         for key in ("direction", "use", "special"):
             compare_value(differences, "def pin %s: %s" % (name, key), old[key], new[key])
-        if old["ports"] == new["ports"]:
+        old_status = sorted(place[0] for place, _ in old["ports"])
+        new_status = sorted(place[0] for place, _ in new["ports"])
+        if old_status != new_status:
+            notes["status"] = notes.get("status", 0) + 1
+        old_ports, new_ports = without_status(old["ports"]), without_status(new["ports"])
+        if old_ports == new_ports:
             continue
-        if len(old["ports"]) == len(new["ports"]) == 1:
-            (old_place, old_shapes), = old["ports"]
-            (new_place, new_shapes), = new["ports"]
-            status, location, orientation = new_place
+        if len(old_ports) == len(new_ports) == 1:
+            (old_place, old_shapes), = old_ports
+            (new_place, new_shapes), = new_ports
             compare_value(differences, "def pin %s: placement" % name,
-                          "%s %s %s" % (old_place[0], show_point(old_place[1]), old_place[2]),
-                          "%s %s %s" % (status, show_point(location), orientation))
+                          "%s %s" % (show_point(old_place[1]), old_place[2]),
+                          "%s %s" % (show_point(new_place[1]), new_place[2]))
             compare_shapes(differences, "def pin %s" % name,
                            collections.Counter(old_shapes), collections.Counter(new_shapes))
             continue
-        for port in sorted(old["ports"] - new["ports"]):
+        for port in sorted(old_ports - new_ports):
             differences.append("def pin %s: port %s missing" % (name, show_port(port)))
-        for port in sorted(new["ports"] - old["ports"]):
+        for port in sorted(new_ports - old_ports):
             differences.append("def pin %s: port %s not in the reference" % (name, show_port(port)))
 
     macros = compare_names(differences, "def macro", reference["macros"], candidate["macros"])
@@ -419,9 +432,13 @@ def main():
         print("check_dropin: FAIL")
         return 2
 
-    differences = compare_lef(reference_lef, candidate_lef) + compare_def(reference_def, candidate_def)
+    notes = {}
+    differences = compare_lef(reference_lef, candidate_lef) + compare_def(reference_def, candidate_def, notes)
     for difference in differences:
         print("check_dropin: FAIL %s" % difference)
+    if notes.get("status"):
+        print("check_dropin: note: %d pins have another status word (PLACED or FIXED) than in the reference"
+              % notes["status"])
 
     lines, empty = summary(reference_lef, candidate_lef, reference_def, masters)
     print("check_dropin: reference %s and %s" % (args.reference_lef, args.reference_def))
