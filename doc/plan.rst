@@ -717,7 +717,34 @@ Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each setting that the grade changes from release 1.2's flow is listed here with the
-report that called for it. The first run (fast-1) changes only the core period.
+report that called for it. The first run (fast-1) changed only the core period and fixed
+the pins. Release 1.2 and 1.3 do not set these, and their layouts rebuild bit for bit.
+
+=================================  ===============================================  ================
+Setting                            What it does                                     Called for by
+=================================  ===============================================  ================
+``CORE_PERIOD`` = 8.0              the functional core period of the constraints,   the grade
+                                   with the crossing and reset bounds
+``PRE_IO_PLACEMENT_TCL`` =         every pin fixed at release 1.2's place after     the drop-in
+``released_pins.tcl``              the pin script's edges and spans                 promise
+``PRE_DETAIL_PLACE_TCL`` =         a buffer beside the pin of each data input       fast-1: sign-off's
+``port_buffers.tcl``               that placement left without one                  electrical check
+                                                                                    on ``rpt_ready``
+``CLOCK_GATE_COLUMN_COPIES`` = 1   a unit gate over both channels of a macro        fast-1 to fast-5:
+                                   column leaves the loads outside its largest      the cancellation's
+                                   channel to a copy                                channel A leaf
+``PNR_ROUTED_CLOCK`` = 1           the register tree evened out once more on the    fast-3: 0.343 ns
+                                   routed wires before the routed ECO stage         routed against
+                                                                                    0.275 ns
+=================================  ===============================================  ================
+
+The cancellation's gate sat in the middle region in the grade, from which channel A is
+reached without a detour, so the rule of Clock tree made no copy for its seven channel A
+loads. The tree builder then hung their leaf below a channel B buffer, whose wire ran
+round the frame buffer column, and they were the latest registers by about 0.19 ns. With
+the copy, the grade's tree spreads over 0.208 ns slow and 0.094 ns fast (run record "125 MHz grade of release 1.4", fast-6).
+The gate copy costs nothing in power, and the routed evening changed about 170 clock
+cells and connections.
 
 Port budgets
 ------------
