@@ -387,9 +387,10 @@ grade's first run.
        field through the register file's read mux with one spare level 183 um away would
        miss by about 0.04 ns on release 1.3's figures.
      - minor
-     - None in the layout, since the grade keeps release 1.2's spare plan. The plan and the
-       integration notes state that a metal change of the grade has that much less room.
-     - the grade's ``read_data`` slack in its run record
+     - None in the layout, since the grade keeps release 1.2's spare plan. Measured on the
+       grade, the register file's read paths keep +1.54 ns at 8.0 ns, more than release
+       1.3's +1.05 ns at 8.68 ns, which the plan and the integration notes state.
+     - fast-6, sign-off's timing by class (run record of the grade)
    * - F5
      - Nothing held the grade's power bound of 20.58 mW.
      - minor

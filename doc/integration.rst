@@ -820,6 +820,40 @@ alone, so its base layers and Metal1 are release 1.2's. Its ports, pins and outl
 release 1.2's, and its views are written and checked by ``make eco1-handoff``. Firmware tells the two apart by ``REVISION`` (0x0005), which reads
 0 on release 1.2 and 1 on release 1.3.
 
+Speed grade of release 1.4
+--------------------------
+
+Release 1.4 is a 125 MHz grade of release 1.3, for chips that run the core clock at
+8.0 ns. It has release 1.3's function, register map and ``REVISION`` value, so firmware
+can't tell the two apart and needs no change. Its outline, pin names, pin layers and
+shapes, SRAM places and orientations, and TopMetal1 supply pins are those of release 1.3,
+so a chip can place either one in the same spot with the same wiring to it. ``make
+check-dropin`` compares the grade's LEF and final DEF with release 1.3's and fails on any
+difference.
+
+What changes for a chip that takes the grade:
+
+* ``clk_core`` may run at up to 125 MHz in ``func``. The grade is timed at 8.0 ns, and a
+  longer period only adds setup slack, since hold does not depend on it. ``clk_reg``
+  (48 MHz) and the 25 MHz shift clock are as before.
+* The port budgets are the same absolute times as before (3.5 ns sample stream, 3.9 ns
+  report stream, 10.4 ns register port, from the mean clock arrival), so the chip's own
+  share of each port path shrinks by 0.68 ns at 125 MHz.
+* A four-pen search still takes 52,571 cycles from the window's last sample, 421 us at
+  125 MHz against 456 us at 115.2 MHz.
+* Power on the workload at 8.0 ns is about 19.8 mW, against 18.4 mW of release 1.3 at
+  8.68 ns. The rise is the clock rate, with 0.9% more synthesized cells.
+* The grade is a new layout from synthesis to GDS, so it needs a full mask set. Its cell
+  and net names differ from release 1.3's, and a chip's own timing scripts must not name
+  cells inside the block.
+* The views are built by ``make fast-handoff`` into ``build/fast/handoff/``, with the same
+  files and checks as release 1.3's. Each mode's SDC has ``clk_core`` at 8.0 ns and the
+  register port crossing bounds at 8.0 ns.
+* The grade carries the same spare cells (112 clusters, 1,792 cells). Its register
+  file's read paths keep +1.54 ns of setup slack at 8.0 ns (release 1.3: +1.05 ns at
+  8.68 ns), so a metal change that adds a read-back field has at least as much room as
+  one of release 1.3.
+
 Memory test
 -----------
 

@@ -711,7 +711,8 @@ propagated clocks.
 The spare-cell grid is release 1.2's (Spare cells). Its pitch was set from the slack at
 8.68 ns, and at 8.0 ns a new read-back field through the register file's read mux, with
 one spare level 183 um away (0.41 ns), would miss by about 0.04 ns on release 1.3's
-figures. A metal change of the grade has that much less room than one of release 1.3.
+figures. The grade's own layout keeps +1.54 ns on those paths at 8.0 ns (fast-6), more
+than release 1.3's +1.05 ns at 8.68 ns, so the grid serves the grade as it is.
 
 Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
