@@ -2,26 +2,18 @@
 # Writes a broken copy of a layout's hand-off LEF and final DEF, for the bad case of
 # check_dropin.py. bad_dropin.expect lists the lines that the check must print on it.
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from bad_views import Missing, replace_once
 
 MOVED_PIN = "smp_valid"
 TURNED_MACRO = r"u_fb.bank\[0\].u_mem.u_macro"
 SUPPLY_PIN = "VDD"
 SHIFT = 0.48
 MIRRORED = {"N": "FN", "FN": "N", "S": "FS", "FS": "S", "E": "FE", "FE": "E", "W": "FW", "FW": "W"}
-
-
-class Missing(Exception):
-    pass
-
-
-def replace_once(text, pattern, change, flags=re.S | re.M):
-    found = list(re.finditer(pattern, text, flags))
-    if len(found) != 1:
-        raise Missing("'%s' matches %d times, expected once" % (pattern, len(found)))
-    match = found[0]
-    return text[:match.start()] + change(match) + text[match.end():]
 
 
 def decimal(value):
