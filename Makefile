@@ -131,6 +131,15 @@ pictures: $(RUN_PICTURES)
 runs/grillet_%.png: build/grillet/pnr/grillet_%.png
 	convert $< -resize 800x -colors 64 $@
 
+# the 125 MHz grade's
+FAST_PICTURES := runs/grillet_fast_routed.png runs/grillet_fast_congestion.png
+
+.PHONY: fast-pictures
+fast-pictures: $(FAST_PICTURES)
+
+runs/grillet_fast_%.png: build/fast/pnr/grillet_%.png
+	convert $< -resize 800x -colors 64 $@
+
 # hand-off views: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, and the
 # sky130 reference
 HANDOFF_DIR := build/handoff
