@@ -110,7 +110,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early
 
-ci: ci-function ci-eco1 ci-flow ci-early eq ci-fast
+# three at a time: the two sign-off runs of function, the base flow and, once its pins are
+# placed, the grade's
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-eco1 ci-flow ci-early eq ci-fast
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -527,7 +530,7 @@ check-dropin-case:
 # checks, the equivalence of the placed netlist and the early sign-off
 FAST_CI_CPUS ?= 7-14
 
-ci-fast: $(FAST_DESIGN)
+ci-fast: $(FAST_DESIGN) $(RELEASED_PINS)
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-fast
 	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(FAST_LEVEL) CPUS=$(FAST_CI_CPUS) \
 	  CI_EARLY_OUT=build/signoff/ci-fast-early

@@ -461,7 +461,60 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856
      - `release-1.3.rst`_
-
+   * - fast-1
+     - the 125 MHz grade (8.0 ns) from synthesis to GDS, core period and released pins alone; sign-off's timing, power and electrical checks: 44,335 synthesized cells, 19.73 mW, ``rpt_ready`` without a port buffer, skew 0.315/0.194 ns
+     - +0.303
+     - 0.000
+     - +0.137
+     - not judged
+     - not run
+     - 0.856
+     - `fast-grade.rst`_
+   * - fast-2
+     - fast-1 with a channel tap on each unit gate's branch; skew 0.305/0.204 ns, taps taken out
+     - +0.496 (ECO stage)
+     - not judged
+     - +0.134 (ECO stage)
+     - not judged
+     - not run
+     - not judged
+     - `fast-grade.rst`_
+   * - fast-3
+     - taps for one column's channels alone; skew 0.343/0.166 ns, taken out
+     - +0.316 (ECO stage)
+     - not judged
+     - +0.134 (ECO stage)
+     - not judged
+     - not run
+     - not judged
+     - `fast-grade.rst`_
+   * - fast-4
+     - fast-1 with port buffers; skew 0.322/0.191 ns
+     - +0.224 (ECO stage)
+     - not judged
+     - +0.139 (ECO stage)
+     - not judged
+     - not run
+     - not judged
+     - `fast-grade.rst`_
+   * - fast-5
+     - fast-4 with the tree evened out on the routed wires; skew 0.301/0.186 ns
+     - +0.209 (ECO stage)
+     - not judged
+     - +0.136 (ECO stage)
+     - not judged
+     - not run
+     - not judged
+     - `fast-grade.rst`_
+   * - fast-6
+     - fast-5 with a gate copy for the cancellation's channel A loads; sign-off's timing, power, electrical, placement, routing, antenna and IR checks pass, 19.77 mW, skew 0.208/0.094 ns, advance 1.364/0.570 ns, drop-in check passes
+     - +0.313
+     - 0.000
+     - +0.133
+     - 0 on the last global route
+     - not run
+     - 0.856
+     - `fast-grade.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -481,3 +534,4 @@ without the ten macros (1.393 mm2).
 .. _release-1.2.rst: release-1.2.rst
 .. _metal-eco.rst: metal-eco.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _fast-grade.rst: fast-grade.rst
