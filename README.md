@@ -298,11 +298,14 @@ make eq         # equivalence of the placed netlist with the RTL
 make eq-final   # equivalence of the final netlist with the RTL
 make power-breakdown  # power by group and unit, after the sign-off run
 make handoff    # hand-off views and their checks against the layout
-make signoff    # both sign-off runs (release 1.2's block and the 1.3 change) and the own checks
+make signoff    # the three sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade) and the own checks
 make eco1       # release 1.3: the metal change on release 1.2's final database, GDS, timing
 make eco1-cones # the cones of release 1.2's netlist that the patched RTL moves
 make eco1-eq-final eco1-checks eco1-masks eco1-handoff  # the change's proof, checks, masks, views
 make pictures   # small copies of the layout pictures for runs/
+make fast-final # release 1.4: the 125 MHz grade from synthesis to GDS, in build/fast/
+make fast-signoff fast-handoff  # the grade's sign-off with its own checks and the drop-in check, its views
+make fast-RULE  # any rule above, run for the grade (fast-place, fast-eq-final, fast-check-clock-tree)
 ```
 
 The RTL is frozen (see doc/plan.rst, Size and outline). An RTL change now needs a reason
