@@ -5,7 +5,9 @@ ECO1_PNR_DIR := $(ECO1_DIR)/pnr
 ECO1_RESULTS := $(ECO1_PNR_DIR)/results
 ECO1_BASE_DB := $(PNR_RESULTS)/6_final.odb
 ECO1_STAGE_INPUTS := $(PNR_CONFIG) flow/ihp/metal_eco.tcl tools/eco.mk
-ECO1_FLOW := $(PNR_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage goals follow each other only through their files, so they run one
+# at a time, also under a parallel make.
+ECO1_FLOW := $(PNR_PINNED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=eco1 \
   WORK_HOME=$(abspath $(ECO1_PNR_DIR)) RESULTS_DIR=$(abspath $(ECO1_RESULTS)) \
   LOG_DIR=$(abspath $(ECO1_PNR_DIR))/logs REPORTS_DIR=$(abspath $(ECO1_PNR_DIR))/reports \

@@ -17,7 +17,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 PNR_RESULTS := $(PNR_DIR)/results
 PNR_PINNED := taskset -c $(PNR_CPUS)
-PNR_FLOW := $(PNR_PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage goals follow each other only through their files, so they run one
+# at a time, also under a parallel make.
+PNR_FLOW := $(PNR_PINNED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(PNR_DIR)) \
   RESULTS_DIR=$(abspath $(PNR_RESULTS)) LOG_DIR=$(abspath $(PNR_DIR))/logs \
   REPORTS_DIR=$(abspath $(PNR_DIR))/reports OBJECTS_DIR=$(abspath $(PNR_DIR))/objects \
