@@ -27,3 +27,17 @@ grillet_eco1,setup_slack_ns,0.541791
 grillet_eco1,synth_cells,43925
 grillet_eco1,timed_endpoints,36655
 grillet_eco1,wire_length_um,3.84057e+06
+grillet_fast,bench_search_cycles,52571
+grillet_fast,cell_area_um2,856395
+grillet_fast,core_area_um2,3.81464e+06
+grillet_fast,die_area_um2,3.90228e+06
+grillet_fast,excepted_endpoints,3251
+grillet_fast,exceptions,12
+grillet_fast,hold_slack_ns,0.132617
+grillet_fast,max_delays_ns,8
+grillet_fast,period_ns,8
+grillet_fast,power_mw,19.7734
+grillet_fast,setup_slack_ns,0.312999
+grillet_fast,synth_cells,44325
+grillet_fast,timed_endpoints,36652
+grillet_fast,wire_length_um,3.86118e+06
