@@ -515,6 +515,24 @@ without the ten macros (1.393 mm2).
      - not run
      - 0.856
      - `fast-grade.rst`_
+   * - fast-rec
+     - sign-off of the fast-6 layout (grillet_fast) with --record on size, bench, placement, routing, timing and power; 14 figures written, committed as 291be60
+     - +0.313
+     - 0.000
+     - +0.133
+     - as fast-6
+     - not run
+     - 0.856
+     - `release-1.4.rst`_
+   * - release-1.4
+     - clean checkout G of c5932c2: make signoff, grillet and grillet_eco1 SIGNOFF PASS, grillet_fast 29 passed and record failed (no row yet), every project check passed; clean checkout J of 291be60: same final DEF, make fast-handoff, --release on grillet_fast SIGNOFF PASS (30 passed)
+     - +0.313
+     - 0.000
+     - +0.133
+     - 0 on the last global route
+     - 0 (drc pass)
+     - 0.856
+     - `release-1.4.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -535,3 +553,4 @@ without the ten macros (1.393 mm2).
 .. _metal-eco.rst: metal-eco.rst
 .. _release-1.3.rst: release-1.3.rst
 .. _fast-grade.rst: fast-grade.rst
+.. _release-1.4.rst: release-1.4.rst

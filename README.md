@@ -10,7 +10,14 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
-Release 1.3 (commit e1167b4) is the block's **signed-off** release. It changes release
+Release 1.4 (commit 291be60) is a 125 MHz grade of release 1.3: the same function, bench,
+outline, pins and SRAM places, built anew from synthesis to GDS with the core clock at
+8.0 ns. From a clean checkout of its commit, `signoff run signoff/grillet_fast.toml
+--release` gave `SIGNOFF PASS grillet_fast: 30 passed`, and the whole runs of all three
+levels with every project check passed on the same layouts (see Release 1.4 below). It is
+**signed off** at 125 MHz.
+
+Release 1.3 (commit e1167b4) is the block's signed-off release at 115.2 MHz. It changes release
 1.2's layout in its metal layers alone: `FRAMING_ERRORS` stops at 0xFFFF and a write
 clears it, and `REVISION` (0x0005) reads 1. It reconnects 43 spare cells and adds,
 removes, moves or resizes none, and its tape-out orders eight masks (Metal2 to Metal5 and
@@ -35,7 +42,8 @@ Figures from whole-7 (`signoff run --record` on the layout of commit e16bde2, th
 names another run. Timing is sign-off's, on its own extraction, at the slow corner (1.08 V,
 125 C) for setup and both corners for hold, with 5% derates. Release 1.3's figures
 against the same targets stand beside release 1.2's in the table of the Release 1.3
-section, from eco1-whole-2 and the own checks on its layout (commit e1167b4).
+section, from eco1-whole-2 and the own checks on its layout (commit e1167b4), and
+release 1.4's beside release 1.3's in the Release 1.4 section.
 
 | Target | Requirement | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -108,6 +116,65 @@ Power by group comes from `make power-breakdown` (runs/power-breakdown.rst). Rel
 layout of whole-6 (09725bf), the first with spare cells, passed sign-off but missed the
 clock tree skew budget (0.323 and 0.170 ns) and release 1.1's power (19.026 mW); the clock
 tree by side closed both (runs/clock-sides.rst).
+
+## Release 1.4
+
+Release 1.4 is a 125 MHz grade of release 1.3 (commit 291be60): release 1.3's function and
+bench (`rtl/` with `eco/rtl.patch`, `tb/` with `eco/tb.patch`), built from synthesis to
+GDS with the functional core period at 8.0 ns, with release 1.3's outline, pins, pin
+shapes, SRAM places and TopMetal1 supply pins. `clk_reg`, scan shift and every port budget
+are as before. It runs as flow variant `fast` in `build/fast/`, with the same scripts as
+release 1.2 and the settings that the plan lists (doc/plan.rst, The 125 MHz grade of
+release 1.4), and `signoff/grillet_fast.toml` signs it off against the locked limits of the
+grade and a power goal of 20.58 mW. The integration notes say what a chip that takes the
+grade changes (doc/integration.rst, Speed grade of release 1.4).
+
+To rebuild it from a clean checkout: `make fast-final` (it builds release 1.2's placement
+first, whose pins it takes), `make signoff` (the three sign-off runs side by side, with
+every project check of each, and the drop-in check), `make fast-handoff` (the grade's
+views) and `signoff run signoff/grillet_fast.toml --release`.
+
+Checkout G, a clean checkout of c5932c2 with an empty build folder, ran `make signoff` in
+2 h 17 min: `SIGNOFF PASS grillet: 30 passed` and `SIGNOFF PASS grillet_eco1: 31 passed`,
+so releases 1.2 and 1.3 still pass as released, and `grillet_fast` passed 29 checks and
+failed `record` alone, because `runs/signoff.csv` had no row for the grade yet. Every
+project check of the three levels passed there, with each bad case failing as it must,
+the drop-in check among them. The grade's record row was then written on the same layout
+(fast-rec) and committed as 291be60, which changes no layout: checkout J, a clean checkout
+of 291be60, rebuilt the grade's final DEF bit for bit, `make fast-handoff` wrote and checked
+every view, and `signoff run signoff/grillet_fast.toml --release` gave
+`SIGNOFF PASS grillet_fast: 30 passed` (runs/release-1.4.rst). The commits after 291be60
+change documents only.
+
+The grade's routed layout and congestion map are runs/grillet_fast_routed.png and
+runs/grillet_fast_congestion.png.
+
+| Figure | Release 1.3 (eco1-whole-2 and own checks, e1167b4) | Release 1.4 (sign-off and own checks of checkout G at c5932c2; release run of checkout J at 291be60; the same layout) |
+|---|---|---|
+| core clock, func | 8.68 ns (115.2 MHz) | 8.0 ns (125 MHz) |
+| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed (`--release`, checkout J) |
+| setup, func, slow / typ / fast | +0.542 / +2.257 / +3.156 ns | +0.313 / +1.768 / +2.606 ns |
+| setup, shift, slow | +0.967 ns | +1.271 ns |
+| hold, fast | +0.135 ns | +0.133 ns |
+| sample stream into the fill gate copy | +0.542 ns | +0.313 ns |
+| clock tree skew, slow and fast (`check-clock-tree`) | 0.256, 0.131 ns | 0.208, 0.094 ns |
+| clock and port skew, sign-off | 0.254, 0.132 ns | 0.214, 0.126 ns |
+| clk_core loads across a macro | 0 | 0 (placed, tree and global route layouts) |
+| SRAM clock advance, slow and fast | 1.289, 0.506 ns | 1.364, 0.570 ns |
+| power, sign-off | 18.413 mW | 19.773 mW (bound 20.58 mW); by group 19.648 mW, register tree 3.43 mW (runs/release-1.4.rst) |
+| IR drop | 0.043% | 0.068% (0.82 mV) |
+| global route edges over capacity | 9 edges, 11 tracks | none on the last global route |
+| search cycles | 52,571 (456 us) | 52,571 (421 us) |
+| port equivalence | 134 beats bit-identical | 134 beats bit-identical |
+| coverage | 98.5% lines, 97.2% branches | 98.5% lines, 97.2% branches |
+| mutants | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| DRC, LVS, antennas | pass | pass (0 DRC markers, LVS, 0 antenna nets) |
+| equivalence | EQUIVALENT (`eco1-eq-final`) | EQUIVALENT (`fast-eq-final`, against the patched RTL) |
+| drop-in against release 1.3 | . | `check-dropin` passes: 242 pins, 338 pin shapes, 98 TopMetal1 supply shapes, die area and 10 SRAM places equal |
+| cells, synthesized (sign-off's count) | 43,925 | 44,325 |
+| cells, placed with spares | 54,797 | 54,985 |
+| standard-cell area, utilization | 0.856 mm2, 59.0% | 0.856 mm2, 59.0% |
+| spare cells | 1,792 in 112 clusters, 43 used | 1,792 in 112 clusters, none used |
 
 ## Release 1.3
 
@@ -210,6 +277,28 @@ rebuild its layout, sign-off run and views. Its record is runs/release-1.0.rst, 
 figures stand in the table above.
 
 ## Closed and open
+
+Closed in the release 1.4 work: the 125 MHz grade, planned class by class from release
+1.3's timing and reviewed before its first run (doc/design_review.rst, F1 to F6), built in
+six runs whose record is runs/fast-grade.rst, and checked as a drop-in for release 1.3 by
+`make check-dropin`, which fails on its bad case. The plan's global route target (design
+review R6) is met on the grade's layout: its last global route ends with no gcell edge over
+the adjusted capacity. Of the nine survivors of the fourth mutant draw (`--seed 4`), 9, 15,
+21 and 90 are proved to move no output by `make check-mutants`, each with a bad mutant
+that fails (tb/README.rst, Release 1.3 draw).
+
+Open from the release 1.4 work, none a target: survivors 6, 26, 30, 92 and 102 of the
+fourth draw move an output, and the bench, which is locked, has no run that catches them.
+tb/README.rst gives for each the run that would: the first cycles of `smp_ready` after a
+core reset (6), a cube pair read across the first pass after a reset (26), a core reset in
+the middle of a sweep (30), a write to another register while a commit is pending (92),
+and two pens at bin 64 on codes that are not orthogonal (102). The bench sends a beat every
+30 cycles, 8.5% faster at 8.0 ns than the decimator can, so the grade's power figure errs
+high (design review F6). CI took 1,978 s on a machine that ran the three sign-off runs of
+the release at the same time; it was not timed alone, and may be above its aim of 20
+minutes. The routed clock evening of the grade gained 0.021 ns on the layout where it was
+first judged alone (fast-5) and is kept in the grade's flow. The mutant miters repeat
+their units' port lists, which `duplicates` lists.
 
 Closed in the release 1.3 work: the change itself, signed off as `grillet_eco1` with its
 frozen table and goals (runs/release-1.3.rst); its review, whose four faults are fixed
