@@ -313,7 +313,8 @@ drew three there and caught them, and on the patched bench failing on release 1.
 A fourth draw (`--seed 4`) caught 24 of 30, under the bar, with six survivors in release
 1.2's RTL (the first stage of the core reset synchronizer, two integrator registers never
 reset, the aligner's sweep start, the register file's pair flag, and the cancellation's
-start flag); no test answers them yet. The issue's own wording of the `[frozen]` table
+start flag); the release 1.4 work above proves four of that draw's survivors and names the
+run that would catch each of the other five. The issue's own wording of the `[frozen]` table
 listed the signal metals under `layers`, which sign-off reads as the layers held; the
 configuration holds the grid's top layers there instead, and `base_layers` holds the rest
 (runs/metal-eco.rst). The detailed router rerouted nine nets next to the change, two clock
@@ -329,8 +330,8 @@ which took its skew from 0.323/0.170 ns to 0.253/0.133 ns and the power from 19.
 18.409 mW, and the change was reviewed with its faults listed (runs/clock-sides.rst,
 doc/design_review.rst, K1 to K12).
 
-Open, a target: the plan's global route without overflow (design review R6). The release
-layout's last global route has 10 gcell edges over the router's adjusted capacity, by 11
+Open for releases 1.2 and 1.3, a target met by release 1.4's own layout: the plan's global
+route without overflow (design review R6). The release 1.2 layout's last global route has 10 gcell edges over the router's adjusted capacity, by 11
 tracks in all, at the inner corners of the two back-to-back macro pairs; every one has free
 tracks, and detailed routing ends with no violation. Three trials that kept cells away from
 those corners (gr-1 to gr-3) left one edge a track over, below the south-east corner of
