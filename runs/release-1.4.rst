@@ -122,5 +122,5 @@ Not run, or open
 ``make fast-handoff`` in checkout G was stopped when its ``--release`` would have run
 without the record row; the hand-off of the grade comes from checkout J. CI (``.ci/run``
 with an empty HOME) was run on a clean clone of 331f305, which holds the three-job rule,
-and passed in 1,978 s while checkout G's sign-off runs used the machine; it was not timed
-alone.
+and passed in 1,978 s while checkout G's sign-off runs used the machine. On a clean clone
+of 4634463, on an idle machine, it passed in 490 s.

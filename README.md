@@ -278,7 +278,9 @@ figures stand in the table above.
 
 ## Closed and open
 
-Closed in the release 1.4 work: the 125 MHz grade, planned class by class from release
+Closed in the release 1.4 work: CI runs the grade's function, placement, equivalence and
+early sign-off as well, in 490 s on a clean clone of 4634463 on an idle machine; the
+125 MHz grade, planned class by class from release
 1.3's timing and reviewed before its first run (doc/design_review.rst, F1 to F6), built in
 six runs whose record is runs/fast-grade.rst, and checked as a drop-in for release 1.3 by
 `make check-dropin`, which fails on its bad case. The plan's global route target (design
@@ -294,9 +296,7 @@ core reset (6), a cube pair read across the first pass after a reset (26), a cor
 the middle of a sweep (30), a write to another register while a commit is pending (92),
 and two pens at bin 64 on codes that are not orthogonal (102). The bench sends a beat every
 30 cycles, 8.5% faster at 8.0 ns than the decimator can, so the grade's power figure errs
-high (design review F6). CI took 1,978 s on a machine that ran the three sign-off runs of
-the release at the same time; it was not timed alone, and may be above its aim of 20
-minutes. The routed clock evening of the grade gained 0.021 ns on the layout where it was
+high (design review F6). The routed clock evening of the grade gained 0.021 ns on the layout where it was
 first judged alone (fast-5) and is kept in the grade's flow. The mutant miters repeat
 their units' port lists, which `duplicates` lists.
 
