@@ -1,3 +1,50 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -14,7 +14,8 @@
+ File                          Contents
+ ============================  ==============================================================
+ ``grillet_model.sv``          package ``grillet_model``: tables, gains, cube, magnitude, peak
+-                              search, cancellation, packet beats, framing, register file
++                              search, cancellation, packet beats, framing, framing error
++                              count, register file
+ ``grillet_scene.sv``          package ``grillet_scene``: pen scenes, noise and beat packing,
+                               with its own random generator so every simulator draws the
+                               same scenes
+@@ -76,8 +77,11 @@
+ Runs
+ ----
+ 
+-Each run is selected by ``+test=NAME`` and takes ``+seed=N``. Times are wall-clock for
+-the RTL in Verilator on one core.
++Each run is selected by ``+test=NAME`` and takes ``+seed=N``. A comma-separated list
++(``+test=framing,error_count,error_clear``) runs its tests in order after one power-up,
++with the watchdog times added. Sign-off allows twelve runs, so ``error_count`` and
++``error_clear`` follow ``framing`` in one run in this way. Times are wall-clock for the RTL
++in Verilator on one core.
+ 
+ ================  ======================================================================  ========  ======
+ Run               Drives and checks                                                       Covers    Time
+@@ -121,9 +125,19 @@
+                   threshold 0 (entries 0 and 32 reported with magnitude 0), pen limit 0,
+                   enable 0, and a frequency with bin 0 that holds the strongest entry;
+                   unmapped and read-only writes
++``error_count``   FRAMING_ERRORS from 0 to 0xFFFE by 65,534 one-beat windows with           rev 1     1.8 s
++                  ``smp_last`` back to back, then saturated by one error, held at 0xFFFF
++                  by early and missing ``smp_last`` and still setting the framing flag;
++                  cleared at 0xFFFF, counted up again to 0xFFFE and saturated by two
++                  errors in a row; a clear at 0xFFFF in the cycle of an error reads 1
++``error_clear``   REVISION reads 1; writes to 16 read-only and unmapped addresses leave     rev 1     0.7 s
++                  FRAMING_ERRORS and their own registers; clears with the error beat
++                  taken one cycle before (reads 0), in, one and two cycles after the
++                  clear's cycle (reads 1), for early and for missing ``smp_last``; the
++                  framing flag survives a clear; a core reset clears the count
+ ================  ======================================================================  ========  ======
+ 
+-The runs take about 12 s together. Each run prints its scene's pens as the model finds
++The runs take about 15 s together. Each run prints its scene's pens as the model finds
+ them, so a run whose scene no longer serves its purpose fails before it starts.
+ 
+ The model's own check prints the table energies and gains and compares them with the
 --- a/tb/grillet_model.sv
 +++ b/tb/grillet_model.sv
 @@ -11,6 +11,8 @@
@@ -36,15 +83,7 @@
    config_t active;
 --- a/tb/grillet_tb.sv
 +++ b/tb/grillet_tb.sv
-@@ -101,6 +101,7 @@
- 
-   // run control
-   string       test_name = "workload";
-+  string       test_names[$];
-   int unsigned seed = 1;
-   realtime     core_period = 8.68;
-   int          errors;
-@@ -130,6 +131,7 @@
+@@ -132,6 +132,7 @@
    int     frame_reg;
    int     last_pens_reg;
    int     framing_errors;
@@ -52,7 +91,7 @@
    bit     framing_flag;
    bit     busy;
    int     cube_valid;
-@@ -258,7 +260,9 @@
+@@ -260,7 +261,9 @@
      if (addr == ADDR_LAST_PENS)
        return 32'(v.last_pens);
      if (addr == ADDR_FRAMING_ERRORS)
@@ -63,7 +102,7 @@
      if (addr == ADDR_COMMIT)
        return 32'(v.pending);
      if (addr >= ADDR_BIN && addr <= ADDR_ENABLE)
-@@ -274,6 +278,7 @@
+@@ -276,6 +279,7 @@
      if (addr == ADDR_FRAME) return "FRAME";
      if (addr == ADDR_LAST_PENS) return "LAST_PENS";
      if (addr == ADDR_FRAMING_ERRORS) return "FRAMING_ERRORS";
@@ -71,7 +110,7 @@
      if (addr >= ADDR_BIN && addr < ADDR_BIN + 8) return $sformatf("BIN%0d", addr - ADDR_BIN);
      if (addr >= ADDR_CODE && addr < ADDR_CODE + 8) return $sformatf("CODE%0d", addr - ADDR_CODE);
      if (addr == ADDR_THRESHOLD) return "THRESHOLD";
-@@ -417,7 +422,8 @@
+@@ -419,7 +423,8 @@
        end
        FILL_EARLY_LAST, FILL_MISSING_LAST: begin
          note_change();
@@ -81,7 +120,7 @@
          framing_flag = 1;
        end
        default: ;
-@@ -482,9 +488,13 @@
+@@ -484,9 +489,13 @@
        return;
      end
      if (acc_we) begin
@@ -96,7 +135,7 @@
      end else if (!is_cube(acc_addr)) begin
        acc_expect = view_read(current_view(), acc_addr, acc_mask);
        acc_alt = acc_expect;
-@@ -1024,6 +1034,17 @@
+@@ -1028,6 +1037,17 @@
      queue_beats(0, WINDOW_BEATS, WINDOW_BEATS - 1, mode);
    endtask
  
@@ -114,7 +153,7 @@
    function automatic config_t base_config(int pen_limit, logic [31:0] threshold);
      config_t cfg;
      int bin_values[8];
-@@ -1789,12 +1810,188 @@
+@@ -1793,6 +1813,162 @@
        fail($sformatf("limits: %0d summaries, expected 6", summaries_moved));
    endtask
  
@@ -277,135 +316,12 @@
    function automatic realtime watchdog_ns(string name);
      if (name == "workload")
        return 2.0e6;
-     return 4.0e6;
-   endfunction
- 
-+  function automatic realtime watchdog_total_ns();
-+    realtime total;
-+    total = 0;
-+    foreach (test_names[k])
-+      total += watchdog_ns(test_names[k]);
-+    return total;
-+  endfunction
-+
-+  // +test takes a list such as framing,error_count, run in order after one power-up
-+  function automatic void split_test_names(string text);
-+    int from;
-+    from = 0;
-+    /*verilator unroll_disable*/ for (int k = 0; k <= text.len(); k++) begin
-+      if (k == text.len() || text[k] == ",") begin
-+        test_names.push_back(text.substr(from, k - 1));
-+        from = k + 1;
-+      end
-+    end
-+  endfunction
-+
-   task automatic finish_run();
-     wait_drain();
-     if (rpt_valid === 1'b1)
-@@ -1815,6 +2012,7 @@
-   initial begin
-     string period_text;
-     void'($value$plusargs("test=%s", test_name));
-+    split_test_names(test_name);
-     void'($value$plusargs("seed=%d", seed));
-     if ($value$plusargs("period_ns=%s", period_text))
-       core_period = period_text.atoreal();
-@@ -1829,7 +2027,7 @@
-         forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
-       end
-       begin
--        #(watchdog_ns(test_name));
-+        #(watchdog_total_ns());
-         fail("watchdog: the run did not finish");
-         $display("BENCH FAIL %s: watchdog", test_name);
-         $error("watchdog");
-@@ -1837,21 +2035,26 @@
-       end
-     join_none
-     power_up();
--    case (test_name)
--      "workload": run_workload();
--      "cancel": run_cancel();
--      "stalls": run_stalls();
--      "framing": run_framing();
--      "core_reset": run_core_reset();
--      "reg_reset": run_reg_reset();
--      "resets": run_resets();
--      "tie": run_tie();
--      "commit": run_commit();
--      "cube_read": run_cube_read();
--      "report_reset": run_report_reset();
--      "limits": run_limits();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
-+    foreach (test_names[k]) begin
-+      test_name = test_names[k];
-+      case (test_name)
-+        "workload": run_workload();
-+        "cancel": run_cancel();
-+        "stalls": run_stalls();
-+        "framing": run_framing();
-+        "core_reset": run_core_reset();
-+        "reg_reset": run_reg_reset();
-+        "resets": run_resets();
-+        "tie": run_tie();
-+        "commit": run_commit();
-+        "cube_read": run_cube_read();
-+        "report_reset": run_report_reset();
-+        "limits": run_limits();
+@@ -1878,6 +2054,8 @@
+         "cube_read": run_cube_read();
+         "report_reset": run_report_reset();
+         "limits": run_limits();
 +        "error_count": run_error_count();
 +        "error_clear": run_error_clear();
-+        default: fail($sformatf("unknown test %s", test_name));
-+      endcase
-+    end
-     finish_run();
-   end
- 
---- a/tb/README.rst
-+++ b/tb/README.rst
-@@ -14,7 +14,8 @@
- File                          Contents
- ============================  ==============================================================
- ``grillet_model.sv``          package ``grillet_model``: tables, gains, cube, magnitude, peak
--                              search, cancellation, packet beats, framing, register file
-+                              search, cancellation, packet beats, framing, framing error
-+                              count, register file
- ``grillet_scene.sv``          package ``grillet_scene``: pen scenes, noise and beat packing,
-                               with its own random generator so every simulator draws the
-                               same scenes
-@@ -76,8 +77,11 @@
- Runs
- ----
- 
--Each run is selected by ``+test=NAME`` and takes ``+seed=N``. Times are wall-clock for
--the RTL in Verilator on one core.
-+Each run is selected by ``+test=NAME`` and takes ``+seed=N``. A comma-separated list
-+(``+test=framing,error_count,error_clear``) runs its tests in order after one power-up,
-+with the watchdog times added. Sign-off allows twelve runs, so ``error_count`` and
-+``error_clear`` follow ``framing`` in one run in this way. Times are wall-clock for the RTL
-+in Verilator on one core.
- 
- ================  ======================================================================  ========  ======
- Run               Drives and checks                                                       Covers    Time
-@@ -121,9 +125,19 @@
-                   threshold 0 (entries 0 and 32 reported with magnitude 0), pen limit 0,
-                   enable 0, and a frequency with bin 0 that holds the strongest entry;
-                   unmapped and read-only writes
-+``error_count``   FRAMING_ERRORS from 0 to 0xFFFE by 65,534 one-beat windows with           rev 1     1.8 s
-+                  ``smp_last`` back to back, then saturated by one error, held at 0xFFFF
-+                  by early and missing ``smp_last`` and still setting the framing flag;
-+                  cleared at 0xFFFF, counted up again to 0xFFFE and saturated by two
-+                  errors in a row; a clear at 0xFFFF in the cycle of an error reads 1
-+``error_clear``   REVISION reads 1; writes to 16 read-only and unmapped addresses leave     rev 1     0.7 s
-+                  FRAMING_ERRORS and their own registers; clears with the error beat
-+                  taken one cycle before (reads 0), in, one and two cycles after the
-+                  clear's cycle (reads 1), for early and for missing ``smp_last``; the
-+                  framing flag survives a clear; a core reset clears the count
- ================  ======================================================================  ========  ======
- 
--The runs take about 12 s together. Each run prints its scene's pens as the model finds
-+The runs take about 15 s together. Each run prints its scene's pens as the model finds
- them, so a run whose scene no longer serves its purpose fails before it starts.
- 
- The model's own check prints the table energies and gains and compares them with the
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
+     end

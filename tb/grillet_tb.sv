@@ -14,7 +14,7 @@ module grillet_tb;
   localparam int ACK_TIMEOUT = 4000;
   localparam int MAX_ERRORS = 20;
   localparam int DRAIN_LIMIT = 400000;
-  localparam int FULL_RATE_GAP = 29;
+  localparam real DECIMATOR_BEAT_NS = 4.0e9 / (32.0 * 480.0e3);
   localparam int PORT_IDLE_EDGES = 4;
 
   typedef enum int {
@@ -101,8 +101,10 @@ module grillet_tb;
 
   // run control
   string       test_name = "workload";
+  string       test_names[$];
   int unsigned seed = 1;
   realtime     core_period = 8.68;
+  int          beat_spacing = 3000;
   int          errors;
   bit          checks_on;
   longint      core_cycle;
@@ -1001,9 +1003,11 @@ module grillet_tb;
   endtask
 
   // stimulus
+  // At the decimator's rate beat k is offered k * beat_spacing / 100 cycles after beat 0, so
+  // the spacing is exact on average at any clk_core period (32 and 33 cycles at 8.0 ns).
   function automatic int gap_for(gap_mode_t mode, int k);
     case (mode)
-      GAP_FULL_RATE: return (k == 0) ? 0 : FULL_RATE_GAP;
+      GAP_FULL_RATE: return (k == 0) ? 0 : (k * beat_spacing) / 100 - ((k - 1) * beat_spacing) / 100 - 1;
       GAP_RANDOM: return (rand_range(0, 3) == 0) ? rand_range(1, 6) : 0;
       default: return 0;
     endcase
@@ -1795,6 +1799,26 @@ module grillet_tb;
     return 4.0e6;
   endfunction
 
+  function automatic realtime watchdog_total_ns();
+    realtime total;
+    total = 0;
+    foreach (test_names[k])
+      total += watchdog_ns(test_names[k]);
+    return total;
+  endfunction
+
+  // +test takes a list such as framing,error_count, run in order after one power-up
+  function automatic void split_test_names(string text);
+    int from;
+    from = 0;
+    /*verilator unroll_disable*/ for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        test_names.push_back(text.substr(from, k - 1));
+        from = k + 1;
+      end
+    end
+  endfunction
+
   task automatic finish_run();
     wait_drain();
     if (rpt_valid === 1'b1)
@@ -1815,11 +1839,13 @@ module grillet_tb;
   initial begin
     string period_text;
     void'($value$plusargs("test=%s", test_name));
+    split_test_names(test_name);
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%s", period_text))
       core_period = period_text.atoreal();
+    beat_spacing = int'(DECIMATOR_BEAT_NS * 100.0 / core_period);
     seed_rng(seed);
-    note($sformatf("seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns", seed, core_period, REG_PERIOD));
+    note($sformatf("seed %0d, clk_core %0.3f ns, clk_reg %0.3f ns, full-rate beats %0.2f cycles apart", seed, core_period, REG_PERIOD, beat_spacing / 100.0));
     if (self_check(0) != 0)
       fail("model tables disagree with the specification");
     fork
@@ -1829,7 +1855,7 @@ module grillet_tb;
         forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
       end
       begin
-        #(watchdog_ns(test_name));
+        #(watchdog_total_ns());
         fail("watchdog: the run did not finish");
         $display("BENCH FAIL %s: watchdog", test_name);
         $error("watchdog");
@@ -1837,21 +1863,24 @@ module grillet_tb;
       end
     join_none
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "cancel": run_cancel();
-      "stalls": run_stalls();
-      "framing": run_framing();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "resets": run_resets();
-      "tie": run_tie();
-      "commit": run_commit();
-      "cube_read": run_cube_read();
-      "report_reset": run_report_reset();
-      "limits": run_limits();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[k]) begin
+      test_name = test_names[k];
+      case (test_name)
+        "workload": run_workload();
+        "cancel": run_cancel();
+        "stalls": run_stalls();
+        "framing": run_framing();
+        "core_reset": run_core_reset();
+        "reg_reset": run_reg_reset();
+        "resets": run_resets();
+        "tie": run_tie();
+        "commit": run_commit();
+        "cube_read": run_cube_read();
+        "report_reset": run_report_reset();
+        "limits": run_limits();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     finish_run();
   end
 
