@@ -263,8 +263,46 @@ check-mutant-cancel-started:
 	$(call mutant_proof,cancel_started,$(CANCEL_STARTED_SED),rtl/cancel_unit.sv,cancel_unit,start_miter,\
 	  rtl/grillet_pkg.sv)
 
+# Survivors that move an output are answered by a bench run. Each such run is repeated by the
+# simulator on a copy of the sources, from a start of zeros as in sign-off's runs: it must pass
+# on the copy as it stands, and fail with the lines of its .expect file once the mutant's sed
+# script has been applied to the listed RTL files.
+BENCH_ROOT ?= .
+BENCH_PERIOD ?= $(or $(CORE_PERIOD),8.68)
+BENCH_SIM = timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(POPPY_SIM) --timescale 1ns/1ps -nospecify \
+	-DFUNCTIONAL --x-initial 0 --top grillet_tb $(IHP_MODELS)
+BENCH_SOURCES = $$(grep -o '"rtl/[^"]*"' design.json | tr -d '"') tb/grillet_model.sv tb/grillet_scene.sv tb/grillet_tb.sv
+
+# $(call bench_mutant,NAME,SED SCRIPT,RTL FILES,PLUSARGS,EXPECT)
+define bench_mutant
+	@rm -rf $(FAULT_DIR)/bench/$(1) && mkdir -p $(FAULT_DIR)/bench/$(1)/original $(FAULT_DIR)/bench/$(1)/mutant
+	@for copy in original mutant; do cp -r $(BENCH_ROOT)/rtl $(BENCH_ROOT)/tb $(BENCH_ROOT)/design.json \
+	  $(FAULT_DIR)/bench/$(1)/$$copy/ || exit 1; done
+	@changed=0; for file in $(3); do \
+	  sed -f $(2) $(BENCH_ROOT)/$$file > $(FAULT_DIR)/bench/$(1)/mutant/$$file || exit 1; \
+	  cmp -s $(BENCH_ROOT)/$$file $(FAULT_DIR)/bench/$(1)/mutant/$$file || changed=1; done; \
+	  test $$changed -eq 1 || { echo "faults: bench-$(1): $(2) changes nothing"; exit 1; }
+	@echo "faults: bench-$(1): $(4) on $(BENCH_ROOT) at $(BENCH_PERIOD) ns, against $(2)"
+	@cd $(FAULT_DIR)/bench/$(1)/original && $(BENCH_SIM) $(BENCH_SOURCES) $(4) +period_ns=$(BENCH_PERIOD) \
+	  > sim.log 2>&1; status=$$?; \
+	  test $$status -eq 0 && test "$$(tail -n 1 sim.log)" = "BENCH PASS" || \
+	  { tail -n 5 sim.log; echo "faults: bench-$(1): the run fails without the mutant (exit $$status)"; exit 1; }
+	@cd $(FAULT_DIR)/bench/$(1)/mutant && $(BENCH_SIM) $(BENCH_SOURCES) $(4) +period_ns=$(BENCH_PERIOD) \
+	  > sim.log 2>&1; status=$$?; \
+	  test $$status -ne 0 || test "$$(tail -n 1 sim.log)" != "BENCH PASS" || \
+	  { tail -n 5 sim.log; echo "faults: bench-$(1): the run passed with the mutant"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" sim.log || \
+	    { tail -n 8 sim.log; echo "faults: bench-$(1): failed without '$$line'"; exit 1; }; \
+	  done < $(CURDIR)/$(5); \
+	  grep -m 2 -hF -f $(CURDIR)/$(5) sim.log; \
+	  echo "faults: bench-$(1) fails as expected"
+endef
+
+.PHONY: faults-bench-mutants
+faults-bench-mutants:
+
 # mutants that move an output must fail, with the lines of their .expect files
-faults-mutants:
+faults-mutants: faults-bench-mutants
 	$(call mutant_fault,check-mutant-sweep-idle,SWEEP_IDLE_SED,tests/mutants/sweep_idle_bad.sed,\
 	  tests/mutants/sweep_idle_bad.expect)
 	$(call mutant_fault,check-mutant-last-pens,LAST_PENS_SED,tests/mutants/last_pens_bad.sed,\
