@@ -9,6 +9,8 @@ IHP_FILES := rtl/files_ihp.f
 SKY130_FILES := rtl/files_sky130.f
 IHP_SDC := constraints/grillet.sdc
 REF_SDC := constraints/sky130/grillet_ref.sdc
+# the reference's clk_core period, 76.8 MHz
+REF_PERIOD := 13.02
 SYNTH_VIEW_SDC := constraints/synthesis.sdc
 
 # fewest register bits behind one inferred clock gate

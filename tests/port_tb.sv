@@ -2,11 +2,10 @@
 
 module port_tb;
 
-  localparam realtime CORE_PERIOD = 8.68;
   localparam realtime REG_PERIOD = 20.83;
   localparam realtime RESET_TIME = 100.0;
   localparam int BEATS = 2048;
-  localparam int BEAT_PERIOD = 30;
+  localparam real DECIMATOR_BEAT_NS = 4.0e9 / (32.0 * 480.0e3);
   localparam int PENS = 4;
   localparam int SEARCH_LIMIT = 55000;
   localparam int ACK_TIMEOUT = 2000;
@@ -62,7 +61,23 @@ module port_tb;
     .scan_out   (scan_out)
   );
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
+  // clk_core period from +period_ns, each kit's own; beats follow at the decimator's rate, in
+  // hundredths of a cycle (30 cycles at 8.68 ns, 20 at the reference's 13.02 ns)
+  function automatic realtime period_argument();
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      return text.atoreal();
+    return 8.68;
+  endfunction
+
+  realtime core_period = period_argument();
+  int beat_spacing = int'(DECIMATOR_BEAT_NS * 100.0 / core_period);
+
+  function automatic int beat_cycles(int k);
+    return ((k + 1) * beat_spacing) / 100 - (k * beat_spacing) / 100;
+  endfunction
+
+  always #(core_period / 2) clk_core = !clk_core;
 
   initial begin
     #3.2;
@@ -181,7 +196,7 @@ module port_tb;
     end
   end
 
-  // sample sender, one beat every BEAT_PERIOD cycles
+  // sample sender, one beat every beat_cycles(k) cycles
   int stalls;
 
   task automatic send(logic [63:0] data, bit last);
@@ -217,13 +232,14 @@ module port_tb;
 
     // ends the drop that follows the reset
     send('0, 1);
-    repeat (BEAT_PERIOD - 1) @(posedge clk_core);
+    repeat (beat_cycles(0) - 1) @(posedge clk_core);
 
     stalls = 0;
+    $display("PORT clk_core %0.3f ns, beats %0.2f cycles apart", core_period, beat_spacing / 100.0);
     for (int k = 0; k < BEATS; k++) begin
       for (int j = 0; j < 4; j++) beat[16 * j +: 16] = sample(4 * (k % 8) + j, k / 8);
       send(beat, k == BEATS - 1);
-      if (k != BEATS - 1) repeat (BEAT_PERIOD - 1) @(posedge clk_core);
+      if (k != BEATS - 1) repeat (beat_cycles(k + 1) - 1) @(posedge clk_core);
     end
 
     while (summaries < 2 && core_cycle - last_beat_cycle <= SEARCH_LIMIT + 1000) @(posedge clk_core);
@@ -248,7 +264,7 @@ module port_tb;
   end
 
   initial begin
-    #((BEATS * BEAT_PERIOD + SEARCH_LIMIT + 20000) * CORE_PERIOD);
+    #((BEATS * (beat_spacing / 100 + 1) + SEARCH_LIMIT + 20000) * core_period);
     $error("PORT FAIL: watchdog");
     $finish;
   end
