@@ -3,6 +3,8 @@ CHECK_DIR ?= build/checks
 CHECK_CPUS ?= 8-11
 CHECK_THREADS ?= 4
 CHECK_SECONDS ?= 900
+# clk_core period of the level's bench and port runs
+BENCH_PERIOD ?= $(or $(CORE_PERIOD),8.68)
 FINAL_NETLIST ?= build/grillet/pnr/final.v
 NETLIST ?=
 
@@ -86,10 +88,11 @@ check-port: $(SKY130_SRAM_COPIES)
 	@mkdir -p $(CHECK_DIR)/port/sky130 $(PORT_OUT)
 	@echo "check-port: $(REF_NETLIST) against $(PORT_NETLIST)"
 	@$(CHECK_SIM) -DUNIT_DELAY= --top port_tb tests/port_tb.sv $(REF_NETLIST) $(SKY130_MODELS) \
-	  > $(CHECK_DIR)/port/sky130/sim.log 2>&1; \
+	  +period_ns=$(REF_PERIOD) > $(CHECK_DIR)/port/sky130/sim.log 2>&1; \
 	  status=$$?; grep -E '^PORT' $(CHECK_DIR)/port/sky130/sim.log; \
 	  $(call judge,check-port,$(CHECK_DIR)/port/sky130/sim.log,PORT PASS)
-	@$(CHECK_SIM) --top port_tb tests/port_tb.sv $(PORT_NETLIST) $(IHP_MODELS) > $(PORT_OUT)/sim.log 2>&1; \
+	@$(CHECK_SIM) --top port_tb tests/port_tb.sv $(PORT_NETLIST) $(IHP_MODELS) +period_ns=$(BENCH_PERIOD) \
+	  > $(PORT_OUT)/sim.log 2>&1; \
 	  status=$$?; grep -E '^PORT' $(PORT_OUT)/sim.log; \
 	  $(call judge,check-port,$(PORT_OUT)/sim.log,PORT PASS)
 	@python3 scripts/port_compare.py $(CHECK_DIR)/port/sky130/sim.log $(PORT_OUT)/sim.log
@@ -268,7 +271,6 @@ check-mutant-cancel-started:
 # on the copy as it stands, and fail with the lines of its .expect file once the mutant's sed
 # script has been applied to the listed RTL files.
 BENCH_ROOT ?= .
-BENCH_PERIOD ?= $(or $(CORE_PERIOD),8.68)
 BENCH_SIM = timeout $(CHECK_SECONDS) taskset -c $(CHECK_CPUS) $(POPPY_SIM) --timescale 1ns/1ps -nospecify \
 	-DFUNCTIONAL --x-initial 0 --top grillet_tb $(IHP_MODELS)
 BENCH_SOURCES = $$(grep -o '"rtl/[^"]*"' design.json | tr -d '"') tb/grillet_model.sv tb/grillet_scene.sv tb/grillet_tb.sv
