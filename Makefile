@@ -431,6 +431,7 @@ eco1-signoff: eco1 $(ECO1_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory eco1-eq-final || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-masks || status=1; \
+	$(MAKE) --no-print-directory faults-bench-mutants BENCH_ROOT=$(ECO1_SRC) CHECK_DIR=$(ECO1_CHECK_DIR) || status=1; \
 	exit $$status
 
 # hand-off views of the changed block, with the same rules and checks as release 1.2's
@@ -476,7 +477,7 @@ FAST_LEVEL = CORE_PERIOD=$(FAST_PERIOD) IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(FAST
   PNR_DIR=$(FAST_PNR_DIR) PNR_FLOW_ARGS='$(FAST_FLOW_ARGS)' PNR_ROUTED_CLOCK=1 \
   PNR_PLACE_EXTRA='$(RELEASED_PINS) flow/ihp/released_pins.tcl flow/ihp/port_buffers.tcl' FINAL_ODB=$(FAST_PNR_DIR)/results/6_final.odb \
   EQ_DIR=$(FAST_DIR)/eq EQ_FINAL_DIR=$(FAST_DIR)/eq-final SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) \
-  CHECK_DIR=$(FAST_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) ADVANCE_DIR=$(FAST_CHECK_DIR)/advance \
+  CHECK_DIR=$(FAST_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) BENCH_ROOT=$(ECO1_SRC) ADVANCE_DIR=$(FAST_CHECK_DIR)/advance \
   CLOCK_TREE_DIR=$(FAST_CHECK_DIR)/clock_tree POWER_SIGNOFF_DIR=build/signoff/grillet_fast \
   POWER_DIR=$(FAST_CHECK_DIR)/power HANDOFF_DIR=$(FAST_DIR)/handoff HANDOFF_CHECK_DIR=$(FAST_CHECK_DIR)/handoff
 
@@ -505,6 +506,7 @@ fast-signoff: $(FAST_DESIGN) $(REF_NETLIST)
 	$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory handoff-views $(FAST_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory check-dropin check-dropin-case || status=1; \
+	$(MAKE) --no-print-directory faults-bench-mutants $(FAST_LEVEL) || status=1; \
 	exit $$status
 
 # the grade against release 1.3: the hand-off LEF's pins, size and supply shapes, and the
