@@ -329,7 +329,8 @@ power-breakdown: scripts/power_breakdown.tcl
 	  || { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
 	@cat $(POWER_DIR)/summary.txt
 
-# an empty activity file and one with a garbled line must both fail with the lines of the .expect file
+# an empty activity file and one with a garbled line must both fail with the lines of the .expect file,
+# and so must a layout whose first delay buffer has lost its name
 power-breakdown-case: scripts/power_breakdown.tcl tests/cases/bad_activity.expect
 	@mkdir -p $(POWER_CASE_DIR)
 	@: > $(POWER_CASE_DIR)/empty.tcl
@@ -346,6 +347,15 @@ power-breakdown-case: scripts/power_breakdown.tcl tests/cases/bad_activity.expec
 	while read -r line; do grep -qF -- "$$line" $(POWER_CASE_DIR)/bad_activity.log || \
 	  { echo "bad_activity: no '$$line' on the bad cases"; exit 1; }; done < tests/cases/bad_activity.expect; \
 	echo "bad_activity: the bad cases fail as expected"
+	@sed 's/\bmemory_clock_delay_0_buffer\b/clock_delay_spare/g' $(FINAL_DEF) > $(POWER_CASE_DIR)/broken_chain.def
+	@POWER_DEF=$(POWER_CASE_DIR)/broken_chain.def POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_OUT=$(POWER_CASE_DIR)/broken_chain taskset -c $(CPUS) openroad -no_splash -exit scripts/power_breakdown.tcl \
+	  > $(POWER_CASE_DIR)/broken_chain.log 2>&1; status=$$?; \
+	  grep FAIL $(POWER_CASE_DIR)/broken_chain.log; \
+	  test $$status -eq 1 || { echo "bad_chain: exit $$status, expected 1"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(POWER_CASE_DIR)/broken_chain.log || \
+	    { echo "bad_chain: no '$$line'"; exit 1; }; done < tests/cases/bad_chain.expect; \
+	  echo "bad_chain: a delay buffer out of the chain fails as expected"
 
 clean::
 	rm -rf $(POWER_DIR)

@@ -279,28 +279,29 @@ foreach port $clock_ports {
 }
 
 # delay chain
-# Two or more buffers of one cell type in series at the root, each driving
-# only the next one, ahead of the register tree. The tree builder's own top
-# buffers are of another size and are left in the tree.
+# The SRAM clock advance puts its delay buffers (memory_clock_delay_N) in series
+# at the root, ahead of the register tree. The chain is taken by those names from
+# the clock port on, each buffer driving only the next one. The tree builder's
+# root buffer can be of the same cell and drive a single load too, so cell type
+# alone does not end the chain. A delay buffer that is not in that series fails.
+set chain_pattern memory_clock_delay_*
 set delay_chain [dict create]
 foreach port $clock_ports {
   foreach pin [net_loads $port_net([get_full_name $port])] {
-    set chain {}
     set inst [$pin instance]
-    set chain_cell $ref_of([inst_name $inst])
-    while {[dict get $kind_of [inst_name $inst]] eq "buffer" && $ref_of([inst_name $inst]) eq $chain_cell} {
+    while {[string match $chain_pattern [inst_name $inst]] && [dict get $kind_of [inst_name $inst]] eq "buffer"} {
+      dict set delay_chain [inst_name $inst] 1
       set loads [net_loads [output_net $inst]]
       if {[llength $loads] != 1} {
         break
       }
-      lappend chain [inst_name $inst]
       set inst [[lindex $loads 0] instance]
     }
-    if {[llength $chain] >= 2 && [dict size [lindex [dict get $clock_cells [lindex $chain 0]] 1]]} {
-      foreach name $chain {
-        dict set delay_chain $name 1
-      }
-    }
+  }
+}
+foreach name [lsort [dict keys $kind_of $chain_pattern]] {
+  if {![dict exists $delay_chain $name]} {
+    fail "delay chain: $name is not in series at the root of a clock"
   }
 }
 
@@ -562,6 +563,44 @@ foreach ref [lsort [array names by_cell]] {
     [expr {$internal + $switching + $leakage}]] {format %.6f [expr {$value * 1e3}]}]] \t]
 }
 close $table
+
+# clock network cells, with the transitions at their clock input
+# A register tree cell whose input toggles at its clock port's full rate is on the trunk; the
+# rest lie below clock gates and follow the gates' enables.
+set full_rates [lmap port $clock_ports {lindex [get_property $port activity] 0}]
+set table [open $out/clock_cells.tsv w]
+puts $table [join {cell ref group unit input_MHz internal_mW switching_mW} \t]
+set tree_counts [dict create trunk 0 gated 0]
+set tree_power [dict create trunk 0.0 gated 0.0]
+foreach name [lsort [dict keys $group_of]] {
+  lassign [dict get $kinds $ref_of($name)] kind clock
+  set input [expr {$kind eq "gate" ? $clock : ""}]
+  set density 0.0
+  foreach pin [get_pins -of_objects $object($name) -filter "direction==input"] {
+    if {$input eq "" || [pin_name $pin] eq $input} {
+      set density [lindex [get_property $pin activity] 0]
+      break
+    }
+  }
+  lassign $power($name) internal switching
+  set group [dict get $group_of $name]
+  puts $table [join [list $name $ref_of($name) $group [dict get $clock_unit $name] [format %.3f [expr {$density / 1e6}]] \
+    [format %.6f [expr {$internal * 1e3}]] [format %.6f [expr {$switching * 1e3}]]] \t]
+  if {$group eq "register_tree"} {
+    set part gated
+    foreach rate $full_rates {
+      if {abs($density - $rate) <= 1e-3 * $rate} {
+        set part trunk
+      }
+    }
+    dict incr tree_counts $part
+    dict set tree_power $part [expr {[dict get $tree_power $part] + $internal + $switching}]
+  }
+}
+close $table
+puts [format "register tree: %d cells on the trunk at their clock's full rate (%.3f mW), %d below clock gates (%.3f mW), cell power without leakage" \
+  [dict get $tree_counts trunk] [expr {[dict get $tree_power trunk] * 1e3}] \
+  [dict get $tree_counts gated] [expr {[dict get $tree_power gated] * 1e3}]]
 
 set unit_totals {}
 dict for {unit figures_by_group} $by_unit {
