@@ -1,0 +1,1 @@
+s/^\( *assign sweep_start = state == \)TAIL1 ||/\1LEAD0 ||/
