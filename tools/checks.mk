@@ -184,6 +184,9 @@ HALT_SWEEP_SED ?= tests/mutants/halt_sweep.sed
 REBUILD_ROUND_SED ?= tests/mutants/rebuild_round.sed
 TOTAL_VALID_SED ?= tests/mutants/total_valid.sed
 CANCEL_STARTED_SED ?= tests/mutants/cancel_started.sed
+HALT_TERM_SED ?= tests/mutants/halt_term.sed
+HOLD_CLEAR_SED ?= tests/mutants/hold_clear.sed
+FRAME_FLAG_SED ?= tests/mutants/read_flag.sed
 
 # $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
 define mutant_proof
@@ -216,11 +219,13 @@ endef
 
 .PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep \
 	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
-	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started faults-mutants
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started \
+	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag faults-mutants
 
 check-mutants: check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep check-mutant-cancel-gate \
 	check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
-	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started \
+	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag
 
 check-mutant-sweep-idle:
 	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
@@ -262,6 +267,21 @@ check-mutant-total-valid:
 check-mutant-cancel-started:
 	$(call mutant_proof,cancel_started,$(CANCEL_STARTED_SED),rtl/cancel_unit.sv,cancel_unit,start_miter,\
 	  rtl/grillet_pkg.sv)
+
+check-mutant-halt-term:
+	$(call mutant_proof,halt_term,$(HALT_TERM_SED),rtl/sample_align.sv,sample_align,pass_miter,\
+	  rtl/survey_ctrl.sv rtl/mixer_array.sv rtl/mixer_lane.sv rtl/chip_integrator.sv rtl/despreader.sv \
+	  rtl/kit/ihp/clock_gate.sv rtl/grillet_pkg.sv)
+
+check-mutant-hold-clear:
+	$(call mutant_proof,hold_clear,$(HOLD_CLEAR_SED),rtl/sample_align.sv,sample_align,pass_miter,\
+	  rtl/survey_ctrl.sv rtl/mixer_array.sv rtl/mixer_lane.sv rtl/chip_integrator.sv rtl/despreader.sv \
+	  rtl/kit/ihp/clock_gate.sv rtl/grillet_pkg.sv)
+
+check-mutant-frame-flag:
+	$(call mutant_proof,frame_flag,$(FRAME_FLAG_SED),rtl/kit/ihp/mem_1p_512x64.sv,mem_1p_512x64,frame_miter,\
+	  rtl/kit/ihp/mem_1p_512x64.sv rtl/frame_buffer.sv rtl/sample_align.sv rtl/cancel_unit.sv \
+	  rtl/grillet_pkg.sv rtl/kit/ihp/clock_gate.sv tests/mutants/sram_frame_cell.sv)
 
 # Survivors that move an output are answered by a bench run. Each such run is repeated by the
 # simulator on a copy of the sources, from a start of zeros as in sign-off's runs: it must pass
@@ -323,3 +343,9 @@ faults-mutants: faults-bench-mutants
 	  tests/mutants/total_valid_bad.expect)
 	$(call mutant_fault,check-mutant-cancel-started,CANCEL_STARTED_SED,tests/mutants/cancel_started_bad.sed,\
 	  tests/mutants/cancel_started_bad.expect)
+	$(call mutant_fault,check-mutant-halt-term,HALT_TERM_SED,tests/mutants/halt_term_bad.sed,\
+	  tests/mutants/halt_term_bad.expect)
+	$(call mutant_fault,check-mutant-hold-clear,HOLD_CLEAR_SED,tests/mutants/hold_clear_bad.sed,\
+	  tests/mutants/hold_clear_bad.expect)
+	$(call mutant_fault,check-mutant-frame-flag,FRAME_FLAG_SED,tests/mutants/frame_flag_bad.sed,\
+	  tests/mutants/frame_flag_bad.expect)
