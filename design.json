@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=cancel",
+      "+test=cancel,sweep_reset,gain_64",
       "+test=stalls +seed=3",
       "+test=framing",
       "+test=core_reset",

@@ -1172,6 +1172,83 @@ module grillet_tb;
     check_status_registers();
   endtask
 
+  task automatic run_sweep_reset();
+    config_t cfg;
+    int headers_before;
+    int resets_before;
+    cfg = base_config(1, 32'd1_000_000);
+
+    // large noise on every electrode, so the chip sums that the reset cuts are far from 0
+    scene_clear();
+    add_pen(0, cfg.bin[0], cfg.code[2], 20000.0, 0.3);
+    add_noise(8000);
+    expect_pens(cfg, 1, "reset in a sweep");
+    if (peak_entry[0] != entry_index(0, 2, 0))
+      fail("sweep reset scene: the pen is not at frequency 0, code 2, electrode 0");
+    configure(cfg, 1);
+    headers_before = headers_moved;
+    resets_before = reset_summaries;
+    queue_window(GAP_NONE);
+
+    // The reset falls between clk_core edges, inside the first pass, where the pass has mixed
+    // part of a chip.
+    wait (busy);
+    wait_core(401);
+    #(core_period / 2.0);
+    note("core reset 401.5 cycles after the last beat of a surveyed window");
+    pulse_core_reset(RESET_MIN);
+
+    // the first sweep after the reset
+    reconfigure_after_reset(cfg);
+    queue_window(GAP_NONE);
+    wait_drain();
+    /*verilator unroll_disable*/ for (int c = 0; c < 8; c++)
+      read_cube_pair(entry_index(0, c, 0));
+    read_cube_pair(entry_index(7, 7, 31));
+    check_status_registers();
+    if (headers_moved != headers_before + 1 || reset_summaries != resets_before + 1)
+      fail($sformatf("sweep reset: %0d pen reports and %0d reset summaries, expected 1 and 1", headers_moved - headers_before, reset_summaries - resets_before));
+  endtask
+
+  task automatic run_gain_64();
+    config_t cfg;
+    logic [15:0] codes[8];
+    int second;
+    cfg = base_config(2, 32'd0);
+
+    // no two of these codes are orthogonal
+    codes = '{16'h2405, 16'h6A8A, 16'h580D, 16'h6048, 16'h50EA, 16'h1EF3, 16'hD719, 16'h54D1};
+    /*verilator unroll_disable*/ for (int f = 0; f < 8; f++)
+      cfg.bin[f] = 7'd64;
+    /*verilator unroll_disable*/ for (int c = 0; c < 8; c++)
+      cfg.code[c] = codes[c];
+
+    // Every frequency sees the pen at its own bin, so the pairs of the other seven frequencies
+    // carry the cancellation's residual into the second pass.
+    scene_clear();
+    add_pen(5, 64, cfg.code[4], 24000.0, 0.7);
+    add_noise(2);
+    expect_pens(cfg, 2, "gain of bin 64");
+    second = peak_entry[1];
+    if (peak_entry[0] != entry_index(0, 4, 5))
+      fail("gain 64 scene: the first pen is not at frequency 0, code 4, electrode 5");
+
+    // a gain 0.1% off would leave more than the second pen
+    note($sformatf("gain 64 scene: second pen at %0.4f%% of the first", 100.0 * real'(peak_value[1]) / real'(peak_value[0])));
+    if (peak_value[1] * 2000 > peak_value[0])
+      fail("gain 64 scene: the second pen is over 0.05% of the first");
+    configure(cfg, 1);
+    queue_window(GAP_NONE);
+    wait_drain();
+    /*verilator unroll_disable*/ for (int c = 0; c < 8; c++)
+      read_cube_pair(entry_index(0, c, 5));
+    /*verilator unroll_disable*/ for (int f = 1; f < 8; f++)
+      read_cube_pair(entry_index(f, 4, 5));
+    read_cube_pair(second);
+    read_cube_pair(entry_index(0, 4, 0));
+    check_status_registers();
+  endtask
+
   task automatic run_stalls();
     config_t cfg;
     config_t second;
@@ -1868,6 +1945,8 @@ module grillet_tb;
       case (test_name)
         "workload": run_workload();
         "cancel": run_cancel();
+        "sweep_reset": run_sweep_reset();
+        "gain_64": run_gain_64();
         "stalls": run_stalls();
         "framing": run_framing();
         "core_reset": run_core_reset();

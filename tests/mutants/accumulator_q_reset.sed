@@ -1,0 +1,1 @@
+/^ *accumulator_q *<= '0;$/d

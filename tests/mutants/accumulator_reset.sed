@@ -1,0 +1,1 @@
+/^ *accumulator_i *<= '0;$/d
