@@ -300,6 +300,12 @@ endef
 
 .PHONY: faults-bench-mutants
 faults-bench-mutants:
+	$(call bench_mutant,accumulator_reset,tests/mutants/accumulator_reset.sed,rtl/chip_integrator.sv,\
+	  +test=sweep_reset,tests/mutants/accumulator_reset.expect)
+	$(call bench_mutant,accumulator_q_reset,tests/mutants/accumulator_q_reset.sed,rtl/chip_integrator.sv,\
+	  +test=sweep_reset,tests/mutants/accumulator_q_reset.expect)
+	$(call bench_mutant,rebuild_gain,tests/mutants/rebuild_gain.sed,rtl/grillet_pkg.sv,\
+	  +test=gain_64,tests/mutants/rebuild_gain.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
