@@ -65,10 +65,10 @@
       "+test=stalls +seed=3",
       "+test=framing",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,cut_write",
       "+test=resets +seed=5",
       "+test=tie",
-      "+test=commit",
+      "+test=commit,commit_write",
       "+test=cube_read",
       "+test=report_reset",
       "+test=limits"

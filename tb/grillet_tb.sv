@@ -1609,6 +1609,51 @@ module grillet_tb;
     read_reg(ADDR_ACTIVE_BIN, data);
   endtask
 
+  // writes that are not staging writes, made while a commit waits for beat 0
+  task automatic run_commit_write();
+    write_reg(ADDR_THRESHOLD, 32'h0000_1234);
+    write_reg(ADDR_COMMIT, 1);
+    write_reg(ADDR_ID, 32'h0000_1234);
+    check_reg(ADDR_STATUS);
+    check_reg(ADDR_ACTIVE_THRESHOLD);
+    write_reg(ADDR_COMMIT, 0);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_reg(ADDR_COMMIT);
+    check_reg(ADDR_ACTIVE_THRESHOLD);
+    write_reg(ADDR_COMMIT, 1);
+    check_reg(ADDR_STATUS);
+
+    // a staging write clears the mark and leaves the active set
+    write_reg(ADDR_PEN_LIMIT, 32'd3);
+    check_config_registers();
+  endtask
+
+  // A register port reset cuts a write that the core still performs, and the MCU moves the
+  // data bus with the reset. The write may land or not, but never with the moved data.
+  task automatic run_cut_write();
+    logic [15:0] addr[2];
+    logic [31:0] unused;
+    bit done;
+    addr = '{ADDR_THRESHOLD, ADDR_CODE + 16'd5};
+    /*verilator unroll_disable*/ for (int k = 0; k < 2; k++) begin
+      fork
+        reg_access(1, addr[k], 32'h1111_2222 + 32'(k), unused, done);
+        begin
+          wait (acc_busy);
+          wait (acc_started);
+          wait_core(k + 1);
+          #(CORE_SKEW);
+          rst_reg_n = 0;
+          reg_reset_asserted();
+          reg_wdata = 32'h3333_4444 + 32'(k);
+          #(RESET_MIN);
+          rst_reg_n = 1;
+        end
+      join
+      resolve_write(addr[k], 32'h1111_2222 + 32'(k));
+    end
+  endtask
+
   task automatic run_cube_read();
     config_t cfg;
     logic [31:0] data;
@@ -1875,6 +1920,8 @@ module grillet_tb;
         "resets": run_resets();
         "tie": run_tie();
         "commit": run_commit();
+        "commit_write": run_commit_write();
+        "cut_write": run_cut_write();
         "cube_read": run_cube_read();
         "report_reset": run_report_reset();
         "limits": run_limits();

@@ -1,0 +1,1 @@
+s/^\( *assign copy *= \)copy_start && pending;/\1pending;/
