@@ -1,0 +1,2 @@
+/^ *IDLE: begin$/a\
+                    pass[1] <= !pass[1];

@@ -1,0 +1,2 @@
+/^ *PASS_START: begin$/a\
+                    pass[1] <= !pass[1];
