@@ -184,6 +184,8 @@ HALT_SWEEP_SED ?= tests/mutants/halt_sweep.sed
 REBUILD_ROUND_SED ?= tests/mutants/rebuild_round.sed
 TOTAL_VALID_SED ?= tests/mutants/total_valid.sed
 CANCEL_STARTED_SED ?= tests/mutants/cancel_started.sed
+PEN_INDEX_SED ?= tests/mutants/pen_index.sed
+IDLE_PASS_SED ?= tests/mutants/idle_pass.sed
 
 # $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
 define mutant_proof
@@ -216,11 +218,13 @@ endef
 
 .PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep \
 	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
-	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started faults-mutants
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started check-mutant-pen-index \
+	check-mutant-idle-pass faults-mutants
 
 check-mutants: check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep check-mutant-cancel-gate \
 	check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
-	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started
+	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started check-mutant-pen-index \
+	check-mutant-idle-pass
 
 check-mutant-sweep-idle:
 	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
@@ -263,6 +267,14 @@ check-mutant-cancel-started:
 	$(call mutant_proof,cancel_started,$(CANCEL_STARTED_SED),rtl/cancel_unit.sv,cancel_unit,start_miter,\
 	  rtl/grillet_pkg.sv)
 
+check-mutant-pen-index:
+	$(call mutant_proof,pen_index,$(PEN_INDEX_SED),rtl/survey_ctrl.sv,survey_ctrl,sequencer_miter,\
+	  rtl/peak_search.sv rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
+
+check-mutant-idle-pass:
+	$(call mutant_proof,idle_pass,$(IDLE_PASS_SED),rtl/survey_ctrl.sv,survey_ctrl,sequencer_miter,\
+	  rtl/peak_search.sv rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
+
 # Survivors that move an output are answered by a bench run. Each such run is repeated by the
 # simulator on a copy of the sources, from a start of zeros as in sign-off's runs: it must pass
 # on the copy as it stands, and fail with the lines of its .expect file once the mutant's sed
@@ -300,6 +312,10 @@ endef
 
 .PHONY: faults-bench-mutants
 faults-bench-mutants:
+	$(call bench_mutant,commit_copy,tests/mutants/commit_copy.sed,\
+	  rtl/reg_file.sv,+test=commit_write,tests/mutants/commit_copy.expect)
+	$(call bench_mutant,hold_data,tests/mutants/hold_data.sed,\
+	  rtl/reg_front.sv,+test=cut_write,tests/mutants/hold_data.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
@@ -323,3 +339,7 @@ faults-mutants: faults-bench-mutants
 	  tests/mutants/total_valid_bad.expect)
 	$(call mutant_fault,check-mutant-cancel-started,CANCEL_STARTED_SED,tests/mutants/cancel_started_bad.sed,\
 	  tests/mutants/cancel_started_bad.expect)
+	$(call mutant_fault,check-mutant-pen-index,PEN_INDEX_SED,tests/mutants/pen_index_bad.sed,\
+	  tests/mutants/pen_index_bad.expect)
+	$(call mutant_fault,check-mutant-idle-pass,IDLE_PASS_SED,tests/mutants/idle_pass_bad.sed,\
+	  tests/mutants/idle_pass_bad.expect)
