@@ -190,6 +190,8 @@ CANCEL_STARTED_SED ?= tests/mutants/cancel_started.sed
 HALT_TERM_SED ?= tests/mutants/halt_term.sed
 HOLD_CLEAR_SED ?= tests/mutants/hold_clear.sed
 FRAME_FLAG_SED ?= tests/mutants/read_flag.sed
+PEN_INDEX_SED ?= tests/mutants/pen_index.sed
+IDLE_PASS_SED ?= tests/mutants/idle_pass.sed
 
 # $(call mutant_proof,NAME,SED SCRIPT,RTL,MODULE,MITER,OTHER RTL)
 define mutant_proof
@@ -223,12 +225,14 @@ endef
 .PHONY: check-mutants check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep \
 	check-mutant-cancel-gate check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
 	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started \
-	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag faults-mutants
+	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag check-mutant-pen-index \
+	check-mutant-idle-pass faults-mutants
 
 check-mutants: check-mutant-sweep-idle check-mutant-last-pens check-mutant-sum-sweep check-mutant-cancel-gate \
 	check-mutant-hold-state check-mutant-read-flag check-mutant-halt-sweep \
 	check-mutant-rebuild-round check-mutant-total-valid check-mutant-cancel-started \
-	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag
+	check-mutant-halt-term check-mutant-hold-clear check-mutant-frame-flag check-mutant-pen-index \
+	check-mutant-idle-pass
 
 check-mutant-sweep-idle:
 	$(call mutant_proof,sweep_idle,$(SWEEP_IDLE_SED),rtl/sample_align.sv,sample_align,align_miter,)
@@ -286,6 +290,14 @@ check-mutant-frame-flag:
 	  rtl/kit/ihp/mem_1p_512x64.sv rtl/frame_buffer.sv rtl/sample_align.sv rtl/cancel_unit.sv \
 	  rtl/grillet_pkg.sv rtl/kit/ihp/clock_gate.sv tests/mutants/sram_frame_cell.sv)
 
+check-mutant-pen-index:
+	$(call mutant_proof,pen_index,$(PEN_INDEX_SED),rtl/survey_ctrl.sv,survey_ctrl,sequencer_miter,\
+	  rtl/peak_search.sv rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
+
+check-mutant-idle-pass:
+	$(call mutant_proof,idle_pass,$(IDLE_PASS_SED),rtl/survey_ctrl.sv,survey_ctrl,sequencer_miter,\
+	  rtl/peak_search.sv rtl/report_tx.sv rtl/kit/ihp/clock_gate.sv)
+
 # Survivors that move an output are answered by a bench run. Each such run is repeated by the
 # simulator on a copy of the sources, from a start of zeros as in sign-off's runs: it must pass
 # on the copy as it stands, and fail with the lines of its .expect file once the mutant's sed
@@ -328,6 +340,10 @@ faults-bench-mutants:
 	  +test=sweep_reset,tests/mutants/accumulator_q_reset.expect)
 	$(call bench_mutant,rebuild_gain,tests/mutants/rebuild_gain.sed,rtl/grillet_pkg.sv,\
 	  +test=gain_64,tests/mutants/rebuild_gain.expect)
+	$(call bench_mutant,commit_copy,tests/mutants/commit_copy.sed,\
+	  rtl/reg_file.sv,+test=commit_write,tests/mutants/commit_copy.expect)
+	$(call bench_mutant,hold_data,tests/mutants/hold_data.sed,\
+	  rtl/reg_front.sv,+test=cut_write,tests/mutants/hold_data.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
@@ -357,3 +373,7 @@ faults-mutants: faults-bench-mutants
 	  tests/mutants/hold_clear_bad.expect)
 	$(call mutant_fault,check-mutant-frame-flag,FRAME_FLAG_SED,tests/mutants/frame_flag_bad.sed,\
 	  tests/mutants/frame_flag_bad.expect)
+	$(call mutant_fault,check-mutant-pen-index,PEN_INDEX_SED,tests/mutants/pen_index_bad.sed,\
+	  tests/mutants/pen_index_bad.expect)
+	$(call mutant_fault,check-mutant-idle-pass,IDLE_PASS_SED,tests/mutants/idle_pass_bad.sed,\
+	  tests/mutants/idle_pass_bad.expect)
