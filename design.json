@@ -69,7 +69,7 @@
       "+test=resets +seed=5",
       "+test=tie",
       "+test=commit",
-      "+test=cube_read",
+      "+test=cube_read,pair_capture",
       "+test=report_reset",
       "+test=limits"
     ],

@@ -901,6 +901,18 @@ module grillet_tb;
     read_reg(ADDR_CUBE + 16'(2 * entry + 1), data);
   endtask
 
+  // a cube read outside a survey, where the entry has a single value
+  task automatic expect_cube(int entry, bit q_half, int value, string what);
+    logic [31:0] data;
+    logic [15:0] addr;
+    addr = ADDR_CUBE + 16'(2 * entry + int'(q_half));
+    if (busy || survey_running)
+      fail($sformatf("bench: %s read while a survey runs", what));
+    read_reg(addr, data);
+    if (data !== 32'(value))
+      fail($sformatf("%s: %s returned %h, expected %h", what, register_name(addr), data, 32'(value)));
+  endtask
+
   // resets
   task automatic pulse_core_reset(realtime length);
     rst_core_n = 0;
@@ -1678,6 +1690,75 @@ module grillet_tb;
     check_status_registers();
   endtask
 
+  task automatic run_pair_capture();
+    config_t cfg;
+    int first;
+    int second;
+    int other;
+    int held;
+    first = 5;
+    second = entry_index(3, 5, 19);
+    other = entry_index(6, 0, 27);
+    cfg = base_config(1, 32'hFFFF_FFFF);
+
+    // a zero pair before the first pass, broken by a Q read of another entry
+    pulse_core_reset(RESET_MIN);
+    reconfigure_after_reset(cfg);
+    expect_cube(first, 0, 0, "I before the first pass");
+    expect_cube(other, 1, 0, "Q of another entry before the first pass");
+    pen_scene(2, 1.0, 5);
+    queue_window(GAP_NONE);
+    wait_drain();
+    if (last_cube_q[other] == 0 || last_cube_q[first] == 0)
+      fail("pair scene: a Q read after the first pass would read 0");
+    expect_cube(other, 1, last_cube_q[other], "Q read before the first pass and again after it");
+    expect_cube(first, 1, last_cube_q[first], "Q after its I and another entry's Q");
+
+    // a pair held across a survey, with writes and a register read between
+    held = last_cube_q[second];
+    expect_cube(second, 0, last_cube_i[second], "I before a survey");
+    write_reg(ADDR_CUBE + 16'(2 * second + 1), 32'hFFFF_FFFF);
+    write_reg(ADDR_THRESHOLD, cfg.threshold);
+    check_reg(ADDR_STATUS);
+    pen_scene(2, 0.7, 5);
+    queue_window(GAP_NONE);
+    wait_drain();
+    if (last_cube_q[second] == held)
+      fail("pair scene: the survey leaves the held Q unchanged");
+    expect_cube(second, 1, held, "Q after its I and a survey");
+    expect_cube(second, 1, last_cube_q[second], "second Q after a pair");
+
+    // a core reset between I and Q drops the pair
+    held = last_cube_q[first];
+    expect_cube(first, 0, last_cube_i[first], "I before a core reset");
+    pulse_core_reset(RESET_MIN);
+    reconfigure_after_reset(cfg);
+    pen_scene(2, 1.0, 5);
+    queue_window(GAP_NONE);
+    wait_drain();
+    if (last_cube_q[first] == held)
+      fail("pair scene: the survey after the reset leaves Q unchanged");
+    expect_cube(first, 1, last_cube_q[first], "Q after its I and a core reset");
+
+    // a zero pair held until the first pass has run. It replaces a pair read from the macro
+    // before the reset, of another entry and with a Q other than 0, so a half-loaded pair shows.
+    if (last_cube_q[second] == 0)
+      fail("pair scene: the last macro read before the reset would read 0");
+    expect_cube(second, 1, last_cube_q[second], "Q of another entry before a core reset");
+    pulse_core_reset(RESET_MIN);
+    reconfigure_after_reset(cfg);
+    expect_cube(first, 0, 0, "I after a core reset");
+    write_reg(ADDR_CUBE + 16'(2 * first + 1), 32'hFFFF_FFFF);
+    check_reg(ADDR_STATUS);
+    pen_scene(2, 0.7, 5);
+    queue_window(GAP_NONE);
+    wait_drain();
+    if (last_cube_q[first] == 0)
+      fail("pair scene: the macro's Q is 0");
+    expect_cube(first, 1, 0, "Q after its I before the first pass");
+    check_status_registers();
+  endtask
+
   task automatic run_report_reset();
     config_t cfg;
     int cut[2];
@@ -1876,6 +1957,7 @@ module grillet_tb;
         "tie": run_tie();
         "commit": run_commit();
         "cube_read": run_cube_read();
+        "pair_capture": run_pair_capture();
         "report_reset": run_report_reset();
         "limits": run_limits();
         default: fail($sformatf("unknown test %s", test_name));
