@@ -300,6 +300,12 @@ endef
 
 .PHONY: faults-bench-mutants
 faults-bench-mutants:
+	$(call bench_mutant,pair_flag,tests/mutants/pair_flag.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_flag.expect)
+	$(call bench_mutant,pair_entry,tests/mutants/pair_entry.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_entry.expect)
+	$(call bench_mutant,pair_hit,tests/mutants/pair_hit.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_hit.expect)
+	$(call bench_mutant,pair_perform,tests/mutants/pair_perform.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_perform.expect)
+	$(call bench_mutant,pair_data,tests/mutants/pair_data.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_data.expect)
+	$(call bench_mutant,pair_write,tests/mutants/pair_write.sed,rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_write.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
