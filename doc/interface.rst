@@ -338,6 +338,13 @@ Resets and modes
 inside the block. Each must be held low for at least 62.5 ns (three clk_reg periods)
 while both clocks run. At power-up both are asserted.
 
+Each reset is released through a two-stage synchronizer on its own clock, so a reset
+that rises clear of an edge of its clock ends inside the block at the second rising edge
+after it. After ``rst_core_n`` rises, ``smp_ready`` is low at the first three rising
+clk_core edges and high at the fourth. After ``rst_reg_n`` rises, the register port is
+idle from the third rising clk_reg edge, so a request that is already high starts there
+(R0), unless an access cut by the reset still waits for the core's acknowledge to fall.
+
 Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 
 * Every core register returns to its reset value, the configuration and the cube
@@ -364,5 +371,9 @@ Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
 Both resets together clear the whole block.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both resets
-reach every flop directly. In scan shift (``scan_en`` high) the chains shift at up to
+reach every flop directly, so a reset ends as it rises. ``smp_ready`` is then low at the
+first rising clk_core edge after ``rst_core_n`` rises and high at the second, and a
+request that is high when ``rst_reg_n`` rises starts at the first rising clk_reg edge
+after it. With ``scan_en`` low the block otherwise works as in functional mode, with both
+clocks at up to 25 MHz. In scan shift (``scan_en`` high) the chains shift at up to
 25 MHz on both clocks.
