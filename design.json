@@ -69,8 +69,8 @@
       "+test=resets +seed=5",
       "+test=tie",
       "+test=commit",
-      "+test=cube_read",
-      "+test=report_reset",
+      "+test=cube_read,test_mode",
+      "+test=report_reset,reset_edges",
       "+test=limits"
     ],
     "timescale": "1ns/1ps"

@@ -16,6 +16,7 @@ module grillet_tb;
   localparam int DRAIN_LIMIT = 400000;
   localparam real DECIMATOR_BEAT_NS = 4.0e9 / (32.0 * 480.0e3);
   localparam int PORT_IDLE_EDGES = 4;
+  localparam realtime TEST_PERIOD = 40.0;
 
   typedef enum int {
     SINK_READY,
@@ -104,6 +105,7 @@ module grillet_tb;
   string       test_names[$];
   int unsigned seed = 1;
   realtime     core_period = 8.68;
+  realtime     reg_period = REG_PERIOD;
   int          beat_spacing = 3000;
   int          errors;
   bit          checks_on;
@@ -147,6 +149,7 @@ module grillet_tb;
   longint core_release_cycle;
   longint beat0_cycle;
   bit     prev_rst_core_n;
+  logic   ready_sampled;
   int     core_reset_reg_edges;
   view_t  prev_view;
   longint view_change_cycle = -100;
@@ -225,6 +228,7 @@ module grillet_tb;
   bit          traffic_stop;
   realtime     last_reg_edge_time;
   int          port_quiet_edges = 0;
+  int          release_start_edge = 0;
 
   // views of the readable state
   function automatic view_t current_view();
@@ -573,7 +577,7 @@ module grillet_tb;
       fail("reg_ack rose during a core reset for an access that the core had not performed");
     if (!acc_performed && !acc_deferred)
       fail($sformatf("reg_ack for %s rose before the core could perform the access", register_name(acc_addr)));
-    if (acc_performed && !acc_deferred && !acc_reset_seen && !acc_aborted && !is_cube(acc_addr) && $realtime - acc_t3_time > (acc_start_uncertain ? 9.0 : 5.0) * REG_PERIOD + 0.5)
+    if (acc_performed && !acc_deferred && !acc_reset_seen && !acc_aborted && !is_cube(acc_addr) && $realtime - acc_t3_time > (acc_start_uncertain ? 9.0 : 5.0) * reg_period + 0.5)
     begin
       late_acks++;
       if (late_acks == 1)
@@ -593,7 +597,7 @@ module grillet_tb;
       fail($sformatf("unknown control output: smp_ready %b rpt_valid %b rpt_first %b rpt_last %b", smp_ready, rpt_valid, rpt_first, rpt_last));
     if (rpt_valid === 1'b1 && $isunknown(rpt_data))
       fail($sformatf("rpt_data unknown while offered: %h", rpt_data));
-    if (scan_out !== 8'h00)
+    if (!test_mode && scan_out !== 8'h00)
       fail($sformatf("scan_out %h in functional mode", scan_out));
     if (!rst_core_n) begin
       if (smp_ready !== 1'b0)
@@ -620,6 +624,7 @@ module grillet_tb;
     if (rst_core_n && !prev_rst_core_n)
       core_release_cycle = core_cycle;
     prev_rst_core_n = rst_core_n;
+    ready_sampled = smp_ready;
     accepted = smp_valid === 1'b1 && smp_ready === 1'b1;
     moved = rpt_valid === 1'b1 && rpt_ready === 1'b1;
     if (checks_on)
@@ -722,12 +727,12 @@ module grillet_tb;
     else if (port_quiet_edges < PORT_IDLE_EDGES)
       port_quiet_edges++;
 
-    if (acc_pending && rst_reg_n && reg_req === 1'b1) begin
+    if (acc_pending && rst_reg_n && reg_req === 1'b1 && port_quiet_edges >= release_start_edge) begin
       acc_pending = 0;
       acc_started = 1;
       acc_r0_time = $realtime;
       acc_countdown = 3;
-      acc_start_uncertain = port_quiet_edges < PORT_IDLE_EDGES;
+      acc_start_uncertain = port_quiet_edges < PORT_IDLE_EDGES && release_start_edge == 0;
       if (!acc_we && is_cube(acc_addr))
         start_candidates();
     end
@@ -1469,6 +1474,127 @@ module grillet_tb;
       fail("resets: the last window sent no summary");
   endtask
 
+  // core reset alone, released 1.0 ns after a clk_core edge; smp_ready is sampled low until edge high_edge
+  task automatic check_core_release(int high_edge);
+    realtime start;
+    sink_mode = SINK_READY;
+    @(core_tick);
+    #(CORE_SKEW);
+    start = $realtime;
+    rst_core_n = 0;
+    core_reset_asserted();
+    while ($realtime - start < RESET_MIN * reg_period / REG_PERIOD)
+      @(core_tick);
+    #(CORE_SKEW);
+    rst_core_n = 1;
+    /*verilator unroll_disable*/ for (int k = 1; k <= high_edge; k++) begin
+      @(core_tick);
+      if (k < high_edge && ready_sampled !== 1'b0)
+        fail($sformatf("smp_ready high at clk_core edge %0d after rst_core_n rose, expected low until edge %0d", k, high_edge));
+      if (k == high_edge && ready_sampled !== 1'b1)
+        fail($sformatf("smp_ready low at clk_core edge %0d after rst_core_n rose, expected high", k));
+    end
+    queue_beats(0, 1, 0, GAP_NONE);
+    wait_drain();
+  endtask
+
+  // register port reset alone with a commit raised as rst_reg_n rises, and beat 0 placed
+  // offset cycles after the core cycle that the stated start edge gives
+  task automatic commit_after_reg_reset(int start_edge, int offset, logic [31:0] threshold);
+    write_reg(ADDR_THRESHOLD, threshold);
+    smp_gate = 0;
+    queue_window(GAP_NONE);
+    @(reg_tick);
+    #(REG_SKEW);
+    rst_reg_n = 0;
+    reg_reset_asserted();
+    wait_reg(4);
+    #(REG_SKEW);
+    gate_release_at = 1 - offset;
+    release_start_edge = start_edge;
+    rst_reg_n = 1;
+    reg_offer_now = 1;
+    write_reg(ADDR_COMMIT, 1);
+    release_start_edge = 0;
+    wait_core(4);
+    if (beat0_cycle != acc_t3_cycle + offset)
+      fail($sformatf("beat 0 was taken %0d cycles after the commit, not %0d", beat0_cycle - acc_t3_cycle, offset));
+    check_reg(ADDR_STATUS);
+    check_reg(ADDR_ACTIVE_THRESHOLD);
+    wait_drain();
+  endtask
+
+  task automatic run_reset_edges();
+    wait_drain();
+
+    // the core leaves reset at the second clk_core edge and sets smp_ready at the third
+    check_core_release(4);
+
+    // a request waiting for a register port reset starts at the third clk_reg edge
+    commit_after_reg_reset(3, 0, 32'h0012_3400);
+    commit_after_reg_reset(3, 1, 32'h0012_3401);
+  endtask
+
+  // moves clk_core to a new period with its rising edges at origin + k * period
+  task automatic move_core_clock(realtime period, realtime origin);
+    realtime fall;
+    realtime rise;
+    @(posedge clk_core);
+    fall = $realtime + core_period / 2.0;
+    rise = origin + period * $ceil((fall + period / 2.0 - origin) / period);
+    core_period = 2.0 * (rise - fall);
+    @(negedge clk_core);
+    core_period = period;
+  endtask
+
+  task automatic move_reg_clock(realtime period, realtime origin);
+    realtime fall;
+    realtime rise;
+    @(posedge clk_reg);
+    fall = $realtime + reg_period / 2.0;
+    rise = origin + period * $ceil((fall + period / 2.0 - origin) / period);
+    reg_period = 2.0 * (rise - fall);
+    @(negedge clk_reg);
+    reg_period = period;
+  endtask
+
+  task automatic run_test_mode();
+    realtime period;
+    logic [31:0] unused;
+    bit done;
+    period = core_period;
+    wait_drain();
+
+    // tester clocks, with every clk_reg edge half a period from the clk_core edges
+    move_core_clock(TEST_PERIOD, 0.0);
+    move_reg_clock(TEST_PERIOD, TEST_PERIOD / 2.0);
+    test_mode = 1;
+    note($sformatf("test mode, scan_en low, both clocks at %0.1f ns", TEST_PERIOD));
+
+    // register accesses acknowledged in time
+    /*verilator unroll_disable*/ for (int k = 0; k < 3; k++) begin
+      fork
+        reg_access(k == 1, k == 0 ? ADDR_ID : ADDR_THRESHOLD, 32'h0055_AA00, unused, done);
+        begin
+          wait (acc_busy && acc_performed);
+          wait_reg(5);
+          if (!acc_acked)
+            fail($sformatf("no reg_ack for %s within four clk_reg cycles of the core's access in test mode", register_name(acc_addr)));
+        end
+      join
+    end
+
+    // with the synchronizers bypassed each domain leaves reset as its reset rises
+    check_core_release(2);
+    commit_after_reg_reset(1, 0, 32'h0012_3402);
+    commit_after_reg_reset(1, 1, 32'h0012_3403);
+
+    test_mode = 0;
+    move_core_clock(period, period / 2.0);
+    move_reg_clock(REG_PERIOD, REG_PHASE + REG_PERIOD / 2.0);
+    note($sformatf("functional mode, clk_core at %0.3f ns and clk_reg at %0.3f ns on their own edges again", core_period, reg_period));
+  endtask
+
   task automatic run_tie();
     config_t cfg;
     int pairs[2][2];
@@ -1852,7 +1978,7 @@ module grillet_tb;
       forever #(core_period / 2.0) clk_core = ~clk_core;
       begin
         #(REG_PHASE);
-        forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+        forever #(reg_period / 2.0) clk_reg = ~clk_reg;
       end
       begin
         #(watchdog_total_ns());
@@ -1873,6 +1999,8 @@ module grillet_tb;
         "core_reset": run_core_reset();
         "reg_reset": run_reg_reset();
         "resets": run_resets();
+        "reset_edges": run_reset_edges();
+        "test_mode": run_test_mode();
         "tie": run_tie();
         "commit": run_commit();
         "cube_read": run_cube_read();
