@@ -1,0 +1,1 @@
+s/^\( *assign rst_out_n = \)test_mode ? rst_in_n : released;$/\11'b0 ? rst_in_n : released;/
