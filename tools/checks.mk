@@ -299,7 +299,12 @@ define bench_mutant
 endef
 
 .PHONY: faults-bench-mutants
+# A sed script on reset_sync.sv changes both synchronizers. Each .expect names the check of the
+# instance that the draw mutated, which fails as well as any check of the other one.
 faults-bench-mutants:
+	$(call bench_mutant,reset_stage,tests/mutants/reset_stage.sed,rtl/reset_sync.sv,+test=reset_edges,tests/mutants/reset_stage.expect)
+	$(call bench_mutant,reset_bypass,tests/mutants/reset_bypass.sed,rtl/reset_sync.sv,+test=test_mode,tests/mutants/reset_bypass.expect)
+	$(call bench_mutant,reset_invert,tests/mutants/reset_invert.sed,rtl/reset_sync.sv,+test=test_mode,tests/mutants/reset_invert.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
