@@ -69,8 +69,8 @@
       "+test=resets +seed=5",
       "+test=tie",
       "+test=commit,commit_write",
-      "+test=cube_read,pair_capture",
-      "+test=report_reset",
+      "+test=cube_read,pair_capture,test_mode",
+      "+test=report_reset,reset_edges",
       "+test=limits"
     ],
     "timescale": "1ns/1ps"

@@ -333,6 +333,8 @@ define bench_mutant
 endef
 
 .PHONY: faults-bench-mutants
+# A sed script on reset_sync.sv changes both synchronizers. Each .expect names the check of the
+# instance that the draw mutated, which fails as well as any check of the other one.
 faults-bench-mutants:
 	$(call bench_mutant,accumulator_reset,tests/mutants/accumulator_reset.sed,rtl/chip_integrator.sv,\
 	  +test=sweep_reset,tests/mutants/accumulator_reset.expect)
@@ -356,6 +358,12 @@ faults-bench-mutants:
 	  rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_data.expect)
 	$(call bench_mutant,pair_write,tests/mutants/pair_write.sed,\
 	  rtl/reg_file.sv,+test=pair_capture,tests/mutants/pair_write.expect)
+	$(call bench_mutant,reset_stage,tests/mutants/reset_stage.sed,\
+	  rtl/reset_sync.sv,+test=reset_edges,tests/mutants/reset_stage.expect)
+	$(call bench_mutant,reset_bypass,tests/mutants/reset_bypass.sed,\
+	  rtl/reset_sync.sv,+test=test_mode,tests/mutants/reset_bypass.expect)
+	$(call bench_mutant,reset_invert,tests/mutants/reset_invert.sed,\
+	  rtl/reset_sync.sv,+test=test_mode,tests/mutants/reset_invert.expect)
 
 # mutants that move an output must fail, with the lines of their .expect files
 faults-mutants: faults-bench-mutants
