@@ -10,7 +10,7 @@
  ``grillet_scene.sv``          package ``grillet_scene``: pen scenes, noise and beat packing,
                                with its own random generator so every simulator draws the
                                same scenes
-@@ -76,8 +77,11 @@
+@@ -81,8 +82,11 @@
  Runs
  ----
  
@@ -24,7 +24,7 @@
  
  ================  ======================================================================  ========  ======
  Run               Drives and checks                                                       Covers    Time
-@@ -121,9 +125,19 @@
+@@ -159,6 +163,16 @@
                    threshold 0 (entries 0 and 32 reported with magnitude 0), pen limit 0,
                    enable 0, and a frequency with bin 0 that holds the strongest entry;
                    unmapped and read-only writes
@@ -40,11 +40,7 @@
 +                  framing flag survives a clear; a core reset clears the count
  ================  ======================================================================  ========  ======
  
--The runs take about 12 s together. Each run prints its scene's pens as the model finds
-+The runs take about 15 s together. Each run prints its scene's pens as the model finds
- them, so a run whose scene no longer serves its purpose fails before it starts.
- 
- The model's own check prints the table energies and gains and compares them with the
+ Sign-off runs ``commit_write`` after ``commit`` and ``cut_write`` after ``reg_reset``, each
 --- a/tb/grillet_model.sv
 +++ b/tb/grillet_model.sv
 @@ -11,6 +11,8 @@
@@ -83,7 +79,7 @@
    config_t active;
 --- a/tb/grillet_tb.sv
 +++ b/tb/grillet_tb.sv
-@@ -132,6 +132,7 @@
+@@ -134,6 +134,7 @@
    int     frame_reg;
    int     last_pens_reg;
    int     framing_errors;
@@ -91,7 +87,7 @@
    bit     framing_flag;
    bit     busy;
    int     cube_valid;
-@@ -260,7 +261,9 @@
+@@ -264,7 +265,9 @@
      if (addr == ADDR_LAST_PENS)
        return 32'(v.last_pens);
      if (addr == ADDR_FRAMING_ERRORS)
@@ -102,7 +98,7 @@
      if (addr == ADDR_COMMIT)
        return 32'(v.pending);
      if (addr >= ADDR_BIN && addr <= ADDR_ENABLE)
-@@ -276,6 +279,7 @@
+@@ -280,6 +283,7 @@
      if (addr == ADDR_FRAME) return "FRAME";
      if (addr == ADDR_LAST_PENS) return "LAST_PENS";
      if (addr == ADDR_FRAMING_ERRORS) return "FRAMING_ERRORS";
@@ -110,7 +106,7 @@
      if (addr >= ADDR_BIN && addr < ADDR_BIN + 8) return $sformatf("BIN%0d", addr - ADDR_BIN);
      if (addr >= ADDR_CODE && addr < ADDR_CODE + 8) return $sformatf("CODE%0d", addr - ADDR_CODE);
      if (addr == ADDR_THRESHOLD) return "THRESHOLD";
-@@ -419,7 +423,8 @@
+@@ -423,7 +427,8 @@
        end
        FILL_EARLY_LAST, FILL_MISSING_LAST: begin
          note_change();
@@ -120,7 +116,7 @@
          framing_flag = 1;
        end
        default: ;
-@@ -484,9 +489,13 @@
+@@ -488,9 +493,13 @@
        return;
      end
      if (acc_we) begin
@@ -135,7 +131,7 @@
      end else if (!is_cube(acc_addr)) begin
        acc_expect = view_read(current_view(), acc_addr, acc_mask);
        acc_alt = acc_expect;
-@@ -1028,6 +1037,17 @@
+@@ -1045,6 +1054,17 @@
      queue_beats(0, WINDOW_BEATS, WINDOW_BEATS - 1, mode);
    endtask
  
@@ -153,7 +149,7 @@
    function automatic config_t base_config(int pen_limit, logic [31:0] threshold);
      config_t cfg;
      int bin_values[8];
-@@ -1793,6 +1813,162 @@
+@@ -2122,6 +2142,162 @@
        fail($sformatf("limits: %0d summaries, expected 6", summaries_moved));
    endtask
  
@@ -316,8 +312,8 @@
    function automatic realtime watchdog_ns(string name);
      if (name == "workload")
        return 2.0e6;
-@@ -1878,6 +2054,8 @@
-         "cube_read": run_cube_read();
+@@ -2214,6 +2390,8 @@
+         "pair_capture": run_pair_capture();
          "report_reset": run_report_reset();
          "limits": run_limits();
 +        "error_count": run_error_count();
