@@ -609,9 +609,9 @@ inside the block only, and the chip's own drop down to the straps must be budget
 top of it.
 
 The power figure comes from the testbench's ``workload`` run, one window at the
-decimator's rate (a beat every 30 clk_core cycles) followed by a four-pen survey with the
-sink always ready. It covers about 1.0 ms with no idle time, so it is the power of the
-block while busy. Its activity comes from a simulation without cell delays, so glitch
+decimator's rate (a beat every 260.4 ns, 30 clk_core cycles at 8.68 ns and 32.55 on
+average at 8.0 ns) followed by a four-pen survey with the sink always ready. It covers
+about 1.0 ms with no idle time, so it is the power of the block while busy. Its activity comes from a simulation without cell delays, so glitch
 power is not included.
 
 Layers and keep-outs

@@ -695,9 +695,10 @@ Dynamic power scales with the clock, so release 1.3's 18.413 mW on the workload 
 about 19.98 mW at 8.0 ns, and the grade's bound is 20.58 mW (8.68/8.0 of release 1.3,
 plus 3%), a goal of its sign-off. About 0.6 mW is therefore left for the cells that the
 faster target adds. Leakage and the clk_reg domain (about 0.35 mW together) do not scale,
-which leaves the bound about 0.03 mW looser. The bench sends a beat every 30 cycles, which
-at 8.0 ns is 8.5% faster than the decimator's 3.84 Mbeat/s, so the fill phase of the
-workload is denser than a real stream and the figure errs high.
+which leaves the bound about 0.03 mW looser. The workload sends its beats at the
+decimator's 3.84 Mbeat/s at any period, so at 8.0 ns they come 32 or 33 cycles apart
+(32.55 on average) against 30 at 8.68 ns. Release 1.4's figure came from a bench that sent
+a beat every 30 cycles at both periods, and so erred high.
 
 The SRAM clock advance (0.9 ns slow and 0.35 ns fast) and the rule on clock loads across
 a macro do not depend on the period, and the read path of the SRAM keeps +1.22 ns with the
