@@ -36,7 +36,7 @@ grillet_fast,exceptions,12
 grillet_fast,hold_slack_ns,0.132617
 grillet_fast,max_delays_ns,8
 grillet_fast,period_ns,8
-grillet_fast,power_mw,19.7734
+grillet_fast,power_mw,19.0904
 grillet_fast,setup_slack_ns,0.312999
 grillet_fast,synth_cells,44325
 grillet_fast,timed_endpoints,36652
