@@ -440,8 +440,10 @@ from clk_core to clk_reg keep their hold checks (see Scan). Sign-off's crossing 
 10 of 10 in whole-7, with the bypassed resets of shift taken on their written reason.
 
 Both resets are active low. Each is asserted asynchronously and released inside the
-block through two flops on its own clock, and each must be held low for at least
-62.5 ns (three clk_reg periods) while both clocks run. At power-up both are asserted.
+block through two flops on its own clock, and in functional mode each must be held low
+for at least 62.5 ns (three clk_reg periods) while both clocks run. At power-up both are
+asserted. The interface specification (Resets and modes) gives the window around a clock
+edge in which a release ends at a known edge.
 Both resets together clear the whole block. One reset alone behaves as the interface
 specification (Resets and modes) gives:
 
@@ -459,12 +461,16 @@ specification (Resets and modes) gives:
        register is cleared by the core reset. After the reset the block drops sample
        beats up to the next ``smp_last`` and sends a reset summary.
    * - ``rst_reg_n`` alone
-     - ``reg_ack`` is 0 and the port accepts no request. The core drops an access whose
-       request falls before it is performed. An access already performed stands, and its
-       acknowledge is discarded. The survey, the streams and the configuration go on.
+     - ``reg_ack`` is 0 and the port accepts no request, and ``reg_req`` must not rise
+       during the reset. An access that the reset cuts is dropped if the reset falls
+       before the first rising clk_core edge after the access started (R0). Otherwise the
+       core performs it whole at the third such edge, and its acknowledge is discarded. A
+       reset close to that edge can give either. The survey, the streams and the
+       configuration go on.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both reset
-pins reach every flop directly.
+pins reach every flop directly, so a reset is moved only with both clocks stopped (see
+Scan).
 
 Clock gating
 ------------
@@ -701,10 +707,12 @@ flops. These lengths were traced in the final netlist and shifted through in sim
 with the own checks of whole-7. The 112 spare flops are in no chain.
 
 In test mode ``test_mode`` is high, both clock ports carry the tester clock at 25 MHz at
-most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high. ``scan_en`` is high for
-shift and low for each capture cycle. It drives the scan enable of every flop and the test
-enable of every clock gate, which therefore pass the clock during shift (see Clock
-gating) and follow their enables in a capture. ``test_mode`` bypasses the reset
+most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high through shift and
+capture. The tester moves a reset only with both clocks stopped, and ``rst_reg_n`` only
+with no register access in progress. ``scan_en`` is high for shift and low for each
+capture cycle. It drives the scan enable of every flop and the test enable of every clock
+gate, which therefore pass the clock during shift (see Clock gating) and follow their
+enables in a capture. ``test_mode`` bypasses the reset
 synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
 (``scan_out_gate_0`` to ``scan_out_gate_7``), so that it is 0 in functional mode.
 

@@ -315,7 +315,8 @@ is performed.
   that directly follows it, with no other cube read between, returns the captured ``Q``,
   so an I and Q pair read in that order is never torn. An I read while
   ``STATUS.cube_valid`` is 0 captures a pair of zeros in the same way. Any other
-  ``CUBE_Q`` read reads the macro. A core reset clears the capture.
+  ``CUBE_Q`` read reads the macro. A core reset discards the capture, so the next
+  ``CUBE_Q`` read reads the macro.
 
 Revisions
 ---------
@@ -335,15 +336,18 @@ Resets and modes
 ----------------
 
 ``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously and released synchronously
-inside the block. Each must be held low for at least 62.5 ns (three clk_reg periods)
-while both clocks run. At power-up both are asserted.
+inside the block. In functional mode each must be held low for at least 62.5 ns (three
+clk_reg periods) while both clocks run. At power-up both are asserted.
 
-Each reset is released through a two-stage synchronizer on its own clock, so a reset
-that rises clear of an edge of its clock ends inside the block at the second rising edge
-after it. After ``rst_core_n`` rises, ``smp_ready`` is low at the first three rising
-clk_core edges and high at the fourth. After ``rst_reg_n`` rises, the register port is
-idle from the third rising clk_reg edge, so a request that is already high starts there
-(R0), unless an access cut by the reset still waits for the core's acknowledge to fall.
+Each reset is released through a two-stage synchronizer on its own clock. A reset that
+rises at its pin at least 1.0 ns after and at least 1.0 ns before a rising edge of its
+clock ends inside the block at the second rising edge after it. A reset that rises closer
+to an edge can end one edge later. After ``rst_core_n`` rises in this window,
+``smp_ready`` is low at the first three rising clk_core edges and high at the fourth.
+After ``rst_reg_n`` rises in this window, the register port is idle from the third rising
+clk_reg edge, unless an access cut by the reset still waits for the core's acknowledge to
+fall. A request raised as ``rst_reg_n`` rises or later starts there at the earliest (R0),
+and one that is high at that edge starts at it.
 
 Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 
@@ -363,17 +367,22 @@ Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
 
 * ``reg_ack`` is 0 while ``rst_reg_n`` is low, and the port accepts no request.
-* The core drops an access whose request falls before the core has performed it. An
-  access that the core has already performed stands, and its acknowledge is discarded,
-  so it never reaches a later access.
+  ``reg_req`` must not rise while ``rst_reg_n`` is low. A request that is high when the
+  reset starts may stay high or fall.
+* An access that the reset cuts (``rst_reg_n`` falls after R0, before ``reg_ack`` rises)
+  is dropped if the reset falls before the first rising clk_core edge after R0.
+  Otherwise the core performs it whole at the third rising clk_core edge after R0, and
+  its acknowledge is discarded, so it never reaches a later access. A reset that falls
+  less than 0.5 ns from that edge can give either.
 * The survey, the streams and the configuration are not affected.
 
 Both resets together clear the whole block.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both resets
-reach every flop directly, so a reset ends as it rises. ``smp_ready`` is then low at the
-first rising clk_core edge after ``rst_core_n`` rises and high at the second, and a
-request that is high when ``rst_reg_n`` rises starts at the first rising clk_reg edge
-after it. With ``scan_en`` low the block otherwise works as in functional mode, with both
-clocks at up to 25 MHz. In scan shift (``scan_en`` high) the chains shift at up to
-25 MHz on both clocks.
+reach every flop directly, so a reset ends as it rises. A reset is therefore moved only
+with both clocks stopped, and ``rst_reg_n`` only with no access in progress. After a core
+reset ``smp_ready`` is low at the first rising clk_core edge after the clocks restart and
+high at the second. After a register port reset a request that is high when the clocks
+restart starts at the first rising clk_reg edge. With ``scan_en`` low the block otherwise
+works as in functional mode, with both clocks at up to 25 MHz. In scan shift
+(``scan_en`` high) the chains shift at up to 25 MHz on both clocks.
