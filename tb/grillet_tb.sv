@@ -17,6 +17,8 @@ module grillet_tb;
   localparam real DECIMATOR_BEAT_NS = 4.0e9 / (32.0 * 480.0e3);
   localparam int PORT_IDLE_EDGES = 4;
   localparam realtime TEST_PERIOD = 40.0;
+  localparam realtime CUT_MARGIN = 0.5;
+  localparam realtime RELEASE_MARGIN = 1.0;
 
   typedef enum int {
     SINK_READY,
@@ -113,6 +115,10 @@ module grillet_tb;
   longint      reg_cycle;
   event        core_tick;
   event        reg_tick;
+  bit          core_clock_on = 1;
+  bit          reg_clock_on = 1;
+  bit          core_phase;
+  bit          reg_phase;
 
   function automatic void fail(string message);
     errors++;
@@ -208,6 +214,9 @@ module grillet_tb;
   bit          acc_no_check;
   bit          acc_alt_after_reset;
   realtime     acc_r0_time;
+  longint      acc_r0_cycle;
+  bit          acc_cut_lands;
+  bit          acc_cut_either;
   realtime     acc_t3_time;
   realtime     acc_ack_time;
   longint      acc_t3_cycle;
@@ -227,6 +236,7 @@ module grillet_tb;
   bit          acc_start_uncertain;
   bit          traffic_stop;
   realtime     last_reg_edge_time;
+  realtime     last_core_edge_time;
   int          port_quiet_edges = 0;
   int          release_start_edge = 0;
 
@@ -353,6 +363,7 @@ module grillet_tb;
     prev_view = current_view();
     view_change_cycle = core_cycle;
     core_resets++;
+    prev_rst_core_n = 0;
     if (acc_busy && !acc_acked && (acc_pending || acc_started)) begin
       acc_reset_seen = 1;
       if (acc_countdown > 0) begin
@@ -369,12 +380,23 @@ module grillet_tb;
   endfunction
 
   function automatic void reg_reset_asserted();
+    realtime since;
     reg_resets++;
     reg_req = 0;
+    port_quiet_edges = 0;
     if (acc_busy) begin
       acc_aborted = 1;
       if (is_cube(acc_addr))
         capture_valid = 0;
+    end
+
+    // a cut access stands once the first clk_core edge after R0 has taken its request
+    if (acc_busy && acc_started && acc_countdown > 0) begin
+      since = $realtime - last_core_edge_time;
+      if ((core_cycle == acc_r0_cycle + 1 && since < CUT_MARGIN) || (core_cycle == acc_r0_cycle && core_period - since < CUT_MARGIN))
+        acc_cut_either = 1;
+      else
+        acc_cut_lands = core_cycle > acc_r0_cycle;
     end
   endfunction
 
@@ -483,9 +505,10 @@ module grillet_tb;
     acc_t3_time = $realtime;
     acc_t3_cycle = core_cycle;
     if (acc_aborted) begin
-      if (acc_we)
+      if (acc_we && acc_cut_either)
         acc_uncertain = 1;
-      return;
+      if (!acc_we || !acc_cut_lands)
+        return;
     end
     if (acc_we) begin
       if (is_staging(acc_addr) || acc_addr == ADDR_COMMIT)
@@ -621,6 +644,7 @@ module grillet_tb;
     bit accepted;
     bit moved;
     core_cycle++;
+    last_core_edge_time = $realtime;
     if (rst_core_n && !prev_rst_core_n)
       core_release_cycle = core_cycle;
     prev_rst_core_n = rst_core_n;
@@ -731,6 +755,7 @@ module grillet_tb;
       acc_pending = 0;
       acc_started = 1;
       acc_r0_time = $realtime;
+      acc_r0_cycle = core_cycle;
       acc_countdown = 3;
       acc_start_uncertain = port_quiet_edges < PORT_IDLE_EDGES && release_start_edge == 0;
       if (!acc_we && is_cube(acc_addr))
@@ -745,6 +770,11 @@ module grillet_tb;
     reg_edge();
     ->reg_tick;
   end
+
+  // a request raised in a register port reset can reload the held access of a cut write
+  always @(posedge reg_req)
+    if (rst_reg_n !== 1'b1)
+      fail("bench: reg_req raised while rst_reg_n is low");
 
   // register port tasks
   // one process carries every access, so its body is elaborated once
@@ -776,16 +806,22 @@ module grillet_tb;
     int edges;
     edges = 0;
     // the first edge that samples the request must find the port idle, so R0 is known
-    while (!(rst_reg_n && reg_ack === 1'b0 && !acc_busy && (reg_offer_now || port_quiet_edges >= PORT_IDLE_EDGES - 1))) begin
-      @(reg_tick);
-      if (++edges > ACK_TIMEOUT) begin
-        fail("register port never became idle");
-        done = 0;
-        return;
+    forever begin
+      while (!(rst_reg_n && reg_ack === 1'b0 && !acc_busy && (reg_offer_now || port_quiet_edges >= PORT_IDLE_EDGES - 1))) begin
+        @(reg_tick);
+        if (++edges > ACK_TIMEOUT) begin
+          fail("register port never became idle");
+          done = 0;
+          return;
+        end
       end
+      if (!reg_offer_now || $realtime - last_reg_edge_time < 0.5)
+        #(REG_SKEW);
+
+      // a register port reset that fell in the skew is waited out
+      if (rst_reg_n)
+        break;
     end
-    if (!reg_offer_now || $realtime - last_reg_edge_time < 0.5)
-      #(REG_SKEW);
     reg_offer_now = 0;
     acc_busy = 1;
     acc_pending = 1;
@@ -799,6 +835,8 @@ module grillet_tb;
     acc_acked = 0;
     acc_aborted = 0;
     acc_uncertain = 0;
+    acc_cut_lands = 0;
+    acc_cut_either = 0;
     acc_reset_seen = 0;
     acc_alt_after_reset = 0;
     acc_expect = 0;
@@ -957,6 +995,26 @@ module grillet_tb;
     reg_offer_now = 1;
     check_reg(addr);
   endtask
+
+  // both clocks held low, each restarted on its own edges
+  task automatic stop_clocks();
+    core_clock_on = 0;
+    reg_clock_on = 0;
+    wait (clk_core === 1'b0 && clk_reg === 1'b0);
+  endtask
+
+  task automatic start_clocks();
+    core_clock_on = 1;
+    reg_clock_on = 1;
+  endtask
+
+  // a reset released in functional mode must clear every rising edge of its clock by RELEASE_MARGIN
+  function automatic void check_release(string name, realtime last_edge, realtime period);
+    realtime since;
+    since = $realtime - last_edge;
+    if (since < RELEASE_MARGIN - 0.001 || period - since < RELEASE_MARGIN - 0.001)
+      fail($sformatf("bench: %s released %0.3f ns after a rising edge of its clock, inside the release margin", name, since));
+  endfunction
 
   // waits
   task automatic wait_core(int cycles);
@@ -1563,19 +1621,30 @@ module grillet_tb;
       fail("resets: the last window sent no summary");
   endtask
 
-  // core reset alone, released 1.0 ns after a clk_core edge; smp_ready is sampled low until edge high_edge
-  task automatic check_core_release(int high_edge);
+  // core reset alone, released 1.0 ns after a clk_core edge or with both clocks stopped;
+  // smp_ready is sampled low until edge high_edge
+  task automatic check_core_release(int high_edge, bit stopped);
     realtime start;
     sink_mode = SINK_READY;
     @(core_tick);
     #(CORE_SKEW);
+    if (stopped)
+      stop_clocks();
     start = $realtime;
     rst_core_n = 0;
     core_reset_asserted();
-    while ($realtime - start < RESET_MIN * reg_period / REG_PERIOD)
-      @(core_tick);
-    #(CORE_SKEW);
-    rst_core_n = 1;
+    if (stopped) begin
+      #(RESET_MIN);
+      rst_core_n = 1;
+      #(RESET_MIN);
+      start_clocks();
+    end else begin
+      while ($realtime - start < RESET_MIN * reg_period / REG_PERIOD)
+        @(core_tick);
+      #(CORE_SKEW);
+      check_release("rst_core_n", last_core_edge_time, core_period);
+      rst_core_n = 1;
+    end
     /*verilator unroll_disable*/ for (int k = 1; k <= high_edge; k++) begin
       @(core_tick);
       if (k < high_edge && ready_sampled !== 1'b0)
@@ -1588,22 +1657,39 @@ module grillet_tb;
   endtask
 
   // register port reset alone with a commit raised as rst_reg_n rises, and beat 0 placed
-  // offset cycles after the core cycle that the stated start edge gives
-  task automatic commit_after_reg_reset(int start_edge, int offset, logic [31:0] threshold);
+  // offset cycles after the core cycle that the stated start edge gives; with stopped set
+  // the reset moves with both clocks stopped and the port idle
+  task automatic commit_after_reg_reset(int start_edge, int offset, logic [31:0] threshold, bit stopped);
     write_reg(ADDR_THRESHOLD, threshold);
     smp_gate = 0;
     queue_window(GAP_NONE);
-    @(reg_tick);
-    #(REG_SKEW);
+    if (stopped) begin
+      wait_reg(PORT_IDLE_EDGES);
+      stop_clocks();
+    end else begin
+      @(reg_tick);
+      #(REG_SKEW);
+    end
     rst_reg_n = 0;
     reg_reset_asserted();
-    wait_reg(4);
-    #(REG_SKEW);
+    if (stopped) begin
+      #(RESET_MIN);
+    end else begin
+      wait_reg(4);
+      #(REG_SKEW);
+      check_release("rst_reg_n", last_reg_edge_time, reg_period);
+    end
     gate_release_at = 1 - offset;
     release_start_edge = start_edge;
     rst_reg_n = 1;
     reg_offer_now = 1;
-    write_reg(ADDR_COMMIT, 1);
+    fork
+      write_reg(ADDR_COMMIT, 1);
+      if (stopped) begin
+        wait (reg_req === 1'b1);
+        start_clocks();
+      end
+    join
     release_start_edge = 0;
     wait_core(4);
     if (beat0_cycle != acc_t3_cycle + offset)
@@ -1617,11 +1703,11 @@ module grillet_tb;
     wait_drain();
 
     // the core leaves reset at the second clk_core edge and sets smp_ready at the third
-    check_core_release(4);
+    check_core_release(4, 0);
 
     // a request waiting for a register port reset starts at the third clk_reg edge
-    commit_after_reg_reset(3, 0, 32'h0012_3400);
-    commit_after_reg_reset(3, 1, 32'h0012_3401);
+    commit_after_reg_reset(3, 0, 32'h0012_3400, 0);
+    commit_after_reg_reset(3, 1, 32'h0012_3401, 0);
   endtask
 
   // moves clk_core to a new period with its rising edges at origin + k * period
@@ -1673,10 +1759,11 @@ module grillet_tb;
       join
     end
 
-    // with the synchronizers bypassed each domain leaves reset as its reset rises
-    check_core_release(2);
-    commit_after_reg_reset(1, 0, 32'h0012_3402);
-    commit_after_reg_reset(1, 1, 32'h0012_3403);
+    // with the synchronizers bypassed each domain leaves reset as its reset rises, and
+    // the tester moves a reset only with both clocks stopped
+    check_core_release(2, 1);
+    commit_after_reg_reset(1, 0, 32'h0012_3402, 1);
+    commit_after_reg_reset(1, 1, 32'h0012_3403, 1);
 
     test_mode = 0;
     move_core_clock(period, period / 2.0);
@@ -1843,12 +1930,13 @@ module grillet_tb;
     check_config_registers();
   endtask
 
-  // A register port reset cuts a write that the core still performs, and the MCU moves the
-  // data bus with the reset. The write may land or not, but never with the moved data.
+  // A register port reset cuts a write after the first clk_core edge after R0, and the MCU
+  // moves the data bus with the reset. The write lands whole, with the data held at R0.
   task automatic run_cut_write();
     logic [15:0] addr[2];
     logic [31:0] unused;
     bit done;
+    bit taken;
     addr = '{ADDR_THRESHOLD, ADDR_CODE + 16'd5};
     /*verilator unroll_disable*/ for (int k = 0; k < 2; k++) begin
       fork
@@ -1865,8 +1953,32 @@ module grillet_tb;
           rst_reg_n = 1;
         end
       join
-      resolve_write(addr[k], 32'h1111_2222 + 32'(k));
+      check_reg(addr[k]);
     end
+
+    // a cut before that edge drops the write
+    taken = 0;
+    /*verilator unroll_disable*/ for (int tries = 0; tries < 20 && !taken; tries++) begin
+      fork
+        reg_access(1, ADDR_THRESHOLD, 32'h5555_0000 + 32'(tries), unused, done);
+        begin
+          wait (acc_busy);
+          wait (acc_started);
+          #(0.3);
+          if (core_cycle == acc_r0_cycle && core_period - ($realtime - last_core_edge_time) >= CUT_MARGIN) begin
+            taken = 1;
+            rst_reg_n = 0;
+            reg_reset_asserted();
+            reg_wdata = 32'h3333_4446;
+            #(RESET_MIN);
+            rst_reg_n = 1;
+          end
+        end
+      join
+    end
+    if (!taken)
+      fail("bench: no write found whose first clk_core edge came later than 0.8 ns after R0");
+    check_reg(ADDR_THRESHOLD);
   endtask
 
   task automatic run_cube_read();
@@ -2178,10 +2290,18 @@ module grillet_tb;
     if (self_check(0) != 0)
       fail("model tables disagree with the specification");
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever begin
+        #(core_period / 2.0);
+        core_phase = !core_phase;
+        clk_core = core_phase && core_clock_on;
+      end
       begin
         #(REG_PHASE);
-        forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+        forever begin
+          #(reg_period / 2.0);
+          reg_phase = !reg_phase;
+          clk_reg = reg_phase && reg_clock_on;
+        end
       end
       begin
         #(watchdog_total_ns());
