@@ -10,21 +10,7 @@
  ``grillet_scene.sv``          package ``grillet_scene``: pen scenes, noise and beat packing,
                                with its own random generator so every simulator draws the
                                same scenes
-@@ -81,8 +82,11 @@
- Runs
- ----
- 
--Each run is selected by ``+test=NAME`` and takes ``+seed=N``. Times are wall-clock for
--the RTL in Verilator on one core.
-+Each run is selected by ``+test=NAME`` and takes ``+seed=N``. A comma-separated list
-+(``+test=framing,error_count,error_clear``) runs its tests in order after one power-up,
-+with the watchdog times added. Sign-off allows twelve runs, so ``error_count`` and
-+``error_clear`` follow ``framing`` in one run in this way. Times are wall-clock for the RTL
-+in Verilator on one core.
- 
- ================  ======================================================================  ========  ======
- Run               Drives and checks                                                       Covers    Time
-@@ -159,6 +163,16 @@
+@@ -184,6 +185,16 @@
                    threshold 0 (entries 0 and 32 reported with magnitude 0), pen limit 0,
                    enable 0, and a frequency with bin 0 that holds the strongest entry;
                    unmapped and read-only writes
@@ -40,7 +26,7 @@
 +                  framing flag survives a clear; a core reset clears the count
  ================  ======================================================================  ========  ======
  
- Sign-off runs ``commit_write`` after ``commit`` and ``cut_write`` after ``reg_reset``, each
+ The twelve entries take 14.4 s together on ``rtl/`` and 17.1 s on the release 1.3 RTL with
 --- a/tb/grillet_model.sv
 +++ b/tb/grillet_model.sv
 @@ -11,6 +11,8 @@
@@ -79,7 +65,7 @@
    config_t active;
 --- a/tb/grillet_tb.sv
 +++ b/tb/grillet_tb.sv
-@@ -134,6 +134,7 @@
+@@ -140,6 +140,7 @@
    int     frame_reg;
    int     last_pens_reg;
    int     framing_errors;
@@ -87,7 +73,7 @@
    bit     framing_flag;
    bit     busy;
    int     cube_valid;
-@@ -264,7 +265,9 @@
+@@ -274,7 +275,9 @@
      if (addr == ADDR_LAST_PENS)
        return 32'(v.last_pens);
      if (addr == ADDR_FRAMING_ERRORS)
@@ -98,7 +84,7 @@
      if (addr == ADDR_COMMIT)
        return 32'(v.pending);
      if (addr >= ADDR_BIN && addr <= ADDR_ENABLE)
-@@ -280,6 +283,7 @@
+@@ -290,6 +293,7 @@
      if (addr == ADDR_FRAME) return "FRAME";
      if (addr == ADDR_LAST_PENS) return "LAST_PENS";
      if (addr == ADDR_FRAMING_ERRORS) return "FRAMING_ERRORS";
@@ -106,7 +92,7 @@
      if (addr >= ADDR_BIN && addr < ADDR_BIN + 8) return $sformatf("BIN%0d", addr - ADDR_BIN);
      if (addr >= ADDR_CODE && addr < ADDR_CODE + 8) return $sformatf("CODE%0d", addr - ADDR_CODE);
      if (addr == ADDR_THRESHOLD) return "THRESHOLD";
-@@ -423,7 +427,8 @@
+@@ -445,7 +449,8 @@
        end
        FILL_EARLY_LAST, FILL_MISSING_LAST: begin
          note_change();
@@ -116,8 +102,8 @@
          framing_flag = 1;
        end
        default: ;
-@@ -488,9 +493,13 @@
-       return;
+@@ -511,9 +516,13 @@
+         return;
      end
      if (acc_we) begin
 -      if (is_staging(acc_addr) || acc_addr == ADDR_COMMIT)
@@ -131,7 +117,7 @@
      end else if (!is_cube(acc_addr)) begin
        acc_expect = view_read(current_view(), acc_addr, acc_mask);
        acc_alt = acc_expect;
-@@ -1045,6 +1054,17 @@
+@@ -1103,6 +1112,17 @@
      queue_beats(0, WINDOW_BEATS, WINDOW_BEATS - 1, mode);
    endtask
  
@@ -149,7 +135,7 @@
    function automatic config_t base_config(int pen_limit, logic [31:0] threshold);
      config_t cfg;
      int bin_values[8];
-@@ -2122,6 +2142,162 @@
+@@ -2234,6 +2254,162 @@
        fail($sformatf("limits: %0d summaries, expected 6", summaries_moved));
    endtask
  
@@ -312,7 +298,7 @@
    function automatic realtime watchdog_ns(string name);
      if (name == "workload")
        return 2.0e6;
-@@ -2214,6 +2390,8 @@
+@@ -2334,6 +2510,8 @@
          "pair_capture": run_pair_capture();
          "report_reset": run_report_reset();
          "limits": run_limits();
