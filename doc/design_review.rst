@@ -18,7 +18,9 @@ first trials and while the first sign-off run of the change ran, and before the 
 signs it off. F1 to F6 come from a review of the 125 MHz grade of release 1.4 by one
 reviewer who took no part in it, with the requirements, the plan's section, the
 constraints and the sign-off timing and layout of release 1.3. It was held before the
-grade's first run.
+grade's first run. B1 to B6 come from a review of the testbench runs of release 1.5 by one
+reviewer who took no part in them, with the interface specification, the reference model
+and the bench, held before the release's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +62,9 @@ grade's first run.
        core drops an access whose request falls first, and the clk_reg side is idle only
        once the synchronized acknowledge is low. The window in which an acknowledge
        raised before a core reset can still arrive is stated in the interface
-       specification (see C2).
-     - ``core_reset``, ``reg_reset``, ``resets``
+       specification (see C2), and so is the fate of a cut access (see B2).
+     - ``core_reset``, ``reg_reset``, ``resets``, ``reset_edges``, ``cut_write``,
+       ``test_mode``
    * - R5
      - Placement-ordered stitching could end a chain on a synchronizer's first stage.
      - serious
@@ -116,13 +119,13 @@ grade's first run.
      - A configuration update could be torn across a window start.
      - minor
      - Staging registers, a commit write and a whole-set copy at beat 0.
-     - ``commit``
+     - ``commit``, ``commit_write``
    * - R14
      - The MCU could read a torn or undefined cube pair.
      - minor
      - An I read captures 64 bits and the Q read that follows is served from it; cube-valid
        status and zero reads until the first pass.
-     - ``cube_read``
+     - ``cube_read``, ``pair_capture``
    * - R15
      - A core reset in mid-report left the sink out of frame.
      - minor
@@ -401,6 +404,60 @@ grade's first run.
        decimator's 3.84 Mbeat/s, so the workload's activity is that of a stream that the
        decimator cannot send.
      - minor
-     - None, because the bench is the released one. The denser fill phase makes the power
-       figure err high, and the search cycles count from the last beat and do not change.
-     - sign-off's ``power`` and ``bench``
+     - Release 1.4 kept the released bench, so its 19.773 mW erred high. Release 1.5 spaces
+       every full-rate beat from the run's period (32.55 cycles on average at 8.0 ns). On the
+       grade's layout the workload then gives 19.090 mW, and the search still takes 52,571
+       cycles.
+     - sign-off's ``power`` and ``bench`` (f6-rec)
+   * - B1
+     - A write cut by a register port reset is applied up to four core cycles after R0 from
+       the port's held address and data, which load whenever the port is idle and
+       ``reg_req`` is high. A read of ``CODE5`` raised during the reset with ``reg_wdata`` =
+       0xBAD5 made the cut ``THRESHOLD`` write land as 0xBAD5 in ``CODE5``.
+     - serious
+     - The design is released, so the interface now forbids it: ``reg_req`` must not rise
+       while ``rst_reg_n`` is low, and a request raised as the reset ends starts at the
+       third clk_reg edge at the earliest. The bench fails on its own if it raises a
+       request during the reset, and the README lists the behaviour.
+     - ``reg_reset``, ``resets``, ``cut_write`` (bench self-check)
+   * - B2
+     - The interface said that the core drops an access whose request falls before it is
+       performed, but a write cut after the first clk_core edge after R0 is performed
+       whole at the third, and one cut before it is dropped. ``cut_write`` accepted either
+       value, so it checked neither.
+     - serious
+     - The rule is now the synchronizer's: dropped if the reset falls before the first
+       clk_core edge after R0, performed whole at the third otherwise, either within
+       0.5 ns of that edge. The bench models the cut access so, and ``cut_write`` checks
+       the exact value, with a third cut 0.3 ns after R0 that keeps the old value.
+     - ``cut_write``, ``reg_reset``, ``resets``
+   * - B3
+     - "A core reset clears the capture" reads either as a captured pair of zeros or as no
+       capture, and ``pair_capture`` expects the second.
+     - minor
+     - The interface says that a core reset discards the capture, so the next ``CUBE_Q``
+       read reads the macro.
+     - ``pair_capture``
+   * - B4
+     - The release edges of the resets were given for a reset that rises "clear of an
+       edge", with no figure, and in test mode with no condition at all, while the
+       bypassed resets are only bounded in delay.
+     - minor
+     - A release window at the pins of 1.0 ns after and before a rising edge in functional
+       mode, and in test mode a reset moved only with both clocks stopped, with the edges
+       counted from the restart. The bench checks that its own releases fall in the window.
+     - ``reset_edges``, ``test_mode``
+   * - B5
+     - The integration notes hold both resets high in test mode, and sign-off's crossing
+       reason has the tester move them only with the clocks stopped, while ``test_mode``
+       pulsed them with both clocks running.
+     - minor
+     - ``test_mode`` stops both clocks before it moves a reset, and the interface and the
+       integration notes say the same.
+     - ``test_mode``
+   * - B6
+     - The plan and the integration notes still gave a beat every 30 cycles.
+     - minor
+     - Both give the decimator's 3.84 Mbeat/s, 30 cycles at 8.68 ns and 32.55 on average
+       at 8.0 ns.
+     - ``workload``
