@@ -41,11 +41,12 @@ EQ_NETLIST = $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 
 # A stage is redone when the content of its inputs changes. Each stamp lists their hashes and
 # settings, and is rewritten only when that list differs.
+# The stamp is written under a name of its own shell and renamed, because the three
+# sign-off makes of make signoff can check one stamp at the same time.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; echo '$(2)' >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 .PHONY: synth ref eq clean FORCE
@@ -359,6 +360,22 @@ power-breakdown-case: scripts/power_breakdown.tcl tests/cases/bad_activity.expec
 
 clean::
 	rm -rf $(POWER_DIR)
+
+# windows after a port clock edge in which a reset release ends at a known edge, from
+# sign-off's extraction of the final layout at both corners
+RESET_DIR ?= $(CHECK_DIR)/reset
+.PHONY: reset-windows
+reset-windows: scripts/reset_windows.tcl
+	@mkdir -p $(RESET_DIR)
+	@for corner in slow fast; do \
+	  spef=$$(ls $(POWER_SIGNOFF_DIR)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
+	  test -s "$$spef" || { echo "reset-windows: no $$corner extraction in $(POWER_SIGNOFF_DIR)"; exit 1; }; \
+	  RESET_CORNER=$$corner RESET_DEF=$(FINAL_DEF) RESET_SPEF=$$spef taskset -c $(CPUS) \
+	    openroad -no_splash -exit scripts/reset_windows.tcl > $(RESET_DIR)/$$corner.log 2>&1 || \
+	    { tail -n 5 $(RESET_DIR)/$$corner.log; exit 1; }; \
+	  grep -q '^RESET' $(RESET_DIR)/$$corner.log || { echo "reset-windows: no window in $$corner.log"; exit 1; }; \
+	  grep '^RESET' $(RESET_DIR)/$$corner.log; \
+	done
 
 # Release 1.3: a change in the metal layers of the release 1.2 layout
 # Release 1.2's rtl/ and tb/ stay as they are. The change's RTL and bench are the patches in

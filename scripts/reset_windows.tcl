@@ -1,0 +1,62 @@
+# Windows after a port clock edge in which a reset release ends at the second edge after it,
+# from the extracted layout at one corner. RESET_DEF, RESET_SPEF, RESET_CORNER (slow or fast).
+foreach variable {RESET_DEF RESET_SPEF RESET_CORNER} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    puts "reset_windows: FAIL $variable is not set"
+    exit 1
+  }
+}
+set corner $::env(RESET_CORNER)
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $::env(RESET_DEF)
+read_spef $::env(RESET_SPEF)
+read_sdc constraints/grillet.sdc
+set_propagated_clock [all_clocks]
+
+# allowance for the flops' recovery and removal, which the reset paths do not time for hold
+set margin 0.3
+
+# clock arrival at a register's clock pin, read off the expanded report of a path from it
+proc clock_arrival {from_pin to_pin delay} {
+  sta::redirect_string_begin
+  report_checks -from $from_pin -to $to_pin -path_delay $delay -format full_clock_expanded -digits 3
+  set report [sta::redirect_string_end]
+  set name [string map {$ \\$} [get_full_name $from_pin]]
+  if {![regexp -line "^\\s*\\S+\\s+(\\S+)\\s+\\S\\s+$name " $report -> arrival]} {
+    puts "reset_windows: FAIL no clock arrival at [get_full_name $from_pin] in the report"
+    exit 1
+  }
+  return $arrival
+}
+
+foreach {sync port clock} {u_core_reset rst_core_n clk_core u_reg_reset rst_reg_n clk_reg} {
+  set stage [get_cells "${sync}.stage*"]
+  set clock_pin [get_pins -of_objects $stage -filter "lib_pin_name==CLK"]
+  set reset_pin [get_pins -of_objects $stage -filter "lib_pin_name==RESET_B"]
+  set next_pin [get_pins -of_objects [get_cells "${sync}.released*"] -filter "lib_pin_name==D"]
+  set period [get_property [get_clocks $clock] period]
+  set latest [clock_arrival $clock_pin $next_pin max]
+  set earliest [clock_arrival $clock_pin $next_pin min]
+
+  # release arrival at the first stage
+  set points [get_property [lindex [find_timing_paths -to $reset_pin -path_delay max] 0] points]
+  set release [get_property [lindex $points end] arrival]
+
+  set after [expr {$latest - $release + $margin}]
+  set before [expr {$period + $earliest - $release - $margin}]
+  puts [format "RESET %s %s: clock at the first stage %.3f to %.3f ns, release %.3f ns, window %.2f to %.2f ns after a port edge" \
+    $corner $port $earliest $latest $release $after $before]
+}
