@@ -77,11 +77,13 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(ROUTED_PICTURE) $(CONGESTION
 gds: $(FINAL_GDS)
 
 # content stamps
+# written under a name of its own shell and renamed, as the sign-off makes of several
+# levels can check one stamp at the same time
 define pnr_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new || { rm -f $@.new; exit 1; }
-	@echo '$(LAYPNR_EXE) PNR_THREADS=$(PNR_THREADS) $(PNR_FLOW_ARGS)$(if $(PERIOD_SETTING), $(PERIOD_SETTING))' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(1) > $$new || { rm -f $$new; exit 1; }; \
+	  echo '$(LAYPNR_EXE) PNR_THREADS=$(PNR_THREADS) $(PNR_FLOW_ARGS)$(if $(PERIOD_SETTING), $(PERIOD_SETTING))' >> $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(PNR_DIR)/stamps/floorplan.sha256: $(PNR_NETLIST) $(PNR_SDC) pnr-stamps
