@@ -442,8 +442,26 @@ from clk_core to clk_reg keep their hold checks (see Scan). Sign-off's crossing 
 Both resets are active low. Each is asserted asynchronously and released inside the
 block through two flops on its own clock, and in functional mode each must be held low
 for at least 62.5 ns (three clk_reg periods) while both clocks run. At power-up both are
-asserted. The interface specification (Resets and modes) gives the window around a clock
-edge in which a release ends at a known edge.
+asserted. A release ends at a known edge of its clock when it reaches the synchronizer
+clear of that clock's edge (interface specification, Resets and modes). At the pins the
+reset and clock paths move that window. ``make reset-windows`` reads them from sign-off's
+extraction of a layout at the slow and fast corners, allows 0.3 ns for the flops' recovery
+and removal, and gives the window after a rising edge at the clock's port in which a
+release ends at the second rising edge after it. At both corners:
+
+=================  ==============================  ==============================
+Reset              Release 1.3 layout (8.68 ns)    Release 1.4 grade (8.0 ns)
+=================  ==============================  ==============================
+``rst_core_n``     1.6 to 8.6 ns                   1.8 to 7.9 ns
+``rst_reg_n``      0.7 to 20.6 ns                  0.8 to 20.6 ns
+=================  ==============================  ==============================
+
+The figures come from the extractions of eco1-rec and f6-rec. Release 1.3's cells, places
+and clock tree are release 1.2's. On release 1.3's layout clk_core reaches the core
+synchronizer 2.24 to 2.47 ns after its port at the slow corner and 0.96 to 1.06 ns at the
+fast one, and the release 1.24 and 0.52 ns after its pin, so a release up to about 1.0 ns
+(slow) or 0.4 ns (fast) after a port edge is already sampled at that edge. The removal
+times were not read, because the reset paths carry no hold check.
 Both resets together clear the whole block. One reset alone behaves as the interface
 specification (Resets and modes) gives:
 

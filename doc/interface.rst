@@ -339,15 +339,19 @@ Resets and modes
 inside the block. In functional mode each must be held low for at least 62.5 ns (three
 clk_reg periods) while both clocks run. At power-up both are asserted.
 
-Each reset is released through a two-stage synchronizer on its own clock. A reset that
-rises at its pin at least 1.0 ns after and at least 1.0 ns before a rising edge of its
-clock ends inside the block at the second rising edge after it. A reset that rises closer
-to an edge can end one edge later. After ``rst_core_n`` rises in this window,
-``smp_ready`` is low at the first three rising clk_core edges and high at the fourth.
-After ``rst_reg_n`` rises in this window, the register port is idle from the third rising
-clk_reg edge, unless an access cut by the reset still waits for the core's acknowledge to
-fall. A request raised as ``rst_reg_n`` rises or later starts there at the earliest (R0),
-and one that is high at that edge starts at it.
+Each reset is released through a two-stage synchronizer on its own clock, and ends
+inside the block at the second rising edge of that clock at which the synchronizer's
+first stage samples it high. A release that reaches the synchronizer clear of an edge
+therefore ends at the second rising edge after it. The reset and clock paths of a layout
+move that window at the pins, and the integration notes give it for each release
+(Resets); in the testbench, whose delays are zero, a release at least 1.0 ns from an
+edge is clear of it. A release closer to an edge can end one edge earlier or later. After
+``rst_core_n`` rises clear of an edge, ``smp_ready`` is low at the first three rising
+clk_core edges and high at the fourth. After ``rst_reg_n`` rises clear of an edge, the
+register port is idle from the third rising clk_reg edge, unless an access cut by the
+reset still waits for the core's acknowledge to fall. A request raised as ``rst_reg_n``
+rises or later starts there at the earliest (R0), and one that is high at that edge
+starts at it.
 
 Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 
@@ -373,7 +377,8 @@ Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
   is dropped if the reset falls before the first rising clk_core edge after R0.
   Otherwise the core performs it whole at the third rising clk_core edge after R0, and
   its acknowledge is discarded, so it never reaches a later access. A reset that falls
-  less than 0.5 ns from that edge can give either.
+  close to that edge can give either, within the delays of the reset and clock paths
+  (the testbench, with zero delays, keeps 0.5 ns from it).
 * The survey, the streams and the configuration are not affected.
 
 Both resets together clear the whole block.
