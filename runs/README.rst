@@ -533,6 +533,33 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856
      - `release-1.4.rst`_
+   * - mut0 (rtl-s4 to s6, eco-s5, eco-s6)
+     - sign-off's mutants with --seed 4, 5 and 6 on rtl/ and 5 and 6 on the release 1.3 RTL, released bench: 24/30 and 17/20 (seed 4), 26/30 and 16/20 (seed 5), 26/30 and 18/20 (seed 6 on rtl/), 27/30 and 18/20 (seed 6 on 1.3); 28 survivors to answer
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - `release-1.5.rst`_
+   * - mut1 (rtl-s0 to s6, eco-s0 to s6)
+     - sign-off's draw and seeds 4, 5, 6 on both RTLs with the new runs (bench of 4764c19): 27/30 in every draw but seed 6 (29/30), control 17 to 20 of 20; one survivor without an answer (94 of seed 5); bench and coverage pass on both RTLs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - `release-1.5.rst`_
+   * - f6-rec
+     - the release 1.4 layout (c09a3b72) with the paced workload: size, bench, placement, routing, timing and power with --record; power 19.773 -> 19.090 mW, every other figure as before
+     - +0.313
+     - 0.000
+     - +0.133
+     - as fast-6
+     - not run
+     - 0.856
+     - `release-1.5.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -554,3 +581,4 @@ without the ten macros (1.393 mm2).
 .. _release-1.3.rst: release-1.3.rst
 .. _fast-grade.rst: fast-grade.rst
 .. _release-1.4.rst: release-1.4.rst
+.. _release-1.5.rst: release-1.5.rst
