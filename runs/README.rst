@@ -560,6 +560,24 @@ without the ten macros (1.393 mm2).
      - not run
      - 0.856
      - `release-1.5.rst`_
+   * - mut2 (rtl-s4 to s6, eco-s4 to s6)
+     - seeds 4, 5 and 6 on both RTLs with the released bench of 7998c74: 27/30 and 19/20 (seed 4), 27/30 and 18/20 (seed 5), 29/30 and 20/20 (seed 6); every survivor proved but 94 of seed 5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not judged
+     - `release-1.5.rst`_
+   * - release-1.5
+     - clean checkout L of 7998c74: make signoff, SIGNOFF PASS at all three levels and every project check passed, grade --release SIGNOFF PASS (30 passed); clean checkouts of 7a0f156, e1167b4 and 291be60 rebuilt their final DEFs bit for bit
+     - +0.313
+     - 0.000
+     - +0.133
+     - 0 on the grade's last global route
+     - 0 (drc pass)
+     - 0.856
+     - `release-1.5.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst

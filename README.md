@@ -10,6 +10,15 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
+Release 1.5 (commit 7998c74) renews the testbench of releases 1.2 to 1.4 and changes no
+RTL, constraint or layout: every level's final DEF rebuilds bit for bit. Seven new bench
+runs, written from the interface specification, catch the mutant survivors that moved an
+output, and the full-rate stream follows the decimator's rate at each level's period.
+From a clean checkout of its commit, `make signoff` gave SIGNOFF PASS at all three levels
+(30, 31 and 30 passed) with every project check passing, and `signoff run
+signoff/grillet_fast.toml --release` gave `SIGNOFF PASS grillet_fast: 30 passed`
+(runs/release-1.5.rst). The commits after 7998c74 change documents only.
+
 Release 1.4 (commit 291be60) is a 125 MHz grade of release 1.3: the same function, bench,
 outline, pins and SRAM places, built anew from synthesis to GDS with the core clock at
 8.0 ns. From a clean checkout of its commit, `signoff run signoff/grillet_fast.toml
@@ -116,6 +125,55 @@ Power by group comes from `make power-breakdown` (runs/power-breakdown.rst). Rel
 layout of whole-6 (09725bf), the first with spare cells, passed sign-off but missed the
 clock tree skew budget (0.323 and 0.170 ns) and release 1.1's power (19.026 mW); the clock
 tree by side closed both (runs/clock-sides.rst).
+
+## Release 1.5
+
+Release 1.5 changes the testbench and what verifies it, and no RTL, constraint, flow script
+or layout; releases 1.2, 1.3 and 1.4 keep their layouts, and the grade its figures except
+power. What changed:
+
+- Seven bench tests, each answering mutant survivors of sign-off's draws with `--seed 4`,
+  `5` and `6` on `rtl/` and on the release 1.3 RTL (tb/README.rst, Mutant survivors):
+  `sweep_reset`, `gain_64`, `cut_write`, `commit_write`, `pair_capture`, `test_mode` and
+  `reset_edges`. Sign-off allows twelve runs, so each follows an older run in a test list.
+  Every new run fails with its mutant applied in `make faults-bench-mutants` (14 mutants,
+  on both RTLs and at both periods), and five more survivors are proved to move no output
+  by `make check-mutants`.
+- Full-rate beats follow the decimator's 3.84 Mbeat/s at the run's clk_core period: 30
+  cycles at 8.68 ns, 32.55 on average at 8.0 ns, and 20 at the sky130 reference's 13.02 ns
+  in the port check. The grade's power on its release 1.4 layout fell from 19.773 to
+  19.090 mW with the paced workload, and its sign-off record was renewed (f6-rec).
+- The interface states the reset release edges, the fate of an access cut by a register
+  port reset, that `reg_req` must not rise during that reset, and how test mode moves the
+  resets; the integration notes give each layout's release window at the pins
+  (`make reset-windows`). A review of the new runs found six faults, B1 to B6 of
+  doc/design_review.rst, each fixed before the release runs.
+- The power breakdown counted the grade's root tree buffer in the delay chain; it now takes
+  the chain by name, and its bad case renames a chain buffer. The grade's register tree is
+  also smaller than release 1.3's: 1,319 cells against 1,372, and 7% less per cycle on its
+  trunk (runs/release-1.5.rst).
+- `make signoff`'s three sign-off makes could race on one build stamp, which in a first
+  clean checkout kept release 1.2's sign-off from starting; stamps are now written under a
+  name of their own.
+
+| Figure | Release 1.4 (bench of 291be60) | Release 1.5 (checkout L of 7998c74: make signoff and the grade's --release) |
+|---|---|---|
+| sign-off, release 1.2 (grillet) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| sign-off, release 1.3 (grillet_eco1) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
+| sign-off, release 1.4 grade (grillet_fast) | SIGNOFF PASS, 30 passed (`--release`) | SIGNOFF PASS, 30 passed; `--release` SIGNOFF PASS, 30 passed |
+| bench | 12 entries, 12 tests (14 on the release 1.3 sources) | 12 entries, 19 tests (21 on the release 1.3 sources); 15.7 s on `rtl/`, 18.3 s on the release 1.3 sources (sign-off's figure, of 40 s) |
+| full-rate beat spacing | 30 cycles at both periods | 30 cycles at 8.68 ns, 32.55 on average at 8.0 ns, 20 at 13.02 ns (reference) |
+| power at 8.68 ns (release 1.2) | 18.409 mW | 18.409 mW |
+| power at 8.0 ns (grade) | 19.773 mW | 19.090 mW (bound 20.58 mW) |
+| search cycles, every level | 52,571 | 52,571 |
+| coverage, lines and branches | 98.5%, 97.2% | 98.47%, 97.44% (`rtl/`); 98.48%, 97.46% (release 1.3 and grade) |
+| mutants, sign-off's draw | 27/30, 17/20 | 27/30, 17/20 at every level; six survivors, all proved |
+| mutants, seeds 4, 5, 6 (both RTLs) | 24 to 27 of 30, 16 to 18 of 20 | 27 to 29 of 30, 18 to 20 of 20 (mut2); one survivor open (94 of seed 5) |
+| own checks | every one passes | every one passes at every level, and each of 88 bad cases fails as it must, the 14 bench mutants at each level among them |
+| final DEFs | 04fe18ff, 2e03687a, c09a3b72 | the same, and the same again from clean checkouts of 7a0f156, e1167b4 and 291be60 |
+
+To rebuild it from a clean checkout: `make signoff` (every level with its project checks)
+and `signoff run signoff/grillet_fast.toml --release`.
 
 ## Release 1.4
 
@@ -278,6 +336,24 @@ figures stand in the table above.
 
 ## Closed and open
 
+Closed in the release 1.5 work: every survivor of sign-off's draw and of the draws with
+`--seed 4`, `5` and `6`, on `rtl/` and on the release 1.3 RTL, has a bench run that fails
+with it or a proof that it moves no output, but one (below); the five survivors of the
+fourth draw that release 1.4 left open (6, 26, 30, 92 and 102) are among those caught.
+The grade's power comes from a workload at the decimator's rate (design review F6). The
+register tree's power in the grade is explained and the breakdown's delay chain rule
+mended (runs/release-1.5.rst).
+
+Open from the release 1.5 work, none a target: mutant 94 of `--seed 5` (the report output
+taking a command while its port register still holds a beat) moves only the cycle in which
+the next packet is first offered, which the interface leaves free, so no run written from
+it can catch the mutant and no proof of equality holds; it would need a rule on the report
+stream's idle cycle that the design does not promise. The reset release windows at the pins
+allow 0.3 ns for the synchronizer flops' removal time, which was not read because the
+reset paths carry no hold check. The mutant miters repeat their units' port lists, the
+frame buffer's macro model repeats the cube's but for one name, and the bench's two clock
+moves repeat each other, which `duplicates` lists.
+
 Closed in the release 1.4 work: CI runs the grade's function, placement, equivalence and
 early sign-off as well, in 490 s on a clean clone of 4634463 on an idle machine; the
 125 MHz grade, planned class by class from release
@@ -289,7 +365,8 @@ the adjusted capacity. Of the nine survivors of the fourth mutant draw (`--seed 
 21 and 90 are proved to move no output by `make check-mutants`, each with a bad mutant
 that fails (tb/README.rst, Release 1.3 draw).
 
-Open from the release 1.4 work, none a target: survivors 6, 26, 30, 92 and 102 of the
+Open from the release 1.4 work, none a target, and closed in release 1.5 but the last two:
+survivors 6, 26, 30, 92 and 102 of the
 fourth draw move an output, and the bench, which is locked, has no run that catches them.
 tb/README.rst gives for each the run that would: the first cycles of `smp_ready` after a
 core reset (6), a cube pair read across the first pass after a reset (26), a core reset in
