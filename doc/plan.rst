@@ -748,6 +748,186 @@ the copy, the grade's tree spreads over 0.208 ns slow and 0.094 ns fast (run rec
 The gate copy costs nothing in power, and the routed evening changed about 170 clock
 cells and connections.
 
+The cost-down derivative of release 1.6
+---------------------------------------
+
+Release 1.6 is a derivative of release 1.3 for the second-source part, which is priced
+on die area. It has release 1.3's function and bench, built from the patched sources, and
+the same ten macros, with ``clk_core`` at 8.68 ns, ``clk_reg`` at 48 MHz and scan shift at
+25 MHz. Every port budget and uncertainty stays as it is. Its die is at most 85% of
+release 1.3's 3,902,285 um2, that is 3,316,900 um2, and sign-off's power on the workload
+is at most release 1.3's 18.413 mW. It is not a drop-in for release 1.3: the outline, the
+pins, the macro places and the supply pins are its own. The sample stream stays on the
+west edge, and the report stream and the register port on the east edge.
+
+The derivative is a flow variant of its own (``make small-final``, build folder
+``build/small``) that runs release 1.3's patched sources from synthesis to GDS through the
+floorplan, macro, pin, grid, placement, tree, routing, spare-cell and ECO scripts of the
+other levels. It differs from them only in the settings listed under Settings of the
+derivative, which a variant file of the flow holds, so that the other three levels rebuild
+bit for bit.
+
+Outline
+~~~~~~~
+
+Release 1.3 has macros of 1,393,352 um2 and 0.856 mm2 of cells with spares, in a core of
+3,814,600 um2. The cells fill only 35% of the core outside the macros, and the two columns
+of face-to-face macro pairs leave channels of 386 um. The derivative keeps the floorplan's
+structure and takes the area from the height of the channels.
+
+The width is held by the macros. Each column is 784.48 um wide, and the middle region
+holds a chip buffer of 702.83 um with open strips beside it, through which the north-south
+signals pass (design review R6). At release 1.3's width the middle region is 904 um, so
+the strips are 201 um in all, about 420 Metal2 and 420 Metal4 tracks for the roughly 300
+signals that cross between the north and south halves. A narrower core takes those tracks
+first, so the width stays at 2,473.44 um (5,153 sites).
+
+The height is four macros of 191.34 um, a gap of two rows between the back-to-back pair,
+and two channels. At the die limit and release 1.3's margins of 10.08 um and 11.34 um, the
+core can be at most 1,307.49 um high, which is 345 whole rows of 3.78 um. The derivative
+therefore has:
+
+==========================  ===========================  ===========================
+Figure                      Release 1.3                  Derivative
+==========================  ===========================  ===========================
+die                         2,493.60 x 1,564.92 um       2,493.60 x 1,326.78 um
+die area                    3,902,285 um2                3,308,459 um2 (84.8%)
+core                        2,473.44 x 1,542.24 um       2,473.44 x 1,304.10 um
+rows of 3.78 um             408                          345
+aspect ratio (die)          1.59:1                       1.88:1
+channel between a pair      386 um                       265.6 um (A) and 266.0 um (B)
+==========================  ===========================  ===========================
+
+The aspect ratio moves away from the 1.6:1 of the specification because no macro can turn:
+every pin edge must face its channel, and a column of macros turned on end would close the
+middle region.
+
+Utilization
+~~~~~~~~~~~
+
+The project's measure is the area of cells and macros over the core, with fill, tap and
+decap cells left out, as the floorplan check counts it, and beside it the cell density in
+the core outside the macros. From release 1.3's cell areas:
+
+==========================  ====================  ====================
+Measure                     Release 1.3           Derivative (planned)
+==========================  ====================  ====================
+synthesis, macros and cells 56.0%                 66.2%
+after placement             58.5%                 69.2%
+after routing               59.0%                 69.7%
+cell density off macros     35.4% (routed)        46.7% (routed)
+==========================  ====================  ====================
+
+The halos (20 um) take about 0.31 mm2 of the 1.83 mm2 outside the macros, so placement
+works at about 55% in the area that it may fill, against 40% in release 1.3. The placement
+density setting rises from 0.55 to 0.62 to leave the placer room above that average for
+the pin register regions and the mouth blockages. The floorplan check's upper bound of 70%
+applies unchanged, so the repair stages have about half a point of room, and a run that
+crosses it is a floorplan to revisit, not a bound to lift.
+
+Channels
+~~~~~~~~
+
+Each channel between a face-to-face pair carries the pin registers of both macros and the
+wires between them and the middle region. On release 1.3's placement the nets that join a
+channel to the outside of its column are 407 (frame buffer channel A, the sample stream's
+included), 446 (frame buffer channel B), 174 (cube channel A) and 523 (cube channel B,
+with the report stream and the register port). These leave the channel east-west on
+Metal3 and Metal5. A channel of 265.6 um has 632 tracks of 0.42 um on each layer, and
+after the global router's adjustments (Metal3 0.3, Metal5 0.1) about 440 and 570, so
+cube channel B keeps about half its horizontal capacity for its crossings, against
+about two thirds in release 1.3. The cells placed in the channels (98,000 to 117,000 um2
+each in release 1.3) would fill a channel of the derivative, less its halos, to 55 to 66%,
+so placement is expected to move part of them to the mouths in the middle region.
+
+Release 1.2's global route left 10 gcell edges over the adjusted capacity, by 11 tracks in
+all, at the inner corners of the back-to-back pairs, where wires from one channel to the
+next turn round the column. The derivative keeps the closed edge strips and the mouth
+blockages of release 1.2 at those corners, and the 125 MHz grade, whose settings it takes
+(below), routed with no edge over. The channel height does not change the corners' room,
+so the corners are judged at the first global route and the congestion map is compared
+with release 1.2's.
+
+Pins, grid, spares and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin script places each group in the span of its channel, less 20 um at each end:
+the 69 sample stream, ``clk_core`` and ``rst_core_n`` pins in about 225 um of the west edge
+at frame buffer channel A (y 879 to 1,104 um), the 152 report and register port pins in
+about 226 um of the east edge at cube channel B (y 223 to 449 um), on Metal3 at a pitch
+of at least 0.84 um, and the 18 test pins on the south edge between the frame buffer column
+and chip Q. The grid is release 1.2's: Metal1 rails, TopMetal1 straps of 2.2 um every
+50.4 um, which are the block's supply pins, and Metal5 stripes over the macros. The straps
+are 1,304 um long instead of 1,542 um, so the drop along them is smaller than release
+1.3's 0.043%. The spare clusters stand on the same 150 um grid, now 16 columns and 8 rows,
+and the plan expects about 90 clusters, near 2% of the cell area. The clock tree is built
+by side of the macro columns as in Clock tree, with a tap at each channel's mouth.
+
+Paths
+~~~~~
+
+Each class below is taken from sign-off's timing of release 1.3 (eco1-whole-2) at the slow
+corner. The channels are about 120 um lower, so a north-south run from one channel to the
+middle region or to the other channel of its column is up to 120 um shorter, about 0.2 ns
+on an unbuffered wire of the signal layers. East-west distances do not change, so the cancellation's reads of the cube, across the
+die from the cube column to the rebuild, keep their length.
+
+==========================================  ==========  ====================================
+Class                                       Release     Effect of the derivative's outline
+                                            1.3
+==========================================  ==========  ====================================
+``smp_valid`` into the fill gate copy       +0.542      the copy in channel A and the loads
+                                                        in channel B are 656 um apart
+                                                        instead of 775 um; the grade's gate
+                                                        copies keep the wire out of the
+                                                        column's end
+SRAM read, with the clock advance           +1.900      unchanged, since the read register
+                                                        sits in the pin region of its macro
+peak search, cube read data to magnitude    +0.783      bank 0's read register is about
+                                                        180 um nearer the peak search at
+                                                        cube channel B's mouth
+cancellation, sample word to write data     +0.890      unchanged; the path lies in the
+                                                        middle region next to the frame
+                                                        buffer
+held access into clk_core (bound)           +1.496      shorter, since the register front
+                                                        end is at cube channel B's mouth and
+                                                        the register file in the middle
+read data into clk_reg (bound)              +6.817      shorter by the same run
+==========================================  ==========  ====================================
+
+The risk of the derivative is not distance but density: more cells per channel and more
+repair buffers in less room. Timing is judged at placement with the slow corner, scan
+flops, clock gates, the sign-off derates and the uncertainty in, and routing starts only
+when placed setup is within 5% of the period (-0.43 ns) and global route has no overflow.
+
+Settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each setting that the derivative changes from release 1.2's flow is listed here with the
+report that called for it.
+
+=================================  ===============================================  ================
+Setting                            What it does                                     Called for by
+=================================  ===============================================  ================
+``FROZEN_DIE_AREA``,               the outline above                                the die area
+``FROZEN_CORE_AREA``                                                                 target
+``CORE_UTILIZATION`` = 66,         the floorplan check's start figure and aspect    the outline
+``CORE_ASPECT_RATIO`` = 0.527      ratio of the derivative's core
+``PLACE_DENSITY`` = 0.62           the placer's target density                      Utilization
+``PRE_DETAIL_PLACE_TCL`` =         a buffer beside the pin of each data input       fast-1: sign-off's
+``port_buffers.tcl``               that placement left without one                  electrical check
+                                                                                    on ``rpt_ready``
+``CLOCK_GATE_COLUMN_COPIES`` = 1   a unit gate over both channels of a macro        fast-1 to fast-5:
+                                   column leaves the loads outside its largest      the cancellation's
+                                   channel to a copy                                channel A leaf
+``PNR_ROUTED_CLOCK`` = 1           the register tree evened out once more on the    fast-3: 0.343 ns
+                                   routed wires before the routed ECO stage         routed against
+                                                                                    0.275 ns
+=================================  ===============================================  ================
+
+The last three are the grade's, whose causes lie in the tree and the port paths and not in
+the grade's period or pins.
+
 Port budgets
 ------------
 
