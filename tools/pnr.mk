@@ -10,7 +10,9 @@ PNR_THREADS ?= $(or $(THREADS),8)
 PNR_FLOW_ARGS ?=
 # files that PNR_FLOW_ARGS names for placement, such as a speed grade's released pins
 PNR_PLACE_EXTRA ?=
-PNR_CONFIG := flow/ihp/config.mk
+# A flow variant names its own settings file, which includes the block's and overrides some.
+PNR_CONFIG ?= flow/ihp/config.mk
+PNR_CONFIGS := $(sort flow/ihp/config.mk $(PNR_CONFIG))
 LAYPNR_EXE ?= $(shell command -v $(or $(LAYPNR),laypnr))
 OPENROAD_EXE_GUI ?= $(shell command -v openroad)
 FLOW_HOME ?= /opt/orfs/flow
@@ -32,9 +34,9 @@ PNR_KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) \
+PNR_FLOORPLAN_INPUTS := $(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIGS) \
   $(addprefix flow/ihp/,floorplan.tcl tracks.tcl scan_swap.tcl macro_place.tcl pdn.tcl) tools/pnr.mk
-PNR_PLACE_INPUTS := $(PNR_CONFIG) \
+PNR_PLACE_INPUTS := $(PNR_CONFIGS) \
   $(addprefix flow/ihp/,mouth_blockages.tcl scan_stitch.tcl pin_place.tcl global_place_finish.tcl macro_detour.tcl \
   clock_gate_sides.tcl fanout_trees.tcl spare_cells.tcl report_place.tcl) $(PNR_PLACE_EXTRA)
 PNR_PICTURE_INPUTS := flow/ihp/picture.tcl
@@ -43,15 +45,15 @@ PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST := $(PNR_RESULTS)/3_place.v
 PLACED_PICTURE := $(PNR_DIR)/grillet_placed.png
 
-PNR_CTS_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
+PNR_CTS_INPUTS := $(PNR_CONFIGS) $(PNR_SDC) \
   $(addprefix flow/ihp/,clock_tree_setup.tcl clock_channel_taps.tcl memory_clock_detach.tcl memory_clock_arrivals.tcl memory_clock_tree.tcl clock_tree_finish.tcl \
   macro_detour.tcl both_modes.tcl)
-PNR_GRT_INPUTS := $(PNR_CONFIG) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
-PNR_ROUTE_INPUTS := $(PNR_CONFIG)
-PNR_ECO_INPUTS := $(PNR_CONFIG) $(PNR_SDC) \
+PNR_GRT_INPUTS := $(PNR_CONFIGS) flow/ihp/global_route_setup.tcl flow/ihp/global_route_final.tcl
+PNR_ROUTE_INPUTS := $(PNR_CONFIGS)
+PNR_ECO_INPUTS := $(PNR_CONFIGS) $(PNR_SDC) \
   $(addprefix flow/ihp/,routed_parasitics.tcl routed_timing.tcl routed_eco.tcl corner_parasitics.tcl both_modes.tcl) \
   $(if $(filter 1,$(PNR_ROUTED_CLOCK)),flow/ihp/routed_clock.tcl)
-PNR_FINAL_INPUTS := $(PNR_CONFIG)
+PNR_FINAL_INPUTS := $(PNR_CONFIGS)
 PNR_CONGESTION_INPUTS := flow/ihp/congestion_picture.tcl flow/ihp/global_route_setup.tcl
 
 CTS_DEF := $(PNR_RESULTS)/4_cts.def
