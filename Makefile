@@ -565,3 +565,50 @@ ci-fast: $(FAST_DESIGN) $(RELEASED_PINS)
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-fast
 	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(FAST_LEVEL) CPUS=$(FAST_CI_CPUS) \
 	  CI_EARLY_OUT=build/signoff/ci-fast-early
+
+# Release 1.6: the cost-down derivative of release 1.3
+# The derivative builds release 1.3's patched sources from synthesis to GDS at 8.68 ns in
+# an outline of its own, through the same scripts as the other levels with the settings of
+# flow/ihp/small.mk, in a build folder of its own. Any rule above runs for it as small-RULE,
+# such as small-place, small-final, small-eq-final or small-handoff.
+SMALL_DIR := build/small
+SMALL_DESIGN := $(SMALL_DIR)/design.json
+SMALL_PNR_DIR := $(SMALL_DIR)/pnr
+SMALL_CHECK_DIR := $(SMALL_DIR)/checks
+SMALL_SIGNOFF_CONFIG := signoff/grillet_small.toml
+SMALL_LEVEL = IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(SMALL_DIR)/synth PNR_DIR=$(SMALL_PNR_DIR) \
+  PNR_CONFIG=flow/ihp/small.mk PNR_PLACE_EXTRA=flow/ihp/port_buffers.tcl PNR_ROUTED_CLOCK=1 \
+  FINAL_ODB=$(SMALL_PNR_DIR)/results/6_final.odb EQ_DIR=$(SMALL_DIR)/eq EQ_FINAL_DIR=$(SMALL_DIR)/eq-final \
+  SIGNOFF_CONFIG=$(SMALL_SIGNOFF_CONFIG) CHECK_DIR=$(SMALL_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) BENCH_ROOT=$(ECO1_SRC) \
+  ADVANCE_DIR=$(SMALL_CHECK_DIR)/advance CLOCK_TREE_DIR=$(SMALL_CHECK_DIR)/clock_tree \
+  POWER_SIGNOFF_DIR=build/signoff/grillet_small POWER_DIR=$(SMALL_CHECK_DIR)/power RESET_DIR=$(SMALL_CHECK_DIR)/reset \
+  HANDOFF_DIR=$(SMALL_DIR)/handoff HANDOFF_CHECK_DIR=$(SMALL_CHECK_DIR)/handoff
+
+.PHONY: small-source small-signoff ci-small
+small-source: $(SMALL_DESIGN)
+
+# the patched design description, with both clocks as released
+$(SMALL_DESIGN): $(ECO1_DESIGN)
+	@mkdir -p $(@D)
+	cp $< $@
+
+small-%: $(SMALL_DESIGN) FORCE
+	@$(MAKE) --no-print-directory $* $(SMALL_LEVEL)
+
+# the derivative's sign-off, its own checks and its hand-off views
+small-signoff: $(SMALL_DESIGN) $(REF_NETLIST)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level $(SMALL_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-clock-detours $(SMALL_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory handoff $(SMALL_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory faults-bench-mutants $(SMALL_LEVEL) || status=1; \
+	exit $$status
+
+# the derivative on every landing: its function, the flow through global placement with
+# its checks, the equivalence of the placed netlist and the early sign-off
+SMALL_CI_CPUS ?= 7-14
+
+ci-small: $(SMALL_DESIGN)
+	signoff run $(SMALL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-small
+	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(SMALL_LEVEL) CPUS=$(SMALL_CI_CPUS) \
+	  CI_EARLY_OUT=build/signoff/ci-small-early

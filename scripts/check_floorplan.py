@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -32,10 +33,20 @@ class Failure(Exception):
     pass
 
 
-def read_settings(path):
+# A variant's file includes the block's own settings from beside it and then overrides some.
+INCLUDE_BESIDE = r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$"
+
+
+def read_settings(path, settings=None):
     text = open(path).read().replace("\\\n", " ")
-    settings = {}
+    settings = {} if settings is None else settings
     for line in text.splitlines():
+        beside = re.match(INCLUDE_BESIDE, line)
+        if beside:
+            read_settings(os.path.join(os.path.dirname(path), beside.group(1)), settings)
+            continue
+        if re.match(r"\s*-?include\b", line):
+            raise SystemExit("check_floorplan: cannot follow '%s' in %s" % (line.strip(), path))
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
@@ -859,7 +870,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Holds a placed DEF and the flow settings to the floorplan and scan rules.")
     parser.add_argument("def_file")
-    parser.add_argument("--config", required=True, help="flow settings (config.mk)")
+    parser.add_argument("--config", required=True, help="flow settings (config.mk, or a variant that includes it)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unstitched", action="store_true",
                         help="accept scan flops whose chains are not stitched yet")
