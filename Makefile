@@ -114,9 +114,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: ci ci-function ci-flow ci-early
 
 # three at a time: the two sign-off runs of function, the base flow and, once its pins are
-# placed, the grade's
+# placed, the grade's, and the derivative's
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-eco1 ci-flow ci-early eq ci-fast
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-eco1 ci-flow ci-early eq ci-fast ci-small
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -362,20 +362,38 @@ clean::
 	rm -rf $(POWER_DIR)
 
 # windows after a port clock edge in which a reset release ends at a known edge, from
-# sign-off's extraction of the final layout at both corners
+# sign-off's extraction of the final layout at both corners and the flops' recovery and removal
 RESET_DIR ?= $(CHECK_DIR)/reset
-.PHONY: reset-windows
+RESET_CASE_DIR := $(RESET_DIR)/cases
+
+# $(call reset_windows,CORNER,LOG)
+reset_windows = spef=$$(ls $(POWER_SIGNOFF_DIR)/parasitics/$(1)_*.spef 2>/dev/null | head -n 1); \
+  test -s "$$spef" || { echo "reset-windows: no $(1) extraction in $(POWER_SIGNOFF_DIR)"; exit 1; }; \
+  RESET_CORNER=$(1) RESET_DEF=$(FINAL_DEF) RESET_SPEF=$$spef taskset -c $(CPUS) \
+    openroad -no_splash -exit scripts/reset_windows.tcl > $(2) 2>&1
+
+.PHONY: reset-windows reset-windows-case
 reset-windows: scripts/reset_windows.tcl
 	@mkdir -p $(RESET_DIR)
 	@for corner in slow fast; do \
-	  spef=$$(ls $(POWER_SIGNOFF_DIR)/parasitics/$${corner}_*.spef 2>/dev/null | head -n 1); \
-	  test -s "$$spef" || { echo "reset-windows: no $$corner extraction in $(POWER_SIGNOFF_DIR)"; exit 1; }; \
-	  RESET_CORNER=$$corner RESET_DEF=$(FINAL_DEF) RESET_SPEF=$$spef taskset -c $(CPUS) \
-	    openroad -no_splash -exit scripts/reset_windows.tcl > $(RESET_DIR)/$$corner.log 2>&1 || \
-	    { tail -n 5 $(RESET_DIR)/$$corner.log; exit 1; }; \
-	  grep -q '^RESET' $(RESET_DIR)/$$corner.log || { echo "reset-windows: no window in $$corner.log"; exit 1; }; \
+	  $(call reset_windows,$${corner},$(RESET_DIR)/$$corner.log) || { tail -n 5 $(RESET_DIR)/$$corner.log; exit 1; }; \
+	  test $$(grep -c '^RESET .* window ' $(RESET_DIR)/$$corner.log) -eq 2 || \
+	    { echo "reset-windows: not two windows in $$corner.log"; exit 1; }; \
 	  grep '^RESET' $(RESET_DIR)/$$corner.log; \
 	done
+
+# the synchronizer flop without its recovery and removal arcs must fail with the lines of the .expect file
+reset-windows-case: scripts/reset_windows.tcl tests/cases/bad_reset_liberty.py tests/cases/bad_reset_windows.expect
+	@mkdir -p $(RESET_CASE_DIR)
+	python3 tests/cases/bad_reset_liberty.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(RESET_CASE_DIR)/bad.lib
+	@export RESET_LIBERTY=$(RESET_CASE_DIR)/bad.lib; \
+	  $(call reset_windows,slow,$(RESET_CASE_DIR)/bad_reset_windows.log); status=$$?; \
+	  grep -e FAIL -e '^RESET' $(RESET_CASE_DIR)/bad_reset_windows.log; \
+	  test $$status -eq 1 || { echo "bad_reset_windows: exit $$status, expected 1"; exit 1; }; \
+	  while read -r line; do grep -qF -- "$$line" $(RESET_CASE_DIR)/bad_reset_windows.log || \
+	    { echo "bad_reset_windows: no '$$line'"; exit 1; }; done < tests/cases/bad_reset_windows.expect; \
+	  echo "bad_reset_windows: a flop without recovery and removal arcs fails as expected"
 
 # Release 1.3: a change in the metal layers of the release 1.2 layout
 # Release 1.2's rtl/ and tb/ stay as they are. The change's RTL and bench are the patches in

@@ -20,7 +20,9 @@ reviewer who took no part in it, with the requirements, the plan's section, the
 constraints and the sign-off timing and layout of release 1.3. It was held before the
 grade's first run. B1 to B6 come from a review of the testbench runs of release 1.5 by one
 reviewer who took no part in them, with the interface specification, the reference model
-and the bench, held before the release's sign-off runs.
+and the bench, held before the release's sign-off runs. D1 to D7 come from a review of the cost-down
+derivative of release 1.6 by one reviewer who took no part in its plan, with the
+requirements, the plan and the layout scripts, held before the derivative's first run.
 
 .. list-table::
    :header-rows: 1
@@ -461,3 +463,50 @@ and the bench, held before the release's sign-off runs.
      - Both give the decimator's 3.84 Mbeat/s, 30 cycles at 8.68 ns and 32.55 on average
        at 8.0 ns.
      - ``workload``
+   * - D1
+     - The channel fill left out the pin register regions, which no other cell enters. Without
+       them a channel of the derivative keeps 120,270 um2, and release 1.3's other cells
+       would fill the cube channels to 74% and 81%, above the placement density, with only
+       the mouth blockages at 40% to spill into.
+     - serious
+     - The regions' depth is a setting, ``PIN_REGION_ROWS``, ten rows unless set, and six in
+       the derivative (62% full), which gives each channel 30 um back. The plan counts the
+       channels without the regions and sends cube channel B's surplus below the mouth
+       blockage.
+     - small-1 placement and global route, area per channel
+   * - D2
+     - Channel A is 265.14 um (631 tracks), not 265.6 um, because the lower pair snaps to
+       whole rows.
+     - minor
+     - Figures corrected.
+     - the floorplan's column channel line, small-1
+   * - D3
+     - The spare grid gives 84 clusters, not about 90, and the farthest row point lies about
+       191 um from a cluster against the check's 200 um.
+     - minor
+     - The plan gives 84 clusters (1.97%) and the thin reach margin.
+     - ``make small-check-floorplan``, spares rule
+   * - D4
+     - The east edge has 153 pins, not 152.
+     - minor
+     - Count corrected; they fit 269 places.
+     - ``make small-check-floorplan``, ports rule
+   * - D5
+     - The ``smp_valid`` row gave the grade's gate copies as the cure, where the grade's placement
+       at 8.0 ns had moved the port buffer instead, so at 8.68 ns the wire may again run
+       round the column's inner end.
+     - minor
+     - The row states the risk, and the port buffer's place is read at the first placement.
+     - small-1 worst paths by class
+   * - D6
+     - The IR-drop reasoning counted the straps' length, which sign-off's ideal source on every
+       strap leaves out. The drop grows with power per area of rows, to about 0.06%.
+     - minor
+     - Sentence corrected.
+     - sign-off's IR check on the derivative
+   * - D7
+     - ``PNR_ROUTED_CLOCK`` is read by the project's make, not by the flow, so the variant file
+       could not hold it as the plan said.
+     - minor
+     - The plan says that the level's make line sets it.
+     - the derivative's routed clock log

@@ -795,7 +795,7 @@ die area                    3,902,285 um2                3,308,459 um2 (84.8%)
 core                        2,473.44 x 1,542.24 um       2,473.44 x 1,304.10 um
 rows of 3.78 um             408                          345
 aspect ratio (die)          1.59:1                       1.88:1
-channel between a pair      386 um                       265.6 um (A) and 266.0 um (B)
+channel between a pair      386 um                       265.1 um (A) and 266.0 um (B)
 ==========================  ===========================  ===========================
 
 The aspect ratio moves away from the 1.6:1 of the specification because no macro can turn:
@@ -809,19 +809,19 @@ The project's measure is the area of cells and macros over the core, with fill, 
 decap cells left out, as the floorplan check counts it, and beside it the cell density in
 the core outside the macros. From release 1.3's cell areas:
 
-==========================  ====================  ====================
-Measure                     Release 1.3           Derivative (planned)
-==========================  ====================  ====================
-synthesis, macros and cells 56.0%                 66.2%
-after placement             58.5%                 69.2%
-after routing               59.0%                 69.7%
-cell density off macros     35.4% (routed)        46.7% (routed)
-==========================  ====================  ====================
+=============================  ====================  ====================
+Measure                        Release 1.3           Derivative (planned)
+=============================  ====================  ====================
+synthesis, macros and cells    56.0%                 66.2%
+after placement                58.5%                 69.2%
+after routing                  59.0%                 69.7%
+cell density off the macros    35.4% (routed)        46.7% (routed)
+=============================  ====================  ====================
 
-The halos (20 um) take about 0.31 mm2 of the 1.83 mm2 outside the macros, so placement
-works at about 55% in the area that it may fill, against 40% in release 1.3. The placement
-density setting rises from 0.55 to 0.62 to leave the placer room above that average for
-the pin register regions and the mouth blockages. The floorplan check's upper bound of 70%
+The halos (20 um) take 0.224 mm2 of the 1.83 mm2 outside the macros, which leaves 1.609 mm2
+of rows, so placement works at about 52% in the area that it may fill, against 38% in
+release 1.3. The placement density setting rises from 0.55 to 0.62 to leave the placer
+room above that average in the channels (below). The floorplan check's upper bound of 70%
 applies unchanged, so the repair stages have about half a point of room, and a run that
 crosses it is a floorplan to revisit, not a bound to lift.
 
@@ -829,16 +829,26 @@ Channels
 ~~~~~~~~
 
 Each channel between a face-to-face pair carries the pin registers of both macros and the
-wires between them and the middle region. On release 1.3's placement the nets that join a
+wires between them and the middle region. The pin registers of each macro are kept in a
+placement region in front of its pin edge, which no other cell enters. In release 1.3
+these regions are ten rows (37.8 um) deep and 37% full, so the derivative makes them six
+rows deep (22.7 um, 62% full), which gives each channel 30 um back. On release 1.3's placement the nets that join a
 channel to the outside of its column are 407 (frame buffer channel A, the sample stream's
 included), 446 (frame buffer channel B), 174 (cube channel A) and 523 (cube channel B,
 with the report stream and the register port). These leave the channel east-west on
-Metal3 and Metal5. A channel of 265.6 um has 632 tracks of 0.42 um on each layer, and
+Metal3 and Metal5. A channel of 265.1 um has 631 tracks of 0.42 um on each layer, and
 after the global router's adjustments (Metal3 0.3, Metal5 0.1) about 440 and 570, so
 cube channel B keeps about half its horizontal capacity for its crossings, against
-about two thirds in release 1.3. The cells placed in the channels (98,000 to 117,000 um2
-each in release 1.3) would fill a channel of the derivative, less its halos, to 55 to 66%,
-so placement is expected to move part of them to the mouths in the middle region.
+about two thirds in release 1.3.
+
+Outside the regions, a channel of the derivative keeps 179.7 x 804.5 um (144,600 um2)
+between its halos. Release 1.3 placed 80,300 um2 (frame buffer A), 78,500 um2 (B),
+89,400 um2 (cube A) and 97,400 um2 (cube B) of other cells in its channels, which would
+fill the derivative's to 56%, 54%, 62% and 67%. Cube channel B holds the peak search, the
+report output and the register front end, and about 7,800 um2 of them is above the
+placement density. That surplus goes to the mouth of the channel in the middle region,
+below the mouth blockage of the cube pair (y under 369 um), where the peak search already
+reaches the four cube banks. The first placement reports the area per channel.
 
 Release 1.2's global route left 10 gcell edges over the adjusted capacity, by 11 tracks in
 all, at the inner corners of the back-to-back pairs, where wires from one channel to the
@@ -853,15 +863,23 @@ Pins, grid, spares and clock
 
 The pin script places each group in the span of its channel, less 20 um at each end:
 the 69 sample stream, ``clk_core`` and ``rst_core_n`` pins in about 225 um of the west edge
-at frame buffer channel A (y 879 to 1,104 um), the 152 report and register port pins in
+at frame buffer channel A (y 879 to 1,104 um), the 153 report and register port pins in
 about 226 um of the east edge at cube channel B (y 223 to 449 um), on Metal3 at a pitch
-of at least 0.84 um, and the 18 test pins on the south edge between the frame buffer column
-and chip Q. The grid is release 1.2's: Metal1 rails, TopMetal1 straps of 2.2 um every
-50.4 um, which are the block's supply pins, and Metal5 stripes over the macros. The straps
-are 1,304 um long instead of 1,542 um, so the drop along them is smaller than release
-1.3's 0.043%. The spare clusters stand on the same 150 um grid, now 16 columns and 8 rows,
-and the plan expects about 90 clusters, near 2% of the cell area. The clock tree is built
-by side of the macro columns as in Clock tree, with a tap at each channel's mouth.
+of at least 0.84 um (269 places), and the 18 test pins on the south edge between the frame
+buffer column and chip Q.
+
+The grid is release 1.2's: Metal1 rails, TopMetal1 straps of 2.2 um every 50.4 um, which
+are the block's supply pins, and Metal5 stripes over the macros. Sign-off feeds every strap
+as an ideal source, so the drop lies in the Metal1 rails between the straps and grows with
+the power per area of rows: 18.4 mW over 1.609 mm2 of rows instead of 2.198 mm2 gives about
+0.06%, against release 1.3's 0.043% and the limit of 3%.
+
+The spare clusters stand on the same 150 um grid, now 16 columns and 8 rows. The script's
+rules give 84 clusters, since the grid points of row 7 in the middle region fall on chip I
+with no place within half a pitch. That is 1,344 cells and 16,461 um2, 1.97% of release
+1.3's design cells. The farthest point of a row then lies about 191 um from a cluster, 9 um
+inside the floorplan check's reach of 200 um. The clock tree is built by side of the macro
+columns as in Clock tree, with a tap at each channel's mouth.
 
 Paths
 ~~~~~
@@ -878,9 +896,10 @@ Class                                       Release     Effect of the derivative
 ==========================================  ==========  ====================================
 ``smp_valid`` into the fill gate copy       +0.542      the copy in channel A and the loads
                                                         in channel B are 656 um apart
-                                                        instead of 775 um; the grade's gate
-                                                        copies keep the wire out of the
-                                                        column's end
+                                                        instead of 775 um; at 8.68 ns the
+                                                        port buffer may again sit in
+                                                        channel B, with its wire round the
+                                                        column's inner end
 SRAM read, with the clock advance           +1.900      unchanged, since the read register
                                                         sits in the pin region of its macro
 peak search, cube read data to magnitude    +0.783      bank 0's read register is about
@@ -904,7 +923,8 @@ Settings of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each setting that the derivative changes from release 1.2's flow is listed here with the
-report that called for it.
+report that called for it. The variant file flow/ihp/small.mk holds all of them but
+``PNR_ROUTED_CLOCK``, which the project's make reads and the level's make line sets.
 
 =================================  ===============================================  ================
 Setting                            What it does                                     Called for by
@@ -913,6 +933,7 @@ Setting                            What it does                                 
 ``FROZEN_CORE_AREA``                                                                 target
 ``CORE_UTILIZATION`` = 66,         the floorplan check's start figure and aspect    the outline
 ``CORE_ASPECT_RATIO`` = 0.527      ratio of the derivative's core
+``PIN_REGION_ROWS`` = 6            depth of each macro's pin register region        review D1
 ``PLACE_DENSITY`` = 0.62           the placer's target density                      Utilization
 ``PRE_DETAIL_PLACE_TCL`` =         a buffer beside the pin of each data input       fast-1: sign-off's
 ``port_buffers.tcl``               that placement left without one                  electrical check

@@ -81,8 +81,10 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # Left to the placer, the write registers of frame buffer banks 2 and 3 sat in
 # channel A and the read registers of banks 0 and 1 in channel B, so their wires
 # to the macro pins ran round the back-to-back pair. Each wrapper's registers are
-# kept in a region in front of its own pin edge, beyond the halo.
-set pin_depth [expr {10 * $row_height}]
+# kept in a region in front of its own pin edge, beyond the halo, ten rows deep
+# unless PIN_REGION_ROWS says otherwise.
+set pin_rows [expr {[info exists ::env(PIN_REGION_ROWS)] ? $::env(PIN_REGION_ROWS) : 10}]
+set pin_depth [expr {$pin_rows * $row_height}]
 set halo_y_dbu [ord::microns_to_dbu $halo_y]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

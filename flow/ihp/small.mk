@@ -8,6 +8,9 @@ export CORE_ASPECT_RATIO = 0.527
 export FROZEN_DIE_AREA = 0 0 2493.600 1326.780
 export FROZEN_CORE_AREA = 10.080 11.340 2483.520 1315.440
 
+# floorplan
+export PIN_REGION_ROWS = 6
+
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
