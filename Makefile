@@ -308,6 +308,7 @@ signoff-level: final $(REF_NETLIST)
 	$(MAKE) --no-print-directory own-checks-faults || status=1; \
 	$(MAKE) --no-print-directory check-advance check-advance-case || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree check-clock-tree-case || status=1; \
+	$(MAKE) --no-print-directory reset-windows reset-windows-case || status=1; \
 	exit $$status
 
 # power by group and unit, from sign-off's activity and typical parasitics on the final layout
@@ -467,6 +468,8 @@ eco1-checks: $(ECO1_DESIGN)
 	$(PNR_CHECK) --only clock-detours $(ECO1_DEF) || status=1; \
 	$(MAKE) --no-print-directory power-breakdown $(ECO1_ON_LAYOUT) POWER_SIGNOFF_DIR=build/signoff/grillet_eco1 \
 	  POWER_DIR=$(ECO1_CHECK_DIR)/power || status=1; \
+	$(MAKE) --no-print-directory reset-windows $(ECO1_ON_LAYOUT) POWER_SIGNOFF_DIR=build/signoff/grillet_eco1 \
+	  RESET_DIR=$(ECO1_CHECK_DIR)/reset || status=1; \
 	exit $$status
 
 # whole sign-off of the change, after release 1.2's own

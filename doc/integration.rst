@@ -439,29 +439,58 @@ between two unrelated clocks and has no hold check in func. In shift the two cro
 from clk_core to clk_reg keep their hold checks (see Scan). Sign-off's crossing check passed
 10 of 10 in whole-7, with the bypassed resets of shift taken on their written reason.
 
-Both resets are active low. Each is asserted asynchronously and released inside the
-block through two flops on its own clock, and in functional mode each must be held low
-for at least 62.5 ns (three clk_reg periods) while both clocks run. At power-up both are
+Both resets are active low. Each is asserted asynchronously and released inside the block
+through two flops on its own clock, and in functional mode each must be held low for at
+least 62.5 ns (three clk_reg periods) while both clocks run. At power-up both are
 asserted. A release ends at a known edge of its clock when it reaches the synchronizer
 clear of that clock's edge (interface specification, Resets and modes). At the pins the
 reset and clock paths move that window. ``make reset-windows`` reads them from sign-off's
-extraction of a layout at the slow and fast corners, allows 0.3 ns for the flops' recovery
-and removal, and gives the window after a rising edge at the clock's port in which a
-release ends at the second rising edge after it. At both corners:
+extraction of a layout at the slow and fast corners and gives the window after a rising
+edge at the clock's port in which a release ends at the second rising edge after it. The
+latest release must reach the first stage a recovery time before the earliest clock edge
+there, and the earliest release a removal time after the latest clock edge. Both times
+come from the Liberty arcs of the first stage flop (``sg13g2_sdfrbpq_1``) at the slews on
+the layout. At both corners, cut at the next port edge and rounded inward to 0.1 ns:
 
 =================  ==============================  ==============================
 Reset              Release 1.3 layout (8.68 ns)    Release 1.4 grade (8.0 ns)
 =================  ==============================  ==============================
-``rst_core_n``     1.6 to 8.6 ns                   1.8 to 7.9 ns
-``rst_reg_n``      0.7 to 20.6 ns                  0.8 to 20.6 ns
+``rst_core_n``     1.2 to 8.6 ns                   1.5 to 7.9 ns
+``rst_reg_n``      0.2 to 20.8 ns                  0.3 to 20.8 ns
 =================  ==============================  ==============================
 
-The figures come from the extractions of eco1-rec and f6-rec. Release 1.3's cells, places
-and clock tree are release 1.2's. On release 1.3's layout clk_core reaches the core
-synchronizer 2.24 to 2.47 ns after its port at the slow corner and 0.96 to 1.06 ns at the
-fast one, and the release 1.24 and 0.52 ns after its pin, so a release up to about 1.0 ns
-(slow) or 0.4 ns (fast) after a port edge is already sampled at that edge. The removal
-times were not read, because the reset paths carry no hold check.
+Release 1.3's windows come from the extraction of eco1-rec and the grade's from f6-rec.
+Release 1.3's cells, places and clock tree are release 1.2's, and so are its windows. On
+release 1.3's layout clk_core reaches the core synchronizer 2.24 to 2.47 ns after its port
+at the slow corner and 0.96 to 1.06 ns at the fast one, and the release 1.12 to 1.24 ns
+and 0.47 to 0.52 ns after its pin. A core reset release up to 0.79 ns (slow) or 0.36 ns
+(fast) after a port edge is therefore already sampled at that edge. The recovery and
+removal times used are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Corner
+     - Release 1.3 recovery, removal
+     - Release 1.4 grade recovery, removal
+   * - ``rst_core_n``
+     - slow
+     - 0.206 ns, -0.172 ns
+     - 0.215 ns, -0.180 ns
+   * - ``rst_core_n``
+     - fast
+     - 0.079 ns, -0.067 ns
+     - 0.082 ns, -0.069 ns
+   * - ``rst_reg_n``
+     - slow
+     - 0.247 ns, -0.211 ns
+     - 0.234 ns, -0.198 ns
+   * - ``rst_reg_n``
+     - fast
+     - 0.089 ns, -0.075 ns
+     - 0.086 ns, -0.072 ns
+
 Both resets together clear the whole block. One reset alone behaves as the interface
 specification (Resets and modes) gives:
 

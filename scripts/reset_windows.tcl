@@ -1,5 +1,6 @@
 # Windows after a port clock edge in which a reset release ends at the second edge after it,
-# from the extracted layout at one corner. RESET_DEF, RESET_SPEF, RESET_CORNER (slow or fast).
+# from the extracted layout at one corner. RESET_DEF, RESET_SPEF, RESET_CORNER (slow or fast),
+# and RESET_LIBERTY in place of the corner's standard-cell Liberty.
 foreach variable {RESET_DEF RESET_SPEF RESET_CORNER} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "reset_windows: FAIL $variable is not set"
@@ -12,7 +13,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set macro_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty [expr {[info exists ::env(RESET_LIBERTY)] ? $::env(RESET_LIBERTY) : "$platform/lib/sg13g2_stdcell_$cell_corner.lib"}]
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
@@ -25,9 +26,6 @@ read_def $::env(RESET_DEF)
 read_spef $::env(RESET_SPEF)
 read_sdc constraints/grillet.sdc
 set_propagated_clock [all_clocks]
-
-# allowance for the flops' recovery and removal, which the reset paths do not time for hold
-set margin 0.3
 
 # clock arrival at a register's clock pin, read off the expanded report of a path from it
 proc clock_arrival {from_pin to_pin delay} {
@@ -42,6 +40,18 @@ proc clock_arrival {from_pin to_pin delay} {
   return $arrival
 }
 
+# recovery (max) or removal (min) time of a rising reset pin, with the release arrival
+proc reset_check {pin delay role} {
+  set end [lindex [find_timing_paths -rise_to $pin -path_delay $delay] 0]
+  if {$end eq "" || [$end check_role] ne $role} {
+    puts "reset_windows: FAIL no $role arc at [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name])"
+    incr ::failed
+    return {}
+  }
+  return [list [sta::time_sta_ui [$end margin]] [sta::time_sta_ui [$end data_arrival_time]]]
+}
+
+set failed 0
 foreach {sync port clock} {u_core_reset rst_core_n clk_core u_reg_reset rst_reg_n clk_reg} {
   set stage [get_cells "${sync}.stage*"]
   set clock_pin [get_pins -of_objects $stage -filter "lib_pin_name==CLK"]
@@ -51,12 +61,21 @@ foreach {sync port clock} {u_core_reset rst_core_n clk_core u_reg_reset rst_reg_
   set latest [clock_arrival $clock_pin $next_pin max]
   set earliest [clock_arrival $clock_pin $next_pin min]
 
-  # release arrival at the first stage
-  set points [get_property [lindex [find_timing_paths -to $reset_pin -path_delay max] 0] points]
-  set release [get_property [lindex $points end] arrival]
+  # The reset paths have no hold check, so a zero minimum delay brings up the removal check.
+  unset_path_exceptions -hold -from [get_ports $port]
+  set_min_delay 0 -from [get_ports $port] -to $reset_pin
+  set recovery [reset_check $reset_pin max recovery]
+  set removal [reset_check $reset_pin min removal]
+  if {$recovery eq "" || $removal eq ""} continue
+  lassign $recovery recovery_time late_release
+  lassign $removal removal_time early_release
+  puts [format "RESET %s %s: %s (%s) recovery %.3f ns, removal %.3f ns, slews %.3f ns at RESET_B and %.3f ns at CLK" \
+    $corner $port [get_full_name $stage] [get_property $stage ref_name] $recovery_time $removal_time \
+    [get_property $reset_pin slew_max_rise] [get_property $clock_pin slew_max_rise]]
 
-  set after [expr {$latest - $release + $margin}]
-  set before [expr {$period + $earliest - $release - $margin}]
-  puts [format "RESET %s %s: clock at the first stage %.3f to %.3f ns, release %.3f ns, window %.2f to %.2f ns after a port edge" \
-    $corner $port $earliest $latest $release $after $before]
+  set after [expr {$latest + $removal_time - $early_release}]
+  set before [expr {$period + $earliest - $recovery_time - $late_release}]
+  puts [format "RESET %s %s: clock at the first stage %.3f to %.3f ns, release %.3f to %.3f ns, window %.2f to %.2f ns after a port edge" \
+    $corner $port $earliest $latest $early_release $late_release $after $before]
 }
+exit [expr {$failed > 0}]
