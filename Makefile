@@ -283,14 +283,14 @@ check-handoff-sdc-case: $(HANDOFF_DIR)/grillet_func.sdc $(HANDOFF_DIR)/grillet.v
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
-# whole sign-off of release 1.2's block, of the release 1.3 change and of the release 1.4
-# grade side by side, each followed by the project's own checks; every step runs, and the
-# target fails if any of them failed
+# whole sign-off of release 1.2's block, of the release 1.3 change, of the release 1.4
+# grade and of the release 1.6 derivative, three at a time, each followed by the project's
+# own checks; every step runs, and the target fails if any of them failed
 # The port check compares the sky130 reference with the routed netlist, so the
 # reference is built first.
 .PHONY: signoff signoff-base signoff-level
-signoff: final eco1-layout fast-final $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff fast-signoff
+signoff: final eco1-layout fast-final small-final $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff small-signoff fast-signoff
 
 signoff-base: final $(REF_NETLIST)
 	status=0; \
@@ -597,8 +597,9 @@ SMALL_DESIGN := $(SMALL_DIR)/design.json
 SMALL_PNR_DIR := $(SMALL_DIR)/pnr
 SMALL_CHECK_DIR := $(SMALL_DIR)/checks
 SMALL_SIGNOFF_CONFIG := signoff/grillet_small.toml
+SMALL_CONFIG ?= flow/ihp/small.mk
 SMALL_LEVEL = IHP_FILES=$(ECO1_FILES) SYNTH_DIR=$(SMALL_DIR)/synth PNR_DIR=$(SMALL_PNR_DIR) \
-  PNR_CONFIG=flow/ihp/small.mk PNR_PLACE_EXTRA=flow/ihp/port_buffers.tcl PNR_ROUTED_CLOCK=1 \
+  PNR_CONFIG=$(SMALL_CONFIG) PNR_PLACE_EXTRA=flow/ihp/port_buffers.tcl PNR_ROUTED_CLOCK=1 \
   FINAL_ODB=$(SMALL_PNR_DIR)/results/6_final.odb EQ_DIR=$(SMALL_DIR)/eq EQ_FINAL_DIR=$(SMALL_DIR)/eq-final \
   SIGNOFF_CONFIG=$(SMALL_SIGNOFF_CONFIG) CHECK_DIR=$(SMALL_CHECK_DIR) ONESOURCE_ROOT=$(ECO1_SRC) BENCH_ROOT=$(ECO1_SRC) \
   ADVANCE_DIR=$(SMALL_CHECK_DIR)/advance CLOCK_TREE_DIR=$(SMALL_CHECK_DIR)/clock_tree \

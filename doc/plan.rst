@@ -944,10 +944,22 @@ Setting                            What it does                                 
 ``PNR_ROUTED_CLOCK`` = 1           the register tree evened out once more on the    fast-3: 0.343 ns
                                    routed wires before the routed ECO stage         routed against
                                                                                     0.275 ns
+``CLOCK_REPEATER_UPSTREAM`` = 1    a repeater at the end of a macro column takes    small-1: cube
+                                   its input from the net one cell above its        read registers
+                                   load's driver                                    0.2 ns late,
+                                                                                    tree 0.431 ns
+                                                                                    routed
 =================================  ===============================================  ================
 
-The last three are the grade's, whose causes lie in the tree and the port paths and not in
+Three of them are the grade's, whose causes lie in the tree and the port paths and not in
 the grade's period or pins.
+
+The tree builder splits the core through the back-to-back pairs, whose middle lies near
+the core's centre line in the lower outline too. In small-1 it hung the tap of cube
+channel B below a buffer in cube channel A, and the repeater that the column's end then
+needed (Clock tree) put the 256 cube read registers and their gates 0.2 ns behind the
+other registers, which the evening of the tree could not take back. Fed from one cell
+higher, the repeater keeps the branch's planned arrival.
 
 Port budgets
 ------------

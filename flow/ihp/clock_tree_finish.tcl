@@ -343,12 +343,24 @@ utl::report "clock tree: $retapped gate copies moved to another tap"
 # beside the open column that its wire must take, midway along the run. The
 # estimate then sees the wire that routing will draw, and the register tree is
 # evened out on it below.
+# With CLOCK_REPEATER_UPSTREAM set, the repeater takes its input from the net one cell
+# above, whose arrival is earlier by about the repeater's own delay, so that the branch
+# keeps its planned arrival. In the derivative the repeater to cube channel B's tap put
+# the cube read registers 0.2 ns behind the others, which the evening could not recover.
 set repeater_master [[ord::get_db] findMaster sg13g2_buf_8]
 set halo [ord::microns_to_dbu 21]
 set repeaters 0
+set upstream [expr {[info exists ::env(CLOCK_REPEATER_UPSTREAM)] && $::env(CLOCK_REPEATER_UPSTREAM)}]
 foreach entry $::clock_detour_loads {
   lassign $entry load net
   lassign [clock_iterm_xy [clock_net_driver $net]] dx dy
+  set feed $net
+  if {$upstream} {
+    set above [[[clock_net_driver $net] getInst] findITerm A]
+    if {$above ne "NULL" && [$above getNet] ne "NULL"} {
+      set feed [$above getNet]
+    }
+  }
   lassign [clock_iterm_xy $load] lx ly
   lassign [clock_open_column $dx $dy $lx $ly] column extra
   set x [expr {$column - $halo - [$repeater_master getWidth]}]
@@ -361,14 +373,14 @@ foreach entry $::clock_detour_loads {
   set repeater [odb::dbInst_create $block $repeater_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  [$repeater findITerm A] connect $net
+  [$repeater findITerm A] connect $feed
   [$repeater findITerm X] connect $output
   $load disconnect
   $load connect $output
   $repeater setLocation [expr {int($x)}] [expr {int(($dy + $ly) / 2)}]
   $repeater setPlacementStatus PLACED
   incr repeaters
-  utl::report [format "clock tree: %s on %s takes %s round a macro at x %.0f um" ${name}_buffer [$net getName] \
+  utl::report [format "clock tree: %s on %s takes %s round a macro at x %.0f um" ${name}_buffer [$feed getName] \
     [[$load getInst] getName]/[[$load getMTerm] getName] [ord::dbu_to_microns $x]]
 }
 utl::report "clock tree: $repeaters repeaters at the ends of the macro columns"

@@ -17,3 +17,4 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 
 # clock tree
 export CLOCK_GATE_COLUMN_COPIES = 1
+export CLOCK_REPEATER_UPSTREAM = 1
