@@ -957,7 +957,7 @@ the grade's period or pins.
 The tree builder splits the core through the back-to-back pairs, whose middle lies near
 the core's centre line in the lower outline too. In small-1 it hung the tap of cube
 channel B below a buffer in cube channel A, and the repeater that the column's end then
-needed (Clock tree) put the 256 cube read registers and their gates 0.2 ns behind the
+needed (Clock tree) put the cube read registers, about 40 bank gates, 0.2 ns behind the
 other registers, which the evening of the tree could not take back. Fed from one cell
 higher, the repeater keeps the branch's planned arrival.
 
