@@ -617,11 +617,16 @@ $(SMALL_DESIGN): $(ECO1_DESIGN)
 small-%: $(SMALL_DESIGN) FORCE
 	@$(MAKE) --no-print-directory $* $(SMALL_LEVEL)
 
+# utilization by the floorplan check's measure, after placement and after routing
+.PHONY: check-utilization
+check-utilization: $(PLACED_DEF) $(FINAL_DEF)
+	@status=0; for def in $^; do echo "$$def"; $(PNR_CHECK) --only outline $$def || status=1; done; exit $$status
+
 # the derivative's sign-off, its own checks and its hand-off views
 small-signoff: $(SMALL_DESIGN) $(REF_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level $(SMALL_LEVEL) || status=1; \
-	$(MAKE) --no-print-directory check-clock-detours $(SMALL_LEVEL) || status=1; \
+	$(MAKE) --no-print-directory check-clock-detours check-utilization $(SMALL_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory handoff $(SMALL_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory faults-bench-mutants $(SMALL_LEVEL) || status=1; \
 	exit $$status

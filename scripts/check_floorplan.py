@@ -204,16 +204,20 @@ class Checker:
         width, height = x1 - x0, y1 - y0
         area = width * height
         used = 0.0
+        macro_area = 0.0
         for name, component in self.design["components"].items():
             master = self.masters[component["master"]]
             if master["class"] in ("BLOCK", "CORE") and not re.search(
                     r"fill|decap|tap", component["master"]):
                 used += master["width"] * master["height"]
+                if master["class"] == "BLOCK":
+                    macro_area += master["width"] * master["height"]
         utilization = 100.0 * used / area
+        density = 100.0 * (used - macro_area) / (area - macro_area)
         target = float(self.settings["CORE_UTILIZATION"])
         aspect = float(self.settings["CORE_ASPECT_RATIO"])
-        detail = "core %.2f x %.2f um, utilization %.1f%% (start %.0f%%, most %.0f%%)" % (
-            width, height, utilization, target, UTILIZATION_MAX)
+        detail = "core %.2f x %.2f um, utilization %.1f%% (start %.0f%%, most %.0f%%), cells %.1f%% of the core outside the macros" % (
+            width, height, utilization, target, UTILIZATION_MAX, density)
         if not target - 0.5 <= utilization <= UTILIZATION_MAX:
             raise Failure(detail)
         if abs(height / width - aspect) > ASPECT_TOLERANCE * aspect:
