@@ -617,6 +617,17 @@ $(SMALL_DESIGN): $(ECO1_DESIGN)
 small-%: $(SMALL_DESIGN) FORCE
 	@$(MAKE) --no-print-directory $* $(SMALL_LEVEL)
 
+# the derivative's layout pictures for runs/ and the README
+SMALL_PICTURES := runs/grillet_small_routed.png runs/grillet_small_congestion.png
+
+.PHONY: small-pictures
+small-pictures: $(SMALL_PICTURES)
+
+# the layout's own pictures stay in the build folder
+.PRECIOUS: build/small/pnr/grillet_%.png
+runs/grillet_small_%.png: build/small/pnr/grillet_%.png
+	convert $< -resize 800x -colors 64 $@
+
 # utilization by the floorplan check's measure, after placement and after routing
 .PHONY: check-utilization
 check-utilization: $(PLACED_DEF) $(FINAL_DEF)
