@@ -578,6 +578,78 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856
      - `release-1.5.rst`_
+   * - small-1
+     - derivative: outline 2,493.60 x 1,326.78 um, pin regions of six rows, density 0.62, the grade's port buffers, gate copies and routed evening; routed ECO and sign-off (all but record pass, 18.284 mW); tree 0.431/0.252 ns missed
+     - +0.700
+     - 0.000
+     - +0.135
+     - 18 edges, 19 tracks
+     - 0 (drc pass)
+     - 0.855
+     - `derivative.rst`_
+   * - small-2
+     - small-1 with mouth blockages reaching 60 um into the channels; stopped in global placement (a register left over a macro)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not judged
+     - `derivative.rst`_
+   * - small-3
+     - small-1 with the back-to-back pairs eight rows higher (lower channels 296 um, upper 235 um); placement and global route
+     - -0.966 (placed)
+     - -0.966 (placed)
+     - not judged
+     - 27 edges, 27 tracks
+     - not run
+     - not judged
+     - `derivative.rst`_
+   * - small-4
+     - small-1 with hard blockages of 35 um round the four inner corners after global placement; placement and global route
+     - +0.318 (placed)
+     - 0.000
+     - not judged
+     - 8 edges, 9 tracks
+     - not run
+     - not judged
+     - `derivative.rst`_
+   * - small-5
+     - small-1 with the column repeater fed one cell higher; routed, tree 0.280/0.130 ns; the derivative's release layout (f4f0255f)
+     - +0.825
+     - 0.000
+     - +0.109
+     - 9 edges, 9 tracks
+     - 0 (route)
+     - 0.859
+     - `derivative.rst`_
+   * - small-6
+     - small-4 and small-5; routed, tree 0.276/0.141 ns
+     - +0.676 (routed ECO)
+     - 0.000
+     - +0.130 (routed ECO)
+     - 19 edges, 22 tracks
+     - 0 (route)
+     - not judged
+     - `derivative.rst`_
+   * - small-7
+     - small-6 with 100 rounds of the final global route; global route only
+     - +0.318 (placed)
+     - 0.000
+     - not judged
+     - 19 edges, 22 tracks
+     - not run
+     - not judged
+     - `derivative.rst`_
+   * - small-rec
+     - sign-off of small-5 (grillet_small) with --record on size, bench, placement, routing, slack, power, sdc, constrained and exceptions; 14 figures written; 18.250 mW
+     - +0.825
+     - 0.000
+     - +0.109
+     - 9 edges, 9 tracks
+     - not run
+     - 0.859
+     - `derivative.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -600,3 +672,4 @@ without the ten macros (1.393 mm2).
 .. _fast-grade.rst: fast-grade.rst
 .. _release-1.4.rst: release-1.4.rst
 .. _release-1.5.rst: release-1.5.rst
+.. _derivative.rst: derivative.rst
