@@ -52,11 +52,26 @@ proc reset_check {pin delay role} {
 }
 
 set failed 0
+# the synchronizer's flop of a stage, among the cells named after it such as its tie cells
+proc stage_flop {pattern} {
+  set flops {}
+  foreach cell [get_cells $pattern] {
+    if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name==RESET_B"]]} {
+      lappend flops $cell
+    }
+  }
+  if {[llength $flops] != 1} {
+    puts "reset_windows: FAIL [llength $flops] flops with a reset pin match $pattern"
+    exit 1
+  }
+  return [lindex $flops 0]
+}
+
 foreach {sync port clock} {u_core_reset rst_core_n clk_core u_reg_reset rst_reg_n clk_reg} {
-  set stage [get_cells "${sync}.stage*"]
+  set stage [stage_flop "${sync}.stage*"]
   set clock_pin [get_pins -of_objects $stage -filter "lib_pin_name==CLK"]
   set reset_pin [get_pins -of_objects $stage -filter "lib_pin_name==RESET_B"]
-  set next_pin [get_pins -of_objects [get_cells "${sync}.released*"] -filter "lib_pin_name==D"]
+  set next_pin [get_pins -of_objects [stage_flop "${sync}.released*"] -filter "lib_pin_name==D"]
   set period [get_property [get_clocks $clock] period]
   set latest [clock_arrival $clock_pin $next_pin max]
   set earliest [clock_arrival $clock_pin $next_pin min]
