@@ -949,6 +949,10 @@ Setting                            What it does                                 
                                    load's driver                                    0.2 ns late,
                                                                                     tree 0.431 ns
                                                                                     routed
+``PORT_PATH_MAX_SLEW`` = 0.9       the routed ECO stage sizes up each buffer        small-5: the
+                                   between a register and an output port whose      hand-off Liberty
+                                   net has a slower edge than 0.9 ns                5.6 ps off on
+                                                                                    ``smp_ready``
 =================================  ===============================================  ================
 
 Three of them are the grade's, whose causes lie in the tree and the port paths and not in
@@ -960,6 +964,13 @@ channel B below a buffer in cube channel A, and the repeater that the column's e
 needed (Clock tree) put the cube read registers, about 40 bank gates, 0.2 ns behind the
 other registers, which the evening of the tree could not take back. Fed from one cell
 higher, the repeater keeps the branch's planned arrival.
+
+The hand-off Liberty of each corner must follow the block's own timing within 5 ps. In
+small-5 the ``smp_ready`` register sat in the middle region, 1,470 um from its pin, and a
+buf_1 drove the wire towards the port buffer with a 1.5 ns edge, which the slow view
+followed to only 5.6 ps. Release 1.3's slowest edge on an output port path is 0.88 ns,
+with every arc within 3.5 ps, so the derivative's routed ECO stage holds those paths to
+0.9 ns. It sized two buffers, on ``smp_ready`` and ``rpt_valid``.
 
 Port budgets
 ------------

@@ -24,7 +24,11 @@ foreach report_file $::env(ECO_BEFORE_REPORTS) {
   }
 }
 
-if {![dict size $needs]} {
+# With PORT_PATH_MAX_SLEW set, the buffers between each output port and its register
+# are held to that edge rate as well (below), so the stage runs even with nothing else
+# to repair.
+set port_path_limit [expr {[info exists ::env(PORT_PATH_MAX_SLEW)] ? $::env(PORT_PATH_MAX_SLEW) : ""}]
+if {![dict size $needs] && $port_path_limit eq ""} {
   utl::report "routed ECO: nothing to repair; every corner and mode meets setup by $setup_margin ns and hold by $hold_margin ns, with no slew, capacitance or fanout violation"
   file copy -force $routed_db $eco_db
   exit
@@ -101,6 +105,52 @@ if {[dict exists $needs hold_within_margin]} {
 }
 report_slack "after repair"
 report_scene_slacks "routed ECO, after repair"
+
+# output port paths
+# The hand-off Liberty is checked against the block's own timing within 5 ps. In the
+# derivative a buf_1 drove 1,000 um of wire from the smp_ready register towards its pin,
+# with a 1.5 ns edge at the port buffer, and the timing model missed that arc by 5.6 ps.
+# Each buffer on the way from a register to an output port whose net has a slower edge
+# than the limit is sized up until it meets it or is the largest buffer.
+if {$port_path_limit ne ""} {
+  set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  proc net_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    return $worst
+  }
+  set sized 0
+  foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets [get_full_name $port]]
+    while {1} {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [$block findInst [get_full_name $cell]]
+      set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+      if {$size < 0} {
+        break
+      }
+      set before [net_slew $net]
+      while {[net_slew $net] > $port_path_limit && $size < [llength $buffer_sizes] - 1} {
+        incr size
+        $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $size]]
+      }
+      if {[net_slew $net] != $before} {
+        incr sized
+        utl::report [format "routed ECO: %s sized to %s on the way to %s, edge %.3f to %.3f ns" [$inst getName] \
+          [lindex $buffer_sizes $size] [get_full_name $port] $before [net_slew $net]]
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name==A"]]
+    }
+  }
+  utl::report "routed ECO: $sized buffers on output port paths sized to a $port_path_limit ns edge"
+  report_slack "after the port paths"
+}
 
 # new, resized and moved cells
 set changed {}

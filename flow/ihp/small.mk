@@ -18,3 +18,6 @@ export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 # clock tree
 export CLOCK_GATE_COLUMN_COPIES = 1
 export CLOCK_REPEATER_UPSTREAM = 1
+
+# routed ECO
+export PORT_PATH_MAX_SLEW = 0.9
