@@ -969,7 +969,7 @@ The hand-off Liberty of each corner must follow the block's own timing within 5 
 small-5 the ``smp_ready`` register sat in the middle region, 1,470 um from its pin, and a
 buf_1 drove the wire towards the port buffer with a 1.5 ns edge, which the slow view
 followed to only 5.6 ps. Release 1.3's slowest edge on an output port path is 0.88 ns,
-with every arc within 3.5 ps, so the derivative's routed ECO stage holds those paths to
+with every clock-to-output arc within 3.0 ps, so the derivative's routed ECO stage holds those paths to
 0.9 ns. It sized two buffers, on ``smp_ready`` and ``rpt_valid``.
 
 Port budgets
