@@ -42,16 +42,16 @@ grillet_fast,synth_cells,44325
 grillet_fast,timed_endpoints,36652
 grillet_fast,wire_length_um,3.86118e+06
 grillet_small,bench_search_cycles,52571
-grillet_small,cell_area_um2,859331
+grillet_small,cell_area_um2,859334
 grillet_small,core_area_um2,3.22561e+06
 grillet_small,die_area_um2,3.30846e+06
 grillet_small,excepted_endpoints,3247
 grillet_small,exceptions,12
-grillet_small,hold_slack_ns,0.109379
+grillet_small,hold_slack_ns,0.109384
 grillet_small,max_delays_ns,8.68
 grillet_small,period_ns,8.68
-grillet_small,power_mw,18.2496
-grillet_small,setup_slack_ns,0.824646
+grillet_small,power_mw,18.2499
+grillet_small,setup_slack_ns,0.824474
 grillet_small,synth_cells,43925
 grillet_small,timed_endpoints,36634
 grillet_small,wire_length_um,3.8799e+06
