@@ -909,6 +909,69 @@ What changes for a chip that takes the grade:
   8.68 ns), so a metal change that adds a read-back field has at least as much room as
   one of release 1.3.
 
+Cost-down derivative of release 1.6
+-----------------------------------
+
+Release 1.6 is a smaller derivative of release 1.3 for the second-source part. It has
+release 1.3's function, register map, ``REVISION`` value, clocks and port budgets, so
+firmware and the chip's timing budgets need no change. It is not a drop-in: its outline,
+pin places, SRAM places and supply pins are its own, and a chip that takes it needs a new
+floorplan for the block and a full mask set. ``make small-handoff`` builds its views into
+``build/small/handoff/``, with the same files and checks as release 1.3's.
+
+What changes for a chip that takes the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Derivative (release 1.6)
+   * - die
+     - 2,493.60 x 1,564.92 um (3,902,285 um2)
+     - 2,493.60 x 1,326.78 um (3,308,459 um2, 84.8%)
+   * - sample stream, ``clk_core``, ``rst_core_n``
+     - west edge, Metal3, y 996.66 to 1,053.78 um
+     - west edge, Metal3, y 879.06 to 1,030.26 um
+   * - report stream, register port, ``clk_reg``, ``rst_reg_n``
+     - east edge, Metal3, y 223.02 to 350.70 um
+     - the same span, with the pins in another order
+   * - scan ports, ``test_mode``
+     - south edge, Metal2, x 814.56 to 875.04 um
+     - the same places
+   * - supply pins
+     - TopMetal1 straps from y 11.12 to 1,553.80 um
+     - TopMetal1 straps at the same x places, from y 11.12 to 1,315.66 um
+   * - SRAMs
+     - two columns of four, with channels of 386 um
+     - the same columns, with channels of 265 um; the back-to-back pairs at y 468.72 to
+       858.96 um
+
+The straps keep release 1.3's width (2.2 um), pitch (50.4 um per rail) and x places, with
+``VSS`` first at x 22.68 um, so a chip grid on TopMetal2 reaches them as before and only
+their length changes. Each pin keeps its name, layer and width, and the LEF gives every
+place. The sample stream's pins are 118 um lower and spread over 151 um instead of 57 um.
+
+The derivative's reset release windows at the pins, from ``make small-reset-windows`` on
+sign-off's extraction of its final layout, with the flops' recovery and removal read from
+the Liberty as above, are:
+
+=================  ==============================  ==============================
+Reset              Derivative (8.68 ns)            Release 1.3 layout (8.68 ns)
+=================  ==============================  ==============================
+``rst_core_n``     1.0 to 8.6 ns                   1.2 to 8.6 ns
+``rst_reg_n``      0.3 to 20.8 ns                  0.2 to 20.8 ns
+=================  ==============================  ==============================
+
+On the derivative clk_core reaches the core synchronizer 2.43 to 2.68 ns after its port at
+the slow corner, and the release 1.56 to 1.72 ns after its pin, so the window opens earlier
+than on release 1.3's layout.
+
+Its power on the workload is 18.25 mW (release 1.3: 18.41 mW), from sign-off of the
+derivative's layout (small-rec2). It carries 88 spare clusters of the same mix (1,408 cells) on the same
+150 um grid, and every design cell lies within 177 um of one. A four-pen search still takes
+52,571 cycles.
+
 Memory test
 -----------
 

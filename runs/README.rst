@@ -650,6 +650,33 @@ without the ten macros (1.393 mm2).
      - not run
      - 0.859
      - `derivative.rst`_
+   * - small-whole
+     - make small-signoff on the small-5 layout at 1e34712: SIGNOFF PASS grillet_small (30 passed), eq-final EQUIVALENT, every own check but two: reset-windows stopped on a tie cell named after the synchronizer, and the slow hand-off Liberty missed smp_ready by 5.6 ps
+     - +0.825
+     - 0.000
+     - +0.109
+     - 9 edges, 9 tracks
+     - 0 (drc pass)
+     - 0.859
+     - `derivative.rst`_
+   * - small-8
+     - small-5 with the output port paths' buffers sized to a 0.9 ns edge in the routed ECO stage (two buffers); hand-off views and checks pass (worst Liberty arc +2.2 ps); final DEF 494b06dd
+     - +0.827 (routed ECO)
+     - 0.000
+     - +0.109 (routed ECO)
+     - 9 edges, 9 tracks
+     - 0 (route)
+     - 0.859
+     - `derivative.rst`_
+   * - small-rec2
+     - sign-off of small-8 with --record on the same checks as small-rec; 18.250 mW
+     - +0.824
+     - 0.000
+     - +0.109
+     - 9 edges, 9 tracks
+     - not run
+     - 0.859
+     - `derivative.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst

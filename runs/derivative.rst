@@ -101,16 +101,50 @@ the builder chose, 0.34 ns earlier, so that the branch keeps its planned arrival
 routed tree spreads over 0.280 ns slow and 0.130 ns fast. The other levels do not set it,
 and their layouts rebuild as before.
 
-The layout of small-5 is the derivative's release layout. Its routed ECO stage ended at
-+0.825 ns setup and +0.109 ns hold (open tool's extraction), adding 669 cells.
+small-5's routed ECO stage ended at +0.825 ns setup and +0.109 ns hold (open tool's
+extraction), adding 669 cells.
+
+small-whole and small-8: the hand-off
+-------------------------------------
+
+``make small-signoff`` on the small-5 layout at commit 1e34712 (small-whole) gave::
+
+    SIGNOFF PASS grillet_small: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record of small-rec, and ``eq-final`` EQUIVALENT against the patched RTL, the
+power breakdown, the own checks and their planted faults, the SRAM clock advance (1.337
+and 0.542 ns), the clock tree, the clock-detour rule on the placed, tree and global route
+layouts and the bench mutants all passed. Two project checks failed:
+
+* ``reset-windows`` stopped on the derivative's layout, which has a tie cell named after
+  the first synchronizer stage (``u_core_reset.stage$_DFF_PN0__4292``), so the script's
+  name pattern matched two cells. It now takes the one flop with a reset pin among them,
+  and release 1.3's windows came out as before.
+* The slow hand-off Liberty missed the block's own ``smp_ready`` arc by 5.6 ps against
+  the check's 5 ps::
+
+    FAIL clock-to-output late: 202 arcs, worst +5.6 ps at smp_ready rise (Liberty 5.1499, block 5.1443 ns), mean +1.1 ps, 1 over 5.0 ps: smp_ready rise +5.6
+
+  The ``smp_ready`` register sits in the middle region at (1,470, 616) um, and a buf_1 at
+  (1,008, 771) um drove the 1,000 um towards the port buffer at (12, 915) um with a
+  1.54 ns edge. Release 1.3's slowest edge on an output port path is 0.88 ns. The
+  derivative's routed ECO stage now sizes up each buffer on such a path whose net has a
+  slower edge than 0.9 ns (``PORT_PATH_MAX_SLEW``).
+
+small-8 is small-5 with that stage: it sized two buffers, on ``smp_ready`` (1.541 to
+0.813 ns) and ``rpt_valid`` (1.204 to 0.618 ns), and its slow Liberty's worst arc is
++2.2 ps (``make small-handoff``, every view written and checked). Setup stayed at
++0.827 ns and hold at +0.109 ns. Its final DEF is ``494b06dd``, and its record row was
+renewed (small-rec2: 18.250 mW). small-8 is the derivative's release layout.
 
 Global route
 ------------
 
 Three different attempts (small-3, small-4 and small-5 with small-6 and small-7) did not
 reach a global route with no edge over its adjusted capacity, the target of review R6.
-The best was small-4 with 8 edges and 9 tracks; the released small-5 has 9 edges over by
-one track each, all with free real tracks, and detailed routing ends with no violation.
+The best was small-4 with 8 edges and 9 tracks; small-5 and the released small-8, whose
+global route is small-5's, have 9 edges over by one track each, all with free real tracks,
+and detailed routing ends with no violation.
 Release 1.2 had 10 edges over by 11 tracks at the same corners. What limits it is the
 number of wires that turn round the inner ends of the back-to-back pairs, against the
 channel height that the die area leaves (265 um against release 1.3's 386 um). What would
