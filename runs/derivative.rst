@@ -173,25 +173,26 @@ Worst paths by class
 --------------------
 
 Setup slack in ns at the slow corner in ``func``, from sign-off's timing tables (the worst
-end whose start or end matches the class). Release 1.3 is eco1-rec.
+end whose start or end matches the class). Release 1.3 is eco1-rec, and small-8 is the
+release run of checkout O (``--release``).
 
 =========================================  ===========  ==========  ==========
-Class                                      Release 1.3  small-1     small-5
+Class                                      Release 1.3  small-1     small-8
 =========================================  ===========  ==========  ==========
-``smp_valid`` into the fill gates          +0.542       +1.556      +1.256
+``smp_valid`` into the fill gates          +0.542       +1.556      +1.265
 SRAM read data into the read registers     +1.900       +1.870      +1.867
-peak search                                +0.783       +1.497      +1.149
+peak search                                +0.783       +1.497      +1.150
 cancellation                               +0.890       +1.134      +0.936
 register file                              +1.053       +2.000      +2.333
 held access into clk_core (bound)          +0.967       +0.836      +1.066
 read data into clk_reg (bound)             +6.817       +6.657      +7.143
-every setup end                            +0.542       +0.699      +0.825
+every setup end                            +0.542       +0.699      +0.824
 hold, fast corner                          +0.135       +0.135      +0.109
 =========================================  ===========  ==========  ==========
 
 The sample stream's port buffer now sits beside its pin in channel A, at (36, 971) um,
 with the fill gate at (320, 922) um, and the path no longer runs round the frame buffer
-pair (review D5). The worst end of small-5 is cube bank 3's address register at (2,047,
+pair (review D5). The worst end of small-8 is cube bank 3's address register at (2,047,
 238) um in cube channel B, from the cancellation's electrode count at (1,553, 673) um in
 the middle region beside the cube pair.
 
