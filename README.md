@@ -10,6 +10,16 @@ reference netlist of the port.
 
 ![routed layout](runs/grillet_routed.png)
 
+Release 1.6 (commit 6a0e9a9) is a cost-down derivative of release 1.3 for the
+second-source part: the same function, bench and ten macros at 115.2 MHz in a die of
+2,493.60 x 1,326.78 um, 84.8% of release 1.3's, with its own outline, west pins, SRAM
+places and supply pins. From clean checkouts of its commit, `make signoff` gave SIGNOFF
+PASS at all four levels with every project check passing, and `signoff run
+signoff/grillet_small.toml --release` gave `SIGNOFF PASS grillet_small: 30 passed`
+(runs/release-1.6.rst). One target of the plan is missed, as in releases 1.2 and 1.3: the
+last global route leaves 9 gcell edges one track over the router's adjusted capacity, with
+free tracks on each and clean detailed routing (see Release 1.6).
+
 Release 1.5 (commit 7998c74) renews the testbench of releases 1.2 to 1.4 and changes no
 RTL, constraint or layout: every level's final DEF rebuilds bit for bit. Seven new bench
 runs, written from the interface specification, catch the mutant survivors that moved an
@@ -125,6 +135,88 @@ Power by group comes from `make power-breakdown` (runs/power-breakdown.rst). Rel
 layout of whole-6 (09725bf), the first with spare cells, passed sign-off but missed the
 clock tree skew budget (0.323 and 0.170 ns) and release 1.1's power (19.026 mW); the clock
 tree by side closed both (runs/clock-sides.rst).
+
+## Release 1.6
+
+Release 1.6 is a cost-down derivative of release 1.3 for the second-source part, which is
+priced on die area: release 1.3's function and bench (`rtl/` with `eco/rtl.patch`, `tb/`
+with `eco/tb.patch`) and the same ten macros, built from synthesis to GDS at 8.68 ns in a
+die of 2,493.60 x 1,326.78 um, 84.8% of release 1.3's. `clk_reg`, scan shift and every port
+budget are as before. It is not a drop-in: its outline, west pins, SRAM places and supply
+pins are its own (doc/integration.rst, Cost-down derivative of release 1.6). It runs as flow
+variant `small` in `build/small/`, with the same scripts as the other levels and the
+settings of `flow/ihp/small.mk` that the plan lists with their reasons (doc/plan.rst, The
+cost-down derivative of release 1.6), and `signoff/grillet_small.toml` signs it off against
+the locked limits of the derivative, whose goals hold the die area to 3,316,900 um2 and
+sign-off's power to release 1.3's 18.413 mW. A review of the plan before the first run found
+D1 to D7 (doc/design_review.rst), and runs/derivative.rst records the eight runs that
+decided the settings.
+
+To rebuild it from a clean checkout: `make small-final` (the layout), `make signoff` (all
+four levels side by side, three at a time, with every project check of each; the
+derivative's includes its hand-off views and their checks), `make small-handoff` (the views
+alone) and `signoff run signoff/grillet_small.toml --release`. The routed layout and the
+congestion map of its last global route are runs/grillet_small_routed.png and
+runs/grillet_small_congestion.png.
+
+From clean checkouts of the release commit 6a0e9a9 with empty build folders, `make
+signoff` (checkout N) gave SIGNOFF PASS at all four levels (30, 31, 30 and 30 passed) with
+every project check of each passing, the derivative's hand-off views and their checks among
+them, and rebuilt the final DEFs of releases 1.2 to 1.4 bit for bit (04fe18ff, 2e03687a,
+c09a3b72) and the derivative's (494b06dd); `signoff run signoff/grillet_small.toml
+--release` (checkout O) gave `SIGNOFF PASS grillet_small: 30 passed` (runs/release-1.6.rst).
+The commits after 6a0e9a9 change documents and the project's pending list only.
+
+![derivative, routed](runs/grillet_small_routed.png)
+
+| Figure | Release 1.3 (eco1-rec and own checks on the e1167b4 layout) | Release 1.6 (small-8 layout 494b06dd: checkout O's `--release` and checkout N's `make signoff`, both at 6a0e9a9) |
+|---|---|---|
+| die | 2,493.60 x 1,564.92 um, 3,902,285 um2 | 2,493.60 x 1,326.78 um, 3,308,459 um2 (goal at most 3,316,900) |
+| core | 2,473.44 x 1,542.24 um | 2,473.44 x 1,304.10 um |
+| channels between facing macros | 386 um | 265 um |
+| utilization, placed and routed (`check-utilization`) | 58.5%, 59.0% | 69.1%, 69.8% |
+| cells in the core outside the macros, placed and routed | 34.6%, 35.4% | 45.6%, 46.9% |
+| cells, synthesized (sign-off's count) | 43,925 (the patched RTL; the layout is release 1.2's netlist of 43,808) | 43,925 |
+| cells, placed with spares (sign-off's count) | 54,797 | 55,570 |
+| design cells in the final DEF, and spares | 53,005 and 1,792 | 54,162 and 1,408 |
+| standard-cell area, wire length | 0.856 mm2, 3.841 m | 0.859 mm2, 3.880 m |
+| sign-off | SIGNOFF PASS, 31 passed (`--release`) | SIGNOFF PASS, 30 passed (`--release`, checkout O; and `make signoff`, checkout N) |
+| setup, func, slow / typ / fast | +0.542 / +2.257 / +3.156 ns | +0.824 / +2.485 / +3.214 ns |
+| setup, shift, slow | +0.967 ns | +1.066 ns |
+| hold, fast | +0.135 ns | +0.109 ns |
+| `smp_valid` into the fill gates | +0.542 ns | +1.265 ns |
+| SRAM read data into the read registers | +1.900 ns | +1.867 ns |
+| peak search | +0.783 ns | +1.150 ns |
+| cancellation | +0.890 ns | +0.936 ns |
+| register file | +1.053 ns | +2.333 ns |
+| held access into clk_core (bound) | +0.967 ns | +1.066 ns |
+| read data into clk_reg (bound) | +6.817 ns | +7.143 ns |
+| clock tree skew, slow and fast (`check-clock-tree`, budget 0.30 and 0.15 ns) | 0.256, 0.131 ns | 0.280, 0.130 ns |
+| clock and port skew, sign-off | 0.254, 0.132 ns | 0.275, 0.179 ns |
+| clk_core loads across a macro | 0 | 0 (placed, tree and global route layouts) |
+| SRAM clock advance, slow and fast (at least 0.9 and 0.35 ns) | 1.289, 0.506 ns | 1.337, 0.542 ns |
+| power, sign-off (goal at most 18.413 mW) | 18.413 mW | 18.250 mW |
+| power by group (`power-breakdown`): register tree, SRAM clock tree, gates, register clock pins, data side, other logic, SRAMs | 3.431, 0.932, 1.083, 4.162, 2.966, 4.014, 1.664 mW (18.291 in all) | 3.064, 0.890, 1.068, 4.161, 3.068, 4.175, 1.664 mW (18.138 in all) |
+| IR drop | 0.043% | 0.088% (1.06 mV) |
+| global route edges over the adjusted capacity (no overflow, review R6) | 9 edges, 11 tracks | 9 edges, 9 tracks, none short of real tracks: **not met** |
+| spare cells | 112 clusters, 1,792 cells, 21,947 um2 | 88 clusters, 1,408 cells, 17,244 um2 (2.0% of the design cells), every design cell within 177 um of a cluster |
+| search cycles | 52,571 | 52,571 |
+| port equivalence, one source, scan, xprop | pass | pass: 134 report beats bit-identical with the sky130 reference in 52,571 cycles, one source, eight chains shift, no unknown control output |
+| coverage, lines and branches | 98.48%, 97.46% | 98.48%, 97.46% |
+| mutants | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 |
+| DRC, LVS, antennas | pass | pass (0 DRC markers) |
+| equivalence | EQUIVALENT (`eco1-eq-final`) | EQUIVALENT (`small-eq-final`, against the patched RTL) |
+| reset release windows at the pins, `rst_core_n` and `rst_reg_n` | 1.2 to 8.6 ns, 0.2 to 20.8 ns | 1.0 to 8.6 ns, 0.3 to 20.8 ns |
+
+One target of the plan is not met: the last global route leaves 9 gcell edges over the
+router's adjusted capacity by one track each, at the inner corners of the back-to-back
+macro pairs, where wires between the two channels of a column turn. Every such edge has
+free real tracks, and detailed routing and DRC are clean. Three different attempts (taller
+lower channels, blockages round the corners, and more rounds of the router) did not clear
+them; the best reached 8 edges. What limits it is the number of wires that turn round the
+pairs against the 265 um channels that the die area leaves, and what would clear it is an
+RTL change that keeps each reader's traffic in its own channel, or more channel height
+than the die area allows (runs/derivative.rst, Global route).
 
 ## Release 1.5
 
@@ -336,6 +428,25 @@ figures stand in the table above.
 
 ## Closed and open
 
+Closed in the release 1.6 work: the derivative, planned from the macro columns and
+channels and reviewed before its first run (doc/design_review.rst, D1 to D7), closed in
+eight runs (runs/derivative.rst) and signed off at every target of the issue but the
+global route: die area, power, timing in both modes at every corner, the plan's clock
+targets, the spare cells, IR, DRC, LVS and antennas, the search cycles, equivalence, the
+port check and the bench's bars. The reset release windows at the pins now use the
+synchronizer flops' recovery and removal arcs read from the Liberty at the layout's slews,
+at every level (doc/integration.rst, Clocks and resets), where release 1.5 allowed 0.3 ns.
+
+Open from the release 1.6 work: the derivative's last global route leaves 9 gcell edges
+over the router's adjusted capacity by one track each, at the inner corners of the
+back-to-back pairs, all with free real tracks; three attempts reached 8 edges at best
+(runs/derivative.rst, Global route), and the row stands in signoff/pending with release
+1.2's. Its power (18.250 mW) is 0.9% under release 1.3's and its slow skew (0.280 ns)
+0.02 ns under the budget, so a change to the derivative has little room in either. The
+brace matcher of the new bad Liberty case repeats that of the hand-off bad views, which
+`duplicates` lists. The channel areas of runs/derivative.rst come from a query that is not
+kept in the project.
+
 Closed in the release 1.5 work: every survivor of sign-off's draw and of the draws with
 `--seed 4`, `5` and `6`, on `rtl/` and on the release 1.3 RTL, has a bench run that fails
 with it or a proof that it moves no output, but one (below); the five survivors of the
@@ -443,7 +554,7 @@ the sky130 reference, which has no layout.
 | `constraints/` | SDC of both modes, and the sky130 reference constraints |
 | `flow/ihp/` | layout settings and hook scripts (floorplan, macros, pins, grid, scan, placement) |
 | `scripts/`, `tests/` | the project's own checks, their benches and their bad inputs |
-| `signoff/` | sign-off configuration and locked limits; a pending list only while a sign-off item is open |
+| `signoff/` | sign-off configuration and locked limits; the pending list of the targets not met |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and pictures |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -465,7 +576,7 @@ make eq         # equivalence of the placed netlist with the RTL
 make eq-final   # equivalence of the final netlist with the RTL
 make power-breakdown  # power by group and unit, after the sign-off run
 make handoff    # hand-off views and their checks against the layout
-make signoff    # the three sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade) and the own checks
+make signoff    # the four sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade, the 1.6 derivative), three at a time, and the own checks
 make eco1       # release 1.3: the metal change on release 1.2's final database, GDS, timing
 make eco1-cones # the cones of release 1.2's netlist that the patched RTL moves
 make eco1-eq-final eco1-checks eco1-masks eco1-handoff  # the change's proof, checks, masks, views
@@ -473,6 +584,10 @@ make pictures   # small copies of the layout pictures for runs/
 make fast-final # release 1.4: the 125 MHz grade from synthesis to GDS, in build/fast/
 make fast-signoff fast-handoff  # the grade's sign-off with its own checks and the drop-in check, its views
 make fast-RULE  # any rule above, run for the grade (fast-place, fast-eq-final, fast-check-clock-tree)
+make small-final # release 1.6: the cost-down derivative from synthesis to GDS, in build/small/
+make small-signoff small-handoff  # the derivative's sign-off with its own checks and views, its views alone
+make small-RULE # any rule above, run for the derivative (small-place, small-check-utilization, small-reset-windows)
+make small-pictures  # the derivative's routed layout and congestion map for runs/
 ```
 
 The RTL is frozen (see doc/plan.rst, Size and outline). An RTL change now needs a reason
