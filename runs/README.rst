@@ -677,6 +677,15 @@ without the ten macros (1.393 mm2).
      - not run
      - 0.859
      - `derivative.rst`_
+   * - release-1.6
+     - clean checkout N of 6a0e9a9: make signoff, SIGNOFF PASS at all four levels and every project check passed, the four final DEFs rebuilt (04fe18ff, 2e03687a, c09a3b72, 494b06dd); checkout O: the derivative's --release SIGNOFF PASS (30 passed)
+     - +0.824
+     - 0.000
+     - +0.109
+     - 9 edges, 9 tracks (derivative)
+     - 0 (drc pass)
+     - 0.859
+     - `release-1.6.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -700,3 +709,4 @@ without the ten macros (1.393 mm2).
 .. _release-1.4.rst: release-1.4.rst
 .. _release-1.5.rst: release-1.5.rst
 .. _derivative.rst: derivative.rst
+.. _release-1.6.rst: release-1.6.rst
