@@ -191,7 +191,7 @@ The commits after 6a0e9a9 change documents and the project's pending list only.
 | register file | +1.053 ns | +2.333 ns |
 | held access into clk_core (bound) | +0.967 ns | +1.066 ns |
 | read data into clk_reg (bound) | +6.817 ns | +7.143 ns |
-| clock tree skew, slow and fast (`check-clock-tree`, budget 0.30 and 0.15 ns) | 0.256, 0.131 ns | 0.280, 0.130 ns |
+| clock tree skew, slow and fast (`check-clock-tree`, budget 0.30 and 0.15 ns) | 0.256, 0.131 ns | 0.280, 0.131 ns |
 | clock and port skew, sign-off | 0.254, 0.132 ns | 0.275, 0.179 ns |
 | clk_core loads across a macro | 0 | 0 (placed, tree and global route layouts) |
 | SRAM clock advance, slow and fast (at least 0.9 and 0.35 ns) | 1.289, 0.506 ns | 1.337, 0.542 ns |
