@@ -3,26 +3,15 @@
 # no recovery or removal arc, for the bad case of the reset windows. bad_reset_windows.expect
 # lists the lines that the windows must fail with on it.
 
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from liberty_groups import group, groups
 
 CELL = "sg13g2_sdfrbpq_1"
 PIN = "RESET_B"
 DROPPED = ("recovery_rising", "removal_rising")
-
-
-def group(text, header, start=0, end=None):
-    begin = text.find(header, start, end)
-    if begin < 0:
-        return None
-    depth = 0
-    for index in range(text.index("{", begin), len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return begin, index + 1
-    return None
 
 
 def main():
@@ -36,19 +25,12 @@ def main():
         print("bad_reset_liberty.py: %s has no cell %s with a pin %s" % (sys.argv[1], CELL, PIN))
         return 1
 
-    # timing groups of the pin, last first so that earlier offsets stay valid
-    arcs = []
-    start = pin[0]
-    while True:
-        arc = group(text, "timing ()", start, pin[1])
-        if not arc:
-            break
-        arcs.append(arc)
-        start = arc[1]
+    arcs = groups(text, "timing ()", pin[0], pin[1])
     dropped = [arc for arc in arcs if any(kind in text[arc[0]:arc[1]] for kind in DROPPED)]
     if len(dropped) != len(DROPPED):
         print("bad_reset_liberty.py: %s %s has %d of the %d arcs to drop" % (CELL, PIN, len(dropped), len(DROPPED)))
         return 1
+    # last first, so that the earlier offsets stay valid
     for begin, end in reversed(dropped):
         text = text[:begin] + text[end:]
 

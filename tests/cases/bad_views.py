@@ -8,8 +8,12 @@
 #   sdc: rpt_valid's output delays left out, and a port and a cell that the netlist
 #        lacks (bad_sdc.expect)
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from liberty_groups import group_end, groups
 
 
 class Missing(Exception):
@@ -50,30 +54,14 @@ def pin_group(text, pin):
     start = text.find('pin("%s") {' % pin)
     if start < 0:
         raise Missing("no pin %s" % pin)
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "{":
-            depth += 1
-        elif text[index] == "}":
-            depth -= 1
-            if depth == 0:
-                return start, index + 1
-    raise Missing("pin %s is not closed" % pin)
+    end = group_end(text, start)
+    if end is None:
+        raise Missing("pin %s is not closed" % pin)
+    return start, end
 
 
 def timing_groups(block):
-    groups = []
-    for match in re.finditer(r"timing\(\) \{", block):
-        depth = 0
-        for index in range(match.start(), len(block)):
-            if block[index] == "{":
-                depth += 1
-            elif block[index] == "}":
-                depth -= 1
-                if depth == 0:
-                    groups.append((match.start(), index + 1))
-                    break
-    return groups
+    return groups(block, "timing() {")
 
 
 def edit_pin(text, pin, edit):
