@@ -1,0 +1,806 @@
+#!/usr/bin/env python3
+"""Patch logic for a metal-only change, from a base netlist and the netlist of the changed RTL.
+
+Every register of the base netlist is compared with the same register of the changed netlist
+by bit-parallel simulation, over the same values at the registers, memory outputs and input
+ports. For the registers whose next state differs, a net of the base is sought whose new
+function, set from the nets of the base, gives them the changed next state. The new function
+is built from the spare cells' gate types alone, and the loads that move to it are listed.
+The whole base netlist with the patch applied is simulated again against the changed netlist.
+Simulation finds the patch; the equivalence proof of the changed netlist is what judges it.
+"""
+
+import argparse
+import random
+import re
+import sys
+
+sys.setrecursionlimit(200000)
+
+OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
+SEQUENTIAL = ("sg13g2_dfrbpq", "sg13g2_sdfrbpq", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dfrbp")
+CLOCK_GATE = "sg13g2_slgcp"
+WIDTH = 4096
+CHUNK = WIDTH // 8
+MASK = (1 << WIDTH) - 1
+
+# Gate types of the spare clusters with the function and the pins that each offers.
+SPARE_GATES = {
+    "nand2_1": ("A", "B"),
+    "nor2_1": ("A", "B"),
+    "xor2_1": ("A", "B"),
+    "inv_2": ("A",),
+}
+
+
+def fail(message):
+    print(f"eco patch: FAIL {message}")
+    sys.exit(1)
+
+
+def odb_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
+# liberty functions
+def read_functions(path):
+    text = open(path).read()
+    parts = re.split(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', text)
+    functions = {}
+    for index in range(1, len(parts), 2):
+        found = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?output"?\s*;'
+                           r'[^{}]*?function\s*:\s*"([^"]*)"', parts[index + 1], re.S)
+        if found:
+            pin, function = found[0]
+            expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+            functions[parts[index]] = (pin, expression)
+    return functions
+
+
+# netlists
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        self.cells = {}
+        self.ports = set()
+        for match in re.finditer(r'\n\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]*);', text):
+            names = [name.strip() for name in match.group(3).split(",")]
+            for name in names:
+                if match.group(2):
+                    high, low = map(int, match.group(2)[1:-1].split(":"))
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports.add((match.group(1), f"{name}[{bit}]"))
+                else:
+                    self.ports.add((match.group(1), name))
+        self.aliases = {}
+        for left, right in re.findall(r'\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;', text):
+            self.aliases[odb_name(left)] = odb_name(right)
+        for master, name, body in re.findall(r'\n\s*((?:sg13g2|RM_IHPSG13)_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);', text, re.S):
+            pins = {}
+            for pin, value in re.findall(r'\.(\w+)\(\s*(\{[^}]*\}|\\\S+ |[^()]*?)\s*\)', body):
+                value = value.strip()
+                if value.startswith("{"):
+                    tokens = re.findall(r'\\\S+ |[^,\s{}]+', value)
+                    for offset, token in enumerate(tokens):
+                        pins[f"{pin}[{len(tokens) - 1 - offset}]"] = odb_name(token)
+                elif value:
+                    pins[pin] = odb_name(value)
+            self.cells[odb_name(name)] = (master, pins)
+        self.driver = {}
+        self.loads = {}
+        for name, (master, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    @staticmethod
+    def is_output(master, pin):
+        if master.startswith("RM_IHPSG13"):
+            return "DOUT" in pin
+        return pin in OUTPUT_PINS
+
+    def flops(self):
+        return {name: pins for name, (master, pins) in self.cells.items()
+                if master.startswith(SEQUENTIAL) and "D" in pins}
+
+
+class Simulator:
+    """Bit-parallel values of every net, keyed so that both netlists draw the same values."""
+
+    def __init__(self, netlist, functions, seed, constants):
+        self.netlist = netlist
+        self.functions = functions
+        self.seed = seed
+        self.constants = constants
+        self.values = {}
+        self.forced = {}
+        self.bus_words = {}
+        self.drawn = {}
+
+    def draw_bus(self, bus, bit):
+        """One bit of a bus drawn as a word: wide values in some chunks, small ones in others,
+        so that decodes of addresses and counts see their values."""
+        if bus not in self.bus_words:
+            generator = random.Random(f"{self.seed}:bus:{bus}")
+            words = []
+            for chunk, limit in enumerate((None, None, 8, 64, 256, 4096, -64, -8)):
+                if limit is None:
+                    values = [generator.getrandbits(64) for _ in range(CHUNK)]
+                elif limit > 0:
+                    values = [generator.randrange(limit) for _ in range(CHUNK)]
+                else:
+                    values = [(1 << 64) - 1 - generator.randrange(-limit) for _ in range(CHUNK)]
+                words.append(values)
+            self.bus_words[bus] = words
+        value = 0
+        for chunk, values in enumerate(self.bus_words[bus]):
+            word = 0
+            for index, number in enumerate(values):
+                word |= ((number >> bit) & 1) << index
+            value |= word << (chunk * CHUNK)
+        return value
+
+    def draw(self, key):
+        match = re.match(r'^(\w+:.*?)\\?\[(\d+)\\?\](\$.*)?$', key)
+        if match:
+            return self.draw_bus(match.group(1), int(match.group(2)))
+        generator = random.Random(f"{self.seed}:{key}")
+        value = 0
+        # chunks biased towards 1/2, 1/4, 3/4, 1/16, 15/16, 1/64 and 63/64, so that
+        # wide decodes see both values
+        for chunk, (ones, invert) in enumerate(((1, 0), (1, 0), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1))):
+            word = (1 << CHUNK) - 1
+            for _ in range(ones):
+                word &= generator.getrandbits(CHUNK)
+            if invert:
+                word ^= (1 << CHUNK) - 1
+            value |= word << (chunk * CHUNK)
+        return value
+
+    def boundary(self, net):
+        if net not in self.drawn:
+            self.drawn[net] = self.draw_boundary(net)
+        return self.drawn[net]
+
+    def draw_boundary(self, net):
+        netlist = self.netlist
+        if net in self.constants:
+            return self.constants[net]
+        if net in netlist.driver:
+            name, pin = netlist.driver[net]
+            master = netlist.cells[name][0]
+            if master.startswith(SEQUENTIAL):
+                return self.draw(f"flop:{name}")
+            return self.draw(f"macro:{name}:{pin}")
+        return self.draw(f"port:{net}")
+
+    def value(self, net):
+        if net in self.forced:
+            return self.forced[net]
+        if net in self.values:
+            return self.values[net]
+        netlist = self.netlist
+        if net in netlist.aliases:
+            result = self.value(netlist.aliases[net])
+        elif net not in netlist.driver:
+            result = self.boundary(net)
+        else:
+            name, pin = netlist.driver[net]
+            master, pins = netlist.cells[name]
+            if master.startswith(SEQUENTIAL) or master.startswith("RM_IHPSG13") or master.startswith(CLOCK_GATE):
+                result = self.boundary(net)
+            elif master.startswith("sg13g2_tiehi"):
+                result = MASK
+            elif master.startswith("sg13g2_tielo"):
+                result = 0
+            else:
+                if master not in self.functions:
+                    fail(f"no function for {master} ({name})")
+                output, expression = self.functions[master]
+                scope = {}
+                for input_pin in re.findall(r'[A-Za-z_]\w*', expression):
+                    if input_pin not in scope:
+                        if input_pin not in pins:
+                            fail(f"{name} ({master}) has no net on {input_pin}")
+                        scope[input_pin] = self.value(pins[input_pin])
+                result = eval(expression, {}, scope) & MASK
+        self.values[net] = result
+        return result
+
+    def clock_enable(self, net, depth=0):
+        """Product of the clock gates' enables on the way from a register to its clock port."""
+        netlist = self.netlist
+        enable = MASK
+        while net in netlist.driver and depth < 200:
+            name, pin = netlist.driver[net]
+            master, pins = netlist.cells[name]
+            if master.startswith(CLOCK_GATE):
+                enable &= self.value(pins["GATE"]) | self.value(pins["SCE"])
+                net = pins["CLK"]
+            elif "A" in pins and len([p for p in pins if p not in OUTPUT_PINS]) == 1:
+                net = pins["A"]
+            else:
+                fail(f"clock net {net} is driven by {name} ({master}), which is neither a buffer nor a clock gate")
+            depth += 1
+        return enable
+
+    def next_state(self, flop):
+        master, pins = self.netlist.cells[flop]
+        data = self.value(pins["D"])
+        if "SCE" in pins:
+            scan = self.value(pins["SCE"])
+            data = (data & ~scan | self.value(pins["SCD"]) & scan) & MASK
+        enable = self.clock_enable(pins["CLK"]) if "CLK" in pins else MASK
+        state = self.value(pins["Q"]) if "Q" in pins else 0
+        return (data & enable | state & ~enable) & MASK
+
+    def reset(self, flop):
+        pins = self.netlist.cells[flop][1]
+        return self.value(pins["RESET_B"]) if "RESET_B" in pins else MASK
+
+    def clear(self):
+        self.values = {}
+
+
+def fan_in(netlist, nets, stop):
+    """Nets of the combinational cones behind nets, through cells that are not registers."""
+    seen = set()
+    work = list(nets)
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in netlist.aliases:
+            work.append(netlist.aliases[net])
+            continue
+        if net not in netlist.driver:
+            continue
+        name, pin = netlist.driver[net]
+        master, pins = netlist.cells[name]
+        if stop(master):
+            continue
+        for input_pin, input_net in pins.items():
+            if not Netlist.is_output(master, input_pin):
+                work.append(input_net)
+    return seen
+
+
+def is_boundary(master):
+    return master.startswith(SEQUENTIAL) or master.startswith("RM_IHPSG13") or master.startswith(CLOCK_GATE) \
+        or master.startswith("sg13g2_tie")
+
+
+def flop_inputs(netlist, flop):
+    pins = netlist.cells[flop][1]
+    nets = [pins["D"]]
+    for pin in ("SCE", "SCD"):
+        if pin in pins:
+            nets.append(pins[pin])
+    net = pins.get("CLK")
+    while net in netlist.driver:
+        name, _ = netlist.driver[net]
+        master, gate_pins = netlist.cells[name]
+        if master.startswith(CLOCK_GATE):
+            nets += [gate_pins["GATE"], gate_pins["SCE"]]
+            net = gate_pins["CLK"]
+        elif "A" in gate_pins:
+            net = gate_pins["A"]
+        else:
+            break
+    return nets
+
+
+def fan_out(netlist, nets):
+    seen = set()
+    work = list(nets)
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            master, pins = netlist.cells[name]
+            if is_boundary(master):
+                continue
+            for output_pin, output_net in pins.items():
+                if Netlist.is_output(master, output_pin):
+                    work.append(output_net)
+    return seen
+
+
+def read_places(path):
+    places = {}
+    if not path:
+        return places
+    in_components = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r'\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)', line)
+            if match:
+                places[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="base netlist (the released final netlist)")
+    parser.add_argument("--changed", required=True, help="netlist of the changed RTL")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--def", dest="def_file", help="base layout, for the nearest of equal nets")
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--patch", required=True, help="patch file for the layout stage")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-gates", type=int, default=40)
+    parser.add_argument("--max-fanout", type=int, default=8)
+    arguments = parser.parse_args()
+
+    functions = read_functions(arguments.liberty)
+    base = Netlist(arguments.base)
+    changed = Netlist(arguments.changed)
+    places = read_places(arguments.def_file)
+    print(f"eco patch: base {len(base.cells)} cells, changed {len(changed.cells)} cells")
+
+    # the functional mode: scan enable low
+    def constants_of(netlist):
+        return {net: 0 for direction, net in netlist.ports if direction == "input" and net == "scan_en"}
+
+    base_sim = Simulator(base, functions, arguments.seed, constants_of(base))
+    changed_sim = Simulator(changed, functions, arguments.seed, constants_of(changed))
+
+    base_flops = base.flops()
+    changed_flops = changed.flops()
+    missing = sorted(set(changed_flops) - set(base_flops))
+    if missing:
+        fail(f"{len(missing)} registers of the changed netlist are not in the base, such as {missing[0]}")
+
+    differing = []
+    targets = {}
+    for flop in sorted(changed_flops):
+        expected = changed_sim.next_state(flop)
+        if base_sim.next_state(flop) != expected or base_sim.reset(flop) != changed_sim.reset(flop):
+            if base_sim.reset(flop) != changed_sim.reset(flop):
+                fail(f"the reset of {flop} differs, which no patch of its data can mend")
+            differing.append(flop)
+            targets[flop] = expected
+    print(f"eco patch: {len(differing)} of {len(changed_flops)} registers differ")
+    for flop in differing:
+        print(f"eco patch: differs {flop}")
+    if not differing:
+        fail("no register differs")
+
+    # signatures of the base nets, for the nets that already exist
+    base_nets = set(base.driver) | set(base.loads)
+    signature_nets = {}
+    for net in base_nets:
+        if net in base.driver and base.cells[base.driver[net][0]][0].startswith(CLOCK_GATE):
+            continue
+        value = base_sim.value(net)
+        signature_nets.setdefault(value, []).append(net)
+
+    cone_of = {flop: fan_in(base, flop_inputs(base, flop), is_boundary) for flop in differing}
+    changed_cone_of = {flop: fan_in(changed, flop_inputs(changed, flop), is_boundary) for flop in differing}
+
+    def place_of(inst):
+        if inst in places:
+            return places[inst]
+        return None
+
+    def net_place(net):
+        if net in base.driver:
+            return place_of(base.driver[net][0])
+        return None
+
+    def distance(a, b):
+        if a is None or b is None:
+            return 0
+        return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+    def resimulate(flops, forced):
+        base_sim.clear()
+        base_sim.forced = forced
+        result = {flop: base_sim.next_state(flop) for flop in flops}
+        base_sim.forced = {}
+        base_sim.clear()
+        return result
+
+    # candidate groups: a function s of the base and every net of a cone with s or its complement
+    def group_members(signature, cone):
+        members = []
+        for net in cone:
+            if net in base.driver and not is_boundary(base.cells[base.driver[net][0]][0]):
+                value = base_sim.value(net)
+                if value == signature:
+                    members.append((net, 0))
+                elif value == signature ^ MASK:
+                    members.append((net, 1))
+        return members
+
+    def requirement(signature, flops):
+        """Values that the group must take for flops to reach their changed next state."""
+        union = set().union(*(cone_of[flop] for flop in flops))
+        members = group_members(signature, union)
+        zero = {net: (MASK if polarity else 0) for net, polarity in members}
+        one = {net: (0 if polarity else MASK) for net, polarity in members}
+        with_zero = resimulate(flops, zero)
+        with_one = resimulate(flops, one)
+        need_one = 0
+        need_zero = 0
+        for flop in flops:
+            good_zero = ~(with_zero[flop] ^ targets[flop]) & MASK
+            good_one = ~(with_one[flop] ^ targets[flop]) & MASK
+            if (good_zero | good_one) != MASK:
+                return None
+            need_zero |= good_zero & ~good_one
+            need_one |= good_one & ~good_zero
+        if need_zero & need_one:
+            return None
+        return members, need_one, need_zero | need_one
+
+    # every function in a differing cone of the base, largest coverage first
+    signatures = {}
+    for flop in differing:
+        for net in cone_of[flop]:
+            if net in base.driver and not is_boundary(base.cells[base.driver[net][0]][0]):
+                value = base_sim.value(net)
+                key = min(value, value ^ MASK)
+                signatures.setdefault(key, set()).add(flop)
+
+    # divisors: nets of the base, and the nets of the base equal to a net of a changed cone
+    def divisors_for(flops, members):
+        union = set().union(*(cone_of[flop] for flop in flops))
+        member_nets = {net for net, _ in members}
+        roots = {net for net in member_nets
+                 if not any(pin_net in member_nets for pin, pin_net in base.cells[base.driver[net][0]][1].items()
+                            if not Netlist.is_output(base.cells[base.driver[net][0]][0], pin))}
+        excluded = fan_out(base, member_nets) - roots
+        # A constant comes only from a tie cell, so that the scan enable, which is low in this
+        # mode, is never taken for a logic 0.
+        def usable(net):
+            if net in excluded or net not in base_nets:
+                return False
+            if base_sim.value(net) in (0, MASK):
+                return net in base.driver and base.cells[base.driver[net][0]][0].startswith("sg13g2_tie")
+            return True
+
+        pool = {}
+        for net in union:
+            if usable(net):
+                pool.setdefault(base_sim.value(net), []).append(net)
+        for flop in flops:
+            for net in changed_cone_of[flop]:
+                value = changed_sim.value(net)
+                for candidate in signature_nets.get(value, []):
+                    if usable(candidate):
+                        pool.setdefault(value, []).append(candidate)
+        return pool, roots
+
+    def search(need, care, pool, limit):
+        """Smallest realization of need (on care) from the pool: a net, or one gate of two."""
+        values = sorted(pool.keys())
+        for value in values:
+            if (value ^ need) & care == 0:
+                return ("net", value)
+        for value in values:
+            if (value ^ need ^ MASK) & care == 0:
+                return ("inv", value)
+        best = None
+        for i, a in enumerate(values):
+            for b in values[i + 1:]:
+                for kind, result in (("and", a & b), ("or", a | b), ("xor", a ^ b)):
+                    for inverted in (0, 1):
+                        if (result ^ need ^ (MASK if inverted else 0)) & care == 0:
+                            cost = {"and": 1, "or": 1, "xor": 1}[kind] + (1 if kind == "xor" and inverted else 0)
+                            if best is None or cost < best[0]:
+                                best = (cost, kind, inverted, a, b)
+                if best is not None and best[0] == 1:
+                    break
+            if best is not None and best[0] == 1:
+                break
+        if best is not None:
+            return ("gate",) + best[1:]
+        return None
+
+    # gates, new nets and moved loads
+    gates = []
+    moves = []
+    nets_made = []
+
+    def new_net():
+        nets_made.append(f"{arguments.prefix}_n{len(nets_made) + 1}")
+        return nets_made[-1]
+
+    def new_gate(kind, inputs, output):
+        gates.append((f"{arguments.prefix}_g{len(gates) + 1}", kind, inputs, output))
+
+    output_ports = {net for direction, net in base.ports if direction == "output"}
+    output_ports |= {right for left, right in base.aliases.items() if left in output_ports}
+    sink_cache = {}
+
+    def sinks(net):
+        """Registers, memories and clock gates that a net reaches through logic, and the
+        output ports."""
+        if net in sink_cache:
+            return sink_cache[net]
+        found = set()
+        seen = set()
+        work = [net]
+        while work:
+            current = work.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in output_ports:
+                found.add("port")
+            for name, pin in base.loads.get(current, []):
+                master, pins = base.cells[name]
+                if is_boundary(master):
+                    found.add(name)
+                    continue
+                work += [n for p, n in pins.items() if Netlist.is_output(master, p)]
+        sink_cache[net] = found
+        return found
+
+    def plan_moves(flops, members, roots):
+        """Loads that take the new function: those that reach only the patched registers.
+        A buffer of the group whose loads all move is moved whole at its input."""
+        polarity = dict(members)
+        covered_flops = set(flops)
+        moved = []
+        all_new = {}
+
+        def output_of(name):
+            master, pins = base.cells[name]
+            return [n for p, n in pins.items() if Netlist.is_output(master, p)]
+
+        def is_all_new(net):
+            if net in all_new:
+                return all_new[net]
+            result = True
+            for name, pin in base.loads.get(net, []):
+                outputs = output_of(name)
+                if name in covered_flops:
+                    continue
+                if len(outputs) == 1 and outputs[0] in polarity:
+                    result = result and is_all_new(outputs[0])
+                elif not sinks(net) or not all(sinks(o) <= covered_flops for o in outputs):
+                    result = False
+            all_new[net] = result
+            return result
+
+        def handle(net, root):
+            for name, pin in base.loads.get(net, []):
+                outputs = output_of(name)
+                if name in covered_flops:
+                    moved.append((name, pin, polarity[net], root))
+                elif len(outputs) == 1 and outputs[0] in polarity:
+                    if is_all_new(outputs[0]):
+                        moved.append((name, pin, polarity[net], root))
+                    elif not handle(outputs[0], root):
+                        return False
+                elif all(sinks(o) <= covered_flops for o in outputs):
+                    moved.append((name, pin, polarity[net], root))
+                elif any(sinks(o) & covered_flops for o in outputs):
+                    print(f"eco patch: {name} serves patched and other registers")
+                    return False
+            return True
+
+        for root in sorted(roots):
+            if not handle(root, root):
+                return None
+        return moved
+
+    # A second draw judges each candidate, so that a divisor that agrees with the need only
+    # on the first draw's few cases of a rare condition is not taken.
+    second_base = Simulator(base, functions, arguments.seed + 500, constants_of(base))
+    second_changed = Simulator(changed, functions, arguments.seed + 500, constants_of(changed))
+
+    def centre_of(moved):
+        points = [place_of(move[0]) for move in moved if place_of(move[0])]
+        if not points:
+            return None
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    def pick(pool, value, centre):
+        candidates = sorted(set(pool[value]))
+        return min(candidates, key=lambda net: distance(net_place(net), centre))
+
+    def gate_count(realization, moved):
+        need_true = any(move[2] == 0 for move in moved)
+        need_false = any(move[2] == 1 for move in moved)
+        kind = realization[0]
+        if kind == "net":
+            return 1 if need_false else 0
+        if kind == "inv":
+            return 1 if need_true else 0
+        _, operation, inverted, a, b = realization
+        primary_true = (operation == "xor") ^ bool(inverted)
+        return 1 + (1 if (need_false if primary_true else need_true) else 0)
+
+    def second_draw_agrees(flops, members, realization, nets):
+        kind = realization[0]
+        values = [second_base.value(net) for net in nets]
+        if kind == "net":
+            new_value = values[0]
+        elif kind == "inv":
+            new_value = values[0] ^ MASK
+        else:
+            _, operation, inverted, a, b = realization
+            new_value = {"and": values[0] & values[1], "or": values[0] | values[1],
+                         "xor": values[0] ^ values[1]}[operation] ^ (MASK if inverted else 0)
+        forced = {net: new_value ^ (MASK if polarity else 0) for net, polarity in members}
+        second_base.clear()
+        second_base.forced = forced
+        agrees = all(second_base.next_state(flop) == second_changed.next_state(flop) for flop in flops)
+        second_base.forced = {}
+        second_base.clear()
+        return agrees
+
+    def candidate(flops, key):
+        for signature in (key, key ^ MASK):
+            found = requirement(signature, flops)
+            if found is not None:
+                break
+        if found is None:
+            return None
+        members, need, care = found
+        pool, roots = divisors_for(flops, members)
+        realization = search(need, care, pool, arguments.max_gates)
+        if realization is None:
+            return None
+        moved = plan_moves(flops, members, roots)
+        if moved is None:
+            return None
+        centre = centre_of(moved)
+        values = [realization[1]] if realization[0] in ("net", "inv") else list(realization[3:5])
+        nets = [pick(pool, value, centre) for value in values]
+        if not second_draw_agrees(flops, members, realization, nets):
+            return None
+        cost = (gate_count(realization, moved), len(moved))
+        return cost, (flops, signature, members, roots, realization, nets, moved)
+
+    # the largest set of registers first, and of the candidates for it the fewest gates and moves
+    remaining = set(differing)
+    patches = []
+    while remaining:
+        ranked = sorted(((len(flops & remaining), key, flops & remaining) for key, flops in signatures.items()
+                         if flops & remaining), key=lambda item: (-item[0], item[1]))
+        best = None
+        tried = 0
+        for coverage, key, flops in ranked:
+            if best is not None and (coverage < len(best[1][0]) or tried >= 40):
+                break
+            found = candidate(sorted(flops), key)
+            if found is None:
+                continue
+            tried += 1
+            if best is None or found[0] < best[0]:
+                best = found
+        if best is None:
+            fail(f"no patch found for {sorted(remaining)}")
+        patches.append(best[1])
+        remaining -= set(best[1][0])
+
+    # Each root of a group gets its own gates, as the base gave each its own driver, and no new
+    # or reused net drives more loads than the library's fanout limit.
+    added_loads = {}
+
+    def chunks(loads):
+        ordered = sorted(loads, key=lambda load: place_of(load[0]) or (0, 0))
+        size = arguments.max_fanout
+        return [ordered[index:index + size] for index in range(0, len(ordered), size)]
+
+    def attach(loads, net):
+        for name, pin, _ in loads:
+            moves.append((name, pin, net))
+
+    def existing_room(net):
+        return arguments.max_fanout - len(base.loads.get(net, [])) - added_loads.get(net, 0)
+
+    def from_existing(net, loads, inverted):
+        """Loads onto an existing net, or behind spare buffers or inverters where it has no room."""
+        if not loads:
+            return
+        if not inverted and len(loads) <= existing_room(net):
+            attach(loads, net)
+            added_loads[net] = added_loads.get(net, 0) + len(loads)
+            return
+        for group in chunks(loads):
+            output = new_net()
+            new_gate("inv_2" if inverted else "buf_2", ("A", net), output)
+            added_loads[net] = added_loads.get(net, 0) + 1
+            attach(group, output)
+
+    for flops, signature, members, roots, realization, nets, moved in patches:
+        by_root = {}
+        for name, pin, polarity, root in moved:
+            by_root.setdefault(root, []).append((name, pin, polarity))
+        kind = realization[0]
+        for root in sorted(by_root):
+            true_loads = [load for load in by_root[root] if load[2] == 0]
+            false_loads = [load for load in by_root[root] if load[2] == 1]
+            if kind == "net":
+                from_existing(nets[0], true_loads, False)
+                from_existing(nets[0], false_loads, True)
+                continue
+            if kind == "inv":
+                from_existing(nets[0], false_loads, False)
+                from_existing(nets[0], true_loads, True)
+                continue
+            _, operation, inverted, a, b = realization
+            cell = {"and": "nand2_1", "or": "nor2_1", "xor": "xor2_1"}[operation]
+            primary_false = (operation != "xor") ^ bool(inverted)
+            direct = false_loads if primary_false else true_loads
+            other = true_loads if primary_false else false_loads
+            groups = chunks(direct) or [[]]
+            other_groups = chunks(other)
+            if len(groups[-1]) + len(other_groups) > arguments.max_fanout:
+                groups.append([])
+            for group in groups:
+                output = new_net()
+                new_gate(cell, ("A", nets[0], "B", nets[1]), output)
+                attach(group, output)
+            for group in other_groups:
+                inverter = new_net()
+                new_gate("inv_2", ("A", output), inverter)
+                attach(group, inverter)
+
+    for flops, signature, members, roots, realization, nets, moved in patches:
+        print(f"eco patch: point {' '.join(sorted(roots))} for {len(flops)} registers ({flops[0]} ...), "
+              f"{realization[0]}{' ' + realization[1] if realization[0] == 'gate' else ''} of {' '.join(nets)}, "
+              f"{len(moved)} loads")
+    if len(gates) > arguments.max_gates:
+        fail(f"{len(gates)} gates, more than {arguments.max_gates}")
+
+    # the base with the patch, against the changed netlist, over fresh values
+    for name, kind, inputs, output in gates:
+        master = f"sg13g2_{kind}"
+        pins = dict(zip(inputs[0::2], inputs[1::2]))
+        output_pin = "X" if kind in ("xor2_1", "buf_2") else "Y"
+        pins[output_pin] = output
+        base.cells[name] = (master, pins)
+        base.driver[output] = (name, output_pin)
+    for name, pin, net in moves:
+        base.cells[name][1][pin] = net
+    loads_after = {}
+    for name, (master, pins) in base.cells.items():
+        for pin, net in pins.items():
+            if not Netlist.is_output(master, pin):
+                loads_after[net] = loads_after.get(net, 0) + 1
+    touched = {net for _, _, net in moves} | {net for _, _, inputs, _ in gates for net in inputs[1::2]}
+    for net in sorted(touched):
+        if loads_after.get(net, 0) > max(arguments.max_fanout, len(base.loads.get(net, []))):
+            fail(f"net {net} drives {loads_after[net]} loads with the patch, more than {arguments.max_fanout}")
+    check_base = Simulator(base, functions, arguments.seed + 1000, constants_of(base))
+    check_changed = Simulator(changed, functions, arguments.seed + 1000, constants_of(changed))
+    wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)]
+    if wrong:
+        fail(f"{len(wrong)} registers differ with the patch applied, such as {wrong[0]}")
+    print(f"eco patch: with the patch applied every one of {len(changed_flops)} registers agrees over "
+          f"{WIDTH} fresh values")
+
+    with open(arguments.patch, "w") as out:
+        out.write("set eco_gates {\n")
+        for name, kind, inputs, output in gates:
+            out.write("  {%s %s {%s} {%s}}\n" % (name, kind, " ".join("{%s}" % item for item in inputs), output))
+        out.write("}\nset eco_moves {\n")
+        for name, pin, net in moves:
+            out.write("  {{%s} %s {%s}}\n" % (name, pin, net))
+        out.write("}\n")
+    for name, kind, inputs, output in gates:
+        print(f"eco patch: gate {name} {kind} {' '.join(inputs)} -> {output}")
+    print(f"eco patch: {len(gates)} gates, {len(moves)} pins moved, {len(patches)} patch points")
+    print("eco patch: PASS")
+
+
+if __name__ == "__main__":
+    main()
