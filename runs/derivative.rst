@@ -26,12 +26,14 @@ floorplan check passed all nine rules on the placed layout::
     PASS clock-detours: no clk_core load of 6338 behind 930 gate and tree nets lies across a macro from its driver
 
 The channels took less than release 1.3's, and cube channel B about 15,000 um2 less,
-which went to the middle region at its mouth (review D1). Cell area and crossing nets per
-channel, pin registers included, counted by cell centre on the placed layouts of release 1.2 and of
-small-1 (the same placement as small-5 and small-8), with a query that is not kept in the project:
+which went to the middle region at its mouth (review D1). The cell area and crossing nets
+per channel below are those that ``make channel-counts`` writes for the placed layouts of
+release 1.2, whose cells release 1.3 keeps where they were, and of small-1 (the same
+placement as small-5 and small-8), in ``build/checks/channels/release-1.2.txt`` and
+``small-1.txt``:
 
 =======================  ===================  ===================  ==============  ==============
-Channel                  Release 1.3 cells    small-1 cells        Release 1.3     small-1
+Channel                  Release 1.2 cells    small-1 cells        Release 1.2     small-1
                                                                    crossings       crossings
 =======================  ===================  ===================  ==============  ==============
 frame buffer A           98,957 um2           87,392 um2           407             420
@@ -40,8 +42,12 @@ cube A                   110,702 um2          102,153 um2          174          
 cube B                   117,335 um2          102,604 um2          523             515
 =======================  ===================  ===================  ==============  ==============
 
-A crossing net joins a cell in the channel (or within 25 um of it) to one outside the
-column's span. Placed setup was +0.313 ns (release 1.2's placement: +0.358 ns), so the
+A channel is the width of its column between the pin edges of a face-to-face macro pair.
+Its area is that of every standard cell whose centre lies in it, pin registers, spare and
+tie cells included, and the placed layouts hold no fill. A crossing net joins a cell in
+the channel or within 25 um of it, which takes in the pair's two macros, to a cell, macro
+or port whose centre lies outside the column's span. Placed setup was +0.313 ns
+(release 1.2's placement: +0.358 ns), so the
 tree and routing followed. Routed, the ECO stage ended at +0.700 ns setup and +0.135 ns hold with no
 violation. Sign-off (run small-1, ``--out build/signoff/small-1``) passed every group but
 ``record``, since the derivative had no row in runs/signoff.csv yet, with 18.284 mW and
