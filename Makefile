@@ -401,7 +401,7 @@ reset-windows-case: scripts/reset_windows.tcl tests/cases/bad_reset_liberty.py t
 # eco/, applied to a copy in the build folder, whose design description names that copy.
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/design.patch eco/rtl.patch eco/tb.patch
 ECO1_FILES := $(ECO1_SRC)/files_ihp.f
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
@@ -416,17 +416,22 @@ eco1-synth: $(ECO1_SYNTH_NETLIST)
 $(ECO1_DIR)/source.sha256: FORCE
 	$(call stamp,$(ECO1_SOURCES),)
 
-$(ECO1_DESIGN): $(ECO1_DIR)/source.sha256
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	@cp -r rtl tb design.json $(ECO1_SRC)/
-	@for patch in $(ECO1_PATCHES); do \
-	  echo "eco1: applying $$patch"; \
-	  patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+# $(call patched_copy,NAME,SOURCE FOLDER,PATCHES,DESIGN)
+define patched_copy
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r rtl tb design.json $(2)/
+	@for patch in $(3); do \
+	  echo "$(1): applying $$patch"; \
+	  patch -s -p1 -d $(2) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@sed -e 's@^rtl/@$(ECO1_SRC)/rtl/@' rtl/files_ihp.f > $(ECO1_FILES)
-	@sed -e 's@"\(rtl\|tb\)/@"$(ECO1_SRC)/\1/@' $(ECO1_SRC)/design.json > $@.new
-	@mv $@.new $@
+	@sed -e 's@^rtl/@$(2)/rtl/@' rtl/files_ihp.f > $(2)/files_ihp.f
+	@sed -e 's@"\(rtl\|tb\)/@"$(2)/\1/@' $(2)/design.json > $(4).new
+	@mv $(4).new $(4)
+endef
+
+$(ECO1_DESIGN): $(ECO1_DIR)/source.sha256
+	$(call patched_copy,eco1,$(ECO1_SRC),$(ECO1_PATCHES),$@)
 
 $(ECO1_SYNTH_DIR)/inputs.sha256: $(ECO1_DESIGN) FORCE
 	$(call stamp,$(ECO1_FILES) $(call listed,$(ECO1_FILES)) $(IHP_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk,LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
@@ -633,6 +638,20 @@ runs/grillet_small_%.png: build/small/pnr/grillet_%.png
 check-utilization: $(PLACED_DEF) $(FINAL_DEF)
 	@status=0; for def in $^; do echo "$$def"; $(PNR_CHECK) --only outline $$def || status=1; done; exit $$status
 
+# cell area and crossing nets of the four column channels, on the placed layouts of
+# release 1.2 and of the derivative (the table of runs/derivative.rst)
+CHANNEL_DIR := $(CHECK_DIR)/channels
+
+.PHONY: channel-counts
+channel-counts:
+	@$(call need,channel-counts,$(PLACED_DEF))
+	@$(call need,channel-counts,$(SMALL_PNR_DIR)/results/3_place.def)
+	@mkdir -p $(CHANNEL_DIR)
+	python3 scripts/channel_counts.py $(addprefix --lef ,$(PNR_KIT_LEFS)) $(PLACED_DEF) > $(CHANNEL_DIR)/release-1.2.txt
+	python3 scripts/channel_counts.py $(addprefix --lef ,$(PNR_KIT_LEFS)) $(SMALL_PNR_DIR)/results/3_place.def \
+	  > $(CHANNEL_DIR)/small-1.txt
+	@cat $(CHANNEL_DIR)/release-1.2.txt $(CHANNEL_DIR)/small-1.txt
+
 # the derivative's sign-off, its own checks and its hand-off views
 small-signoff: $(SMALL_DESIGN) $(REF_NETLIST)
 	status=0; \
@@ -650,3 +669,129 @@ ci-small: $(SMALL_DESIGN)
 	signoff run $(SMALL_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-small
 	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(SMALL_LEVEL) CPUS=$(SMALL_CI_CPUS) \
 	  CI_EARLY_OUT=build/signoff/ci-small-early
+
+# Release 1.7: erratum B1 fixed in the metal layers of releases 1.3 and 1.6
+# Both parts take the same sources: release 1.3's patches and then eco/b1_*, applied to a
+# copy in build/eco2, whose design description names that copy. rtl/, tb/ and release
+# 1.3's patches stay as they are, so every released database still rebuilds.
+ECO2_DIR := build/eco2
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/b1_*.patch))
+ECO2_FILES := $(ECO2_SRC)/files_ihp.f
+ECO2_DESIGN := $(ECO2_DIR)/design.json
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/grillet.v
+ECO2_SOURCES = design.json $(shell find rtl tb -type f | sort) $(ECO2_PATCHES)
+
+.PHONY: eco2-source eco2-synth
+eco2-source: $(ECO2_DESIGN)
+eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+$(ECO2_DIR)/source.sha256: FORCE
+	$(call stamp,$(ECO2_SOURCES),)
+
+$(ECO2_DESIGN): $(ECO2_DIR)/source.sha256
+	$(call patched_copy,eco2,$(ECO2_SRC),$(ECO2_PATCHES),$@)
+
+$(ECO2_SYNTH_DIR)/inputs.sha256: $(ECO2_DESIGN) FORCE
+	$(call stamp,$(ECO2_FILES) $(call listed,$(ECO2_FILES)) $(IHP_SDC) $(SYNTH_VIEW_SDC) $(SYNTH_IHP_SCRIPTS) tools/tools.mk,LANES=$(LANES) GATE_BITS=$(GATE_BITS) $(TOOL_VERSIONS))
+
+$(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha256
+	@rm -rf $(ECO2_SYNTH_DIR)/stages $(ECO2_SYNTH_DIR)/hints
+	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(ECO2_FILES),$(IHP_SDC) $(SYNTH_VIEW_SDC),$(ECO2_SYNTH_DIR),$(LANES))
+	@cat $(ECO2_SYNTH_DIR)/counts.txt
+
+# Patch logic of each part: the registers of the base's final netlist whose next state the
+# changed RTL moves, and the spare gates and moved pins that mend them.
+# $(call eco_patch,BASE NETLIST,BASE DEF,PREFIX,FOLDER)
+define eco_patch
+	@mkdir -p $(4)
+	python3 scripts/eco_patch.py --base $(1) --changed $(ECO2_SYNTH_NETLIST) --def $(2) --prefix $(3) \
+	  --liberty $(firstword $(IHP_SLOW_LIBS)) --patch $(4)/patch.tcl.new > $(4)/patch.log 2>&1 \
+	  || { tail -n 20 $(4)/patch.log; exit 1; }
+	@grep -v 'differs u_front.hold_' $(4)/patch.log
+	@mv $(4)/patch.tcl.new $(4)/patch.tcl
+endef
+
+ECO2_PATCH_DIR := $(ECO2_DIR)/patch
+SMALL_ECO1_DIR := build/small_eco1
+SMALL_ECO1_PATCH_DIR := $(SMALL_ECO1_DIR)/patch
+
+$(ECO2_PATCH_DIR)/inputs.sha256: $(ECO1_FINAL_NETLIST) $(ECO1_FINAL_DEF) $(ECO2_SYNTH_NETLIST) FORCE
+	$(call stamp,scripts/eco_patch.py $(ECO1_FINAL_NETLIST) $(ECO1_FINAL_DEF) $(ECO2_SYNTH_NETLIST),)
+
+$(ECO2_PATCH_DIR)/patch.tcl: $(ECO2_PATCH_DIR)/inputs.sha256
+	$(call eco_patch,$(ECO1_FINAL_NETLIST),$(ECO1_FINAL_DEF),eco2,$(ECO2_PATCH_DIR))
+
+$(SMALL_ECO1_PATCH_DIR)/inputs.sha256: $(SMALL_PNR_DIR)/final.v $(SMALL_PNR_DIR)/final.def $(ECO2_SYNTH_NETLIST) FORCE
+	$(call stamp,scripts/eco_patch.py $(SMALL_PNR_DIR)/final.v $(SMALL_PNR_DIR)/final.def $(ECO2_SYNTH_NETLIST),)
+
+$(SMALL_ECO1_PATCH_DIR)/patch.tcl: $(SMALL_ECO1_PATCH_DIR)/inputs.sha256
+	$(call eco_patch,$(SMALL_PNR_DIR)/final.v,$(SMALL_PNR_DIR)/final.def,small_eco1,$(SMALL_ECO1_PATCH_DIR))
+
+.PHONY: eco2-patch small_eco1-patch
+eco2-patch: $(ECO2_PATCH_DIR)/patch.tcl
+small_eco1-patch: $(SMALL_ECO1_PATCH_DIR)/patch.tcl
+
+# the layout stages of both parts, on the final databases of releases 1.3 and 1.6
+$(eval $(call spare_eco_level,eco2,$(ECO1_RESULTS),flow/ihp/config.mk,$(ECO2_PATCH_DIR)/patch.tcl))
+$(eval $(call spare_eco_level,small_eco1,$(SMALL_PNR_DIR)/results,flow/ihp/small.mk,$(SMALL_ECO1_PATCH_DIR)/patch.tcl))
+
+# $(call changed_part,NAME,SIGN-OFF NAME,SYNTHESIS HINTS,SETTINGS FILE,BASE FINAL FOLDER)
+define changed_part
+.PHONY: $(1)-eq-final $(1)-checks $(1)-masks $(1)-signoff $(1)-handoff ci-$(1)
+
+# equivalence of the changed final netlist with the patched RTL
+$(1)-eq-final: $$(ECO2_DESIGN)
+	@$$(call need,$(1)-eq-final,build/$(1)/pnr/final.v)
+	$$(call equivalence,build/$(1)/eq-final,$$(ECO2_FILES),$$(LANES),build/$(1)/pnr/final.v,$(3))
+	@grep -h Verdict build/$(1)/eq-final/run.log > build/$(1)/eq-final/verdict.txt
+
+# the project's own checks on the changed layout, which $(1)-layout builds
+$(1)-checks: $$(ECO2_DESIGN)
+	status=0; \
+	$$(MAKE) --no-print-directory own-checks own-checks-faults NETLIST=build/$(1)/pnr/final.v \
+	  CHECK_DIR=build/$(1)/checks ONESOURCE_ROOT=$$(ECO2_SRC) || status=1; \
+	$$(MAKE) --no-print-directory check-advance check-clock-tree power-breakdown reset-windows \
+	  FINAL_DEF=build/$(1)/pnr/final.def FINAL_NETLIST=build/$(1)/pnr/final.v \
+	  -o build/$(1)/pnr/final.def -o build/$(1)/pnr/final.v ADVANCE_DIR=build/$(1)/checks/advance \
+	  CLOCK_TREE_DIR=build/$(1)/checks/clock_tree POWER_SIGNOFF_DIR=build/signoff/$(2) \
+	  POWER_DIR=build/$(1)/checks/power RESET_DIR=build/$(1)/checks/reset || status=1; \
+	python3 scripts/check_floorplan.py --config $(4) $$(addprefix --lef ,$$(PNR_KIT_LEFS)) \
+	  --only clock-detours build/$(1)/pnr/final.def || status=1; \
+	exit $$$$status
+
+# masks that a metal-only tape-out of the change orders: layers that differ from the base
+$(1)-masks:
+	@$$(call need,$(1)-masks,$(5)/final.gds)
+	@$$(call need,$(1)-masks,build/$(1)/pnr/final.gds)
+	@mkdir -p build/$(1)/checks
+	$$(HANDOFF_PYTHON) scripts/mask_changes.py $(5)/final.gds build/$(1)/pnr/final.gds > build/$(1)/checks/masks.txt
+	@cat build/$(1)/checks/masks.txt
+
+# whole sign-off of the change, its proof, checks, masks, bench mutants and hand-off views
+$(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) $$(REF_NETLIST)
+	status=0; \
+	signoff run signoff/$(2).toml || status=1; \
+	$$(MAKE) --no-print-directory $(1)-eq-final || status=1; \
+	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	$$(MAKE) --no-print-directory $(1)-masks || status=1; \
+	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants BENCH_ROOT=$$(ECO2_SRC) \
+	  CHECK_DIR=build/$(1)/checks || status=1; \
+	$$(MAKE) --no-print-directory $(1)-handoff || status=1; \
+	exit $$$$status
+
+# hand-off views of the changed part, with the same rules and checks as release 1.3's
+$(1)-handoff: $(1)-layout
+	$$(MAKE) --no-print-directory handoff FINAL_ODB=build/$(1)/pnr/results/6_final.odb \
+	  FINAL_GDS=build/$(1)/pnr/final.gds FINAL_DEF=build/$(1)/pnr/final.def HANDOFF_DIR=build/$(1)/handoff \
+	  HANDOFF_CHECK_DIR=build/$(1)/checks/handoff -o build/$(1)/pnr/results/6_final.odb \
+	  -o build/$(1)/pnr/final.gds -o build/$(1)/pnr/final.def
+
+# the changed part's function on every landing, with the patches applied
+ci-$(1): $$(ECO2_DESIGN)
+	signoff run signoff/$(2).toml --only lock,design,bench --out build/signoff/ci-$(1)
+endef
+
+$(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr))
+$(eval $(call changed_part,small_eco1,grillet_small_eco1,$(SMALL_DIR)/synth/hints,flow/ihp/small.mk,$(SMALL_PNR_DIR)))
