@@ -342,6 +342,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-gates", type=int, default=40)
     parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--draws", type=int, default=16, help="further draws that judge each candidate")
+    parser.add_argument("--tries", type=int, default=400, help="realizations judged at each point")
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.liberty)
@@ -456,6 +458,9 @@ def main():
                 signatures.setdefault(key, set()).add(flop)
 
     # divisors: nets of the base, and the nets of the base equal to a net of a changed cone
+    all_cones = sorted(set().union(*cone_of.values()))
+    all_changed_cones = sorted(set().union(*changed_cone_of.values()))
+
     def divisors_for(flops, members):
         union = set().union(*(cone_of[flop] for flop in flops))
         member_nets = {net for net, _ in members}
@@ -472,43 +477,103 @@ def main():
                 return net in base.driver and base.cells[base.driver[net][0]][0].startswith("sg13g2_tie")
             return True
 
+        # the divisors come from the cones of every differing register, since the logic that
+        # one register needs can stand in another's cone
         pool = {}
-        for net in union:
+        for net in all_cones:
             if usable(net):
                 pool.setdefault(base_sim.value(net), []).append(net)
-        for flop in flops:
-            for net in changed_cone_of[flop]:
-                value = changed_sim.value(net)
-                for candidate in signature_nets.get(value, []):
-                    if usable(candidate):
-                        pool.setdefault(value, []).append(candidate)
+        for net in all_changed_cones:
+            value = changed_sim.value(net)
+            for candidate in signature_nets.get(value, []):
+                if usable(candidate):
+                    pool.setdefault(value, []).append(candidate)
         return pool, roots
 
-    def search(need, care, pool, limit):
-        """Smallest realization of need (on care) from the pool: a net, or one gate of two."""
+    # A realization is a tree: ("net", v) is a net of value v, ("inv", v) its complement,
+    # ("gate", operation, inverted, left, right) a gate of two realizations.
+    OPERATIONS = (("and", lambda a, b: a & b), ("or", lambda a, b: a | b), ("xor", lambda a, b: a ^ b))
+
+    def one_gate(need, care, values, first):
+        """Gates of two pool values equal to need on care, those with an input in first first."""
+        order = [value for value in values if value in first] + [value for value in values if value not in first]
+        for costly in (False, True):
+            for a in order:
+                for b in values:
+                    if b == a:
+                        continue
+                    for kind, operation in OPERATIONS:
+                        result = operation(a, b)
+                        for inverted in (0, 1):
+                            if costly != (kind == "xor" and inverted == 1):
+                                continue
+                            if (result ^ need ^ (MASK if inverted else 0)) & care == 0:
+                                yield ("gate", kind, inverted, ("net", a), ("net", b))
+
+    def search(need, care, pool, preferred):
+        """Realizations of need (on care) from the pool, the cheapest first: a net, one gate of
+        two nets, then a gate of the point's old function and a net or a gate of two nets.
+        Those that keep the point's old function as an input come first, since they change the
+        least."""
         values = sorted(pool.keys())
         for value in values:
             if (value ^ need) & care == 0:
-                return ("net", value)
+                yield ("net", value)
         for value in values:
             if (value ^ need ^ MASK) & care == 0:
-                return ("inv", value)
-        best = None
-        for i, a in enumerate(values):
-            for b in values[i + 1:]:
-                for kind, result in (("and", a & b), ("or", a | b), ("xor", a ^ b)):
-                    for inverted in (0, 1):
-                        if (result ^ need ^ (MASK if inverted else 0)) & care == 0:
-                            cost = {"and": 1, "or": 1, "xor": 1}[kind] + (1 if kind == "xor" and inverted else 0)
-                            if best is None or cost < best[0]:
-                                best = (cost, kind, inverted, a, b)
-                if best is not None and best[0] == 1:
-                    break
-            if best is not None and best[0] == 1:
-                break
-        if best is not None:
-            return ("gate",) + best[1:]
-        return None
+                yield ("inv", value)
+        yield from one_gate(need, care, values, preferred)
+        for old in sorted(value for value in preferred if value in pool):
+            for kind, _ in OPERATIONS:
+                for inverted in (0, 1):
+                    target = need ^ (MASK if inverted else 0)
+                    if kind == "and":
+                        if target & ~old & care:
+                            continue
+                        inner_need, inner_care = target, care & old
+                    elif kind == "or":
+                        if ~target & old & care:
+                            continue
+                        inner_need, inner_care = target, care & ~old & MASK
+                    else:
+                        inner_need, inner_care = target ^ old, care
+                    for value in values:
+                        if (value ^ inner_need) & inner_care == 0:
+                            yield ("gate", kind, inverted, ("net", old), ("net", value))
+                    for inner in one_gate(inner_need, inner_care, values, ()):
+                        yield ("gate", kind, inverted, ("net", old), inner)
+
+    def leaves(node):
+        if node[0] in ("net", "inv"):
+            return [node[1]]
+        return leaves(node[3]) + leaves(node[4])
+
+    def evaluate(node, value_of):
+        if node[0] == "net":
+            return value_of(node[1])
+        if node[0] == "inv":
+            return value_of(node[1]) ^ MASK
+        operation = dict(OPERATIONS)[node[1]]
+        return operation(evaluate(node[3], value_of), evaluate(node[4], value_of)) ^ (MASK if node[2] else 0)
+
+    def gates_in(node):
+        if node[0] != "gate":
+            return 0
+        # a nand2 or nor2 gives the complement, so a true polarity inside costs an inverter
+        inner = sum(gates_in(child) + (1 if child[0] == "inv" or
+                                       (child[0] == "gate" and (child[1] != "xor") != bool(child[2])) else 0)
+                    for child in node[3:5])
+        return 1 + inner
+
+    CELLS = {"and": "nand2_1", "or": "nor2_1", "xor": "xor2_1"}
+
+    def describe(node, nets):
+        if node[0] == "net":
+            return nets[node[1]]
+        if node[0] == "inv":
+            return f"not {nets[node[1]]}"
+        text = f"{node[1]}({describe(node[3], nets)}, {describe(node[4], nets)})"
+        return f"not {text}" if node[2] else text
 
     # gates, new nets and moved loads
     gates = []
@@ -599,10 +664,11 @@ def main():
                 return None
         return moved
 
-    # A second draw judges each candidate, so that a divisor that agrees with the need only
-    # on the first draw's few cases of a rare condition is not taken.
-    second_base = Simulator(base, functions, arguments.seed + 500, constants_of(base))
-    second_changed = Simulator(changed, functions, arguments.seed + 500, constants_of(changed))
+    # Further draws judge each candidate, so that a divisor that agrees with the need only on
+    # the first draw's few cases of a rare condition is not taken.
+    judges = [(Simulator(base, functions, arguments.seed + 500 + draw, constants_of(base)),
+               Simulator(changed, functions, arguments.seed + 500 + draw, constants_of(changed)))
+              for draw in range(arguments.draws)]
 
     def centre_of(moved):
         points = [place_of(move[0]) for move in moved if place_of(move[0])]
@@ -614,36 +680,36 @@ def main():
         candidates = sorted(set(pool[value]))
         return min(candidates, key=lambda net: distance(net_place(net), centre))
 
+    def complement_out(node):
+        """Whether the net that realizes node carries its complement."""
+        if node[0] == "net":
+            return False
+        if node[0] == "inv":
+            return True
+        return (node[1] != "xor") != bool(node[2])
+
     def gate_count(realization, moved):
         need_true = any(move[2] == 0 for move in moved)
         need_false = any(move[2] == 1 for move in moved)
-        kind = realization[0]
-        if kind == "net":
-            return 1 if need_false else 0
-        if kind == "inv":
-            return 1 if need_true else 0
-        _, operation, inverted, a, b = realization
-        primary_true = (operation == "xor") ^ bool(inverted)
-        return 1 + (1 if (need_false if primary_true else need_true) else 0)
-
-    def second_draw_agrees(flops, members, realization, nets):
-        kind = realization[0]
-        values = [second_base.value(net) for net in nets]
-        if kind == "net":
-            new_value = values[0]
-        elif kind == "inv":
-            new_value = values[0] ^ MASK
+        if realization[0] == "gate":
+            count = gates_in(realization)
         else:
-            _, operation, inverted, a, b = realization
-            new_value = {"and": values[0] & values[1], "or": values[0] | values[1],
-                         "xor": values[0] ^ values[1]}[operation] ^ (MASK if inverted else 0)
-        forced = {net: new_value ^ (MASK if polarity else 0) for net, polarity in members}
-        second_base.clear()
-        second_base.forced = forced
-        agrees = all(second_base.next_state(flop) == second_changed.next_state(flop) for flop in flops)
-        second_base.forced = {}
-        second_base.clear()
-        return agrees
+            count = 0
+        fix = need_true if complement_out(realization) else need_false
+        return count + (1 if fix else 0)
+
+    def judges_agree(flops, members, realization, nets):
+        for judge_base, judge_changed in judges:
+            new_value = evaluate(realization, lambda value: judge_base.value(nets[value]))
+            forced = {net: new_value ^ (MASK if polarity else 0) for net, polarity in members}
+            judge_base.clear()
+            judge_base.forced = forced
+            agrees = all(judge_base.next_state(flop) == judge_changed.next_state(flop) for flop in flops)
+            judge_base.forced = {}
+            judge_base.clear()
+            if not agrees:
+                return False
+        return True
 
     def candidate(flops, key):
         for signature in (key, key ^ MASK):
@@ -654,19 +720,18 @@ def main():
             return None
         members, need, care = found
         pool, roots = divisors_for(flops, members)
-        realization = search(need, care, pool, arguments.max_gates)
-        if realization is None:
-            return None
         moved = plan_moves(flops, members, roots)
         if moved is None:
             return None
         centre = centre_of(moved)
-        values = [realization[1]] if realization[0] in ("net", "inv") else list(realization[3:5])
-        nets = [pick(pool, value, centre) for value in values]
-        if not second_draw_agrees(flops, members, realization, nets):
-            return None
-        cost = (gate_count(realization, moved), len(moved))
-        return cost, (flops, signature, members, roots, realization, nets, moved)
+        for tries, realization in enumerate(search(need, care, pool, {signature, signature ^ MASK})):
+            if tries >= arguments.tries:
+                break
+            nets = {value: pick(pool, value, centre) for value in leaves(realization)}
+            if judges_agree(flops, members, realization, nets):
+                cost = (gate_count(realization, moved), len(moved))
+                return cost, (flops, signature, members, roots, realization, nets, moved)
+        return None
 
     # the largest set of registers first, and of the candidates for it the fewest gates and moves
     remaining = set(differing)
@@ -725,29 +790,45 @@ def main():
         for name, pin, polarity, root in moved:
             by_root.setdefault(root, []).append((name, pin, polarity))
         kind = realization[0]
+
+        def true_input(node):
+            """A net that carries node's own value, built from spares where needed."""
+            if node[0] == "net":
+                return nets[node[1]]
+            output = new_net()
+            if node[0] == "inv":
+                new_gate("inv_2", ("A", nets[node[1]]), output)
+                return output
+            new_gate(CELLS[node[1]], ("A", true_input(node[3]), "B", true_input(node[4])), output)
+            if complement_out(node):
+                inverter = new_net()
+                new_gate("inv_2", ("A", output), inverter)
+                return inverter
+            return output
+
+        if kind == "gate":
+            inputs = ("A", true_input(realization[3]), "B", true_input(realization[4]))
         for root in sorted(by_root):
             true_loads = [load for load in by_root[root] if load[2] == 0]
             false_loads = [load for load in by_root[root] if load[2] == 1]
             if kind == "net":
-                from_existing(nets[0], true_loads, False)
-                from_existing(nets[0], false_loads, True)
+                from_existing(nets[realization[1]], true_loads, False)
+                from_existing(nets[realization[1]], false_loads, True)
                 continue
             if kind == "inv":
-                from_existing(nets[0], false_loads, False)
-                from_existing(nets[0], true_loads, True)
+                from_existing(nets[realization[1]], false_loads, False)
+                from_existing(nets[realization[1]], true_loads, True)
                 continue
-            _, operation, inverted, a, b = realization
-            cell = {"and": "nand2_1", "or": "nor2_1", "xor": "xor2_1"}[operation]
-            primary_false = (operation != "xor") ^ bool(inverted)
-            direct = false_loads if primary_false else true_loads
-            other = true_loads if primary_false else false_loads
+            cell = CELLS[realization[1]]
+            direct = false_loads if complement_out(realization) else true_loads
+            other = true_loads if complement_out(realization) else false_loads
             groups = chunks(direct) or [[]]
             other_groups = chunks(other)
             if len(groups[-1]) + len(other_groups) > arguments.max_fanout:
                 groups.append([])
             for group in groups:
                 output = new_net()
-                new_gate(cell, ("A", nets[0], "B", nets[1]), output)
+                new_gate(cell, inputs, output)
                 attach(group, output)
             for group in other_groups:
                 inverter = new_net()
@@ -756,8 +837,7 @@ def main():
 
     for flops, signature, members, roots, realization, nets, moved in patches:
         print(f"eco patch: point {' '.join(sorted(roots))} for {len(flops)} registers ({flops[0]} ...), "
-              f"{realization[0]}{' ' + realization[1] if realization[0] == 'gate' else ''} of {' '.join(nets)}, "
-              f"{len(moved)} loads")
+              f"{describe(realization, nets)}, {len(moved)} loads")
     if len(gates) > arguments.max_gates:
         fail(f"{len(gates)} gates, more than {arguments.max_gates}")
 
@@ -780,13 +860,14 @@ def main():
     for net in sorted(touched):
         if loads_after.get(net, 0) > max(arguments.max_fanout, len(base.loads.get(net, []))):
             fail(f"net {net} drives {loads_after[net]} loads with the patch, more than {arguments.max_fanout}")
-    check_base = Simulator(base, functions, arguments.seed + 1000, constants_of(base))
-    check_changed = Simulator(changed, functions, arguments.seed + 1000, constants_of(changed))
-    wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)]
-    if wrong:
-        fail(f"{len(wrong)} registers differ with the patch applied, such as {wrong[0]}")
+    for draw in range(4):
+        check_base = Simulator(base, functions, arguments.seed + 1000 + draw, constants_of(base))
+        check_changed = Simulator(changed, functions, arguments.seed + 1000 + draw, constants_of(changed))
+        wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)]
+        if wrong:
+            fail(f"{len(wrong)} registers differ with the patch applied, such as {wrong[0]}")
     print(f"eco patch: with the patch applied every one of {len(changed_flops)} registers agrees over "
-          f"{WIDTH} fresh values")
+          f"4 fresh draws of {WIDTH} values")
 
     with open(arguments.patch, "w") as out:
         out.write("set eco_gates {\n")
