@@ -27,6 +27,20 @@ grillet_eco1,setup_slack_ns,0.541791
 grillet_eco1,synth_cells,43925
 grillet_eco1,timed_endpoints,36655
 grillet_eco1,wire_length_um,3.84057e+06
+grillet_eco2,bench_search_cycles,52571
+grillet_eco2,cell_area_um2,856217
+grillet_eco2,core_area_um2,3.81464e+06
+grillet_eco2,die_area_um2,3.90228e+06
+grillet_eco2,excepted_endpoints,3361
+grillet_eco2,exceptions,12
+grillet_eco2,hold_slack_ns,0.135473
+grillet_eco2,max_delays_ns,8.68
+grillet_eco2,period_ns,8.68
+grillet_eco2,power_mw,18.4142
+grillet_eco2,setup_slack_ns,0.54172
+grillet_eco2,synth_cells,43857
+grillet_eco2,timed_endpoints,36655
+grillet_eco2,wire_length_um,3.84166e+06
 grillet_fast,bench_search_cycles,52571
 grillet_fast,cell_area_um2,856395
 grillet_fast,core_area_um2,3.81464e+06
