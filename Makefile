@@ -113,10 +113,11 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-flow ci-early
 
-# three at a time: the two sign-off runs of function, the base flow and, once its pins are
-# placed, the grade's, and the derivative's
+# three at a time: the sign-off runs of function of every level, the base flow and, once its
+# pins are placed, the grade's, and the derivative's
 ci:
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-eco1 ci-flow ci-early eq ci-fast ci-small
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-eco1 ci-flow ci-early eq ci-fast ci-small \
+	  ci-eco2 ci-small_eco1
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -284,13 +285,15 @@ clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # whole sign-off of release 1.2's block, of the release 1.3 change, of the release 1.4
-# grade and of the release 1.6 derivative, three at a time, each followed by the project's
-# own checks; every step runs, and the target fails if any of them failed
+# grade, of the release 1.6 derivative and of release 1.7's changes of releases 1.3 and 1.6,
+# three at a time, each followed by the project's own checks; every step runs, and the
+# target fails if any of them failed
 # The port check compares the sky130 reference with the routed netlist, so the
 # reference is built first.
 .PHONY: signoff signoff-base signoff-level
-signoff: final eco1-layout fast-final small-final $(REF_NETLIST) $(ECO1_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff small-signoff fast-signoff
+signoff: final eco1-layout fast-final small-final eco2-layout small_eco1-layout $(REF_NETLIST) $(ECO1_SYNTH_NETLIST) \
+  $(ECO2_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff small-signoff fast-signoff eco2-signoff small_eco1-signoff
 
 signoff-base: final $(REF_NETLIST)
 	status=0; \
@@ -737,7 +740,7 @@ small_eco1-patch: $(SMALL_ECO1_PATCH_DIR)/patch.tcl
 $(eval $(call spare_eco_level,eco2,$(ECO1_RESULTS),flow/ihp/config.mk,$(ECO2_PATCH_DIR)/patch.tcl))
 $(eval $(call spare_eco_level,small_eco1,$(SMALL_PNR_DIR)/results,flow/ihp/small.mk,$(SMALL_ECO1_PATCH_DIR)/patch.tcl))
 
-# $(call changed_part,NAME,SIGN-OFF NAME,SYNTHESIS HINTS,SETTINGS FILE,BASE FINAL FOLDER)
+# $(call changed_part,NAME,SIGN-OFF NAME,SYNTHESIS HINTS,SETTINGS FILE,BASE FINAL FOLDER[,MORE CHECKS])
 define changed_part
 .PHONY: $(1)-eq-final $(1)-checks $(1)-masks $(1)-signoff $(1)-handoff ci-$(1)
 
@@ -779,6 +782,7 @@ $(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) $$(REF_NETLIST)
 	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants BENCH_ROOT=$$(ECO2_SRC) \
 	  CHECK_DIR=build/$(1)/checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-handoff || status=1; \
+	$(if $(6),$$(MAKE) --no-print-directory $(6) || status=1;) \
 	exit $$$$status
 
 # hand-off views of the changed part, with the same rules and checks as release 1.3's
@@ -793,5 +797,34 @@ ci-$(1): $$(ECO2_DESIGN)
 	signoff run signoff/$(2).toml --only lock,design,bench --out build/signoff/ci-$(1)
 endef
 
-$(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr))
+$(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr,eco-patch-case))
 $(eval $(call changed_part,small_eco1,grillet_small_eco1,$(SMALL_DIR)/synth/hints,flow/ihp/small.mk,$(SMALL_PNR_DIR)))
+
+# mutants of the lines that release 1.7 changes, each caught by a run of its patched bench
+.PHONY: b1-bench-mutants
+b1-bench-mutants: BENCH_ROOT = $(ECO2_SRC)
+b1-bench-mutants: $(ECO2_DESIGN)
+	$(call bench_mutant,b1_reset_term,tests/mutants/b1_reset_term.sed,rtl/reg_front.sv,\
+	  +test=cut_request,tests/mutants/b1_reset_term.expect)
+	$(call bench_mutant,b1_reset_or,tests/mutants/b1_reset_or.sed,rtl/reg_front.sv,\
+	  +test=cut_crossing,tests/mutants/b1_reset_or.expect)
+	$(call bench_mutant,b1_revision,tests/mutants/b1_revision.sed,rtl/reg_file.sv,\
+	  +test=revision,tests/mutants/b1_revision.expect)
+
+# The patch finder on release 1.7's own netlist with one read-back input of CODE5 bit 0 (past
+# the first 64 bits of its bus) tied low must list read_data[0], and nothing else, as differing.
+ECO_PATCH_CASE_DIR := $(CHECK_DIR)/eco_patch
+
+.PHONY: eco-patch-case
+eco-patch-case: $(ECO2_SYNTH_NETLIST)
+	@$(call need,eco-patch-case,$(ECO2_DIR)/pnr/final.v)
+	@mkdir -p $(ECO_PATCH_CASE_DIR)
+	python3 tests/cases/bad_patch.py $(ECO2_DIR)/pnr/final.v $(ECO_PATCH_CASE_DIR)/bad.v
+	@python3 scripts/eco_patch.py --list-only --base $(ECO_PATCH_CASE_DIR)/bad.v --changed $(ECO2_SYNTH_NETLIST) \
+	  --liberty $(firstword $(IHP_SLOW_LIBS)) --patch /dev/null > $(ECO_PATCH_CASE_DIR)/bad.log 2>&1; status=$$?; \
+	  cat $(ECO_PATCH_CASE_DIR)/bad.log; \
+	  test $$status -eq 0 || { echo "eco-patch-case: exit $$status on the bad case, expected 0"; exit 1; }; \
+	  grep -qF 'eco patch: differs u_regs.read_data\[0\]$$_DFFE_PP_' $(ECO_PATCH_CASE_DIR)/bad.log && \
+	  test $$(grep -c '^eco patch: differs' $(ECO_PATCH_CASE_DIR)/bad.log) -eq 1 || \
+	  { echo "eco-patch-case: read_data[0] alone not listed"; exit 1; }; \
+	  echo "eco-patch-case: the tied read-back input is found as expected"

@@ -124,11 +124,19 @@ class Simulator:
 
     def draw_bus(self, bus, bit):
         """One bit of a bus drawn as a word: wide values in some chunks, small ones in others,
-        so that decodes of addresses and counts see their values."""
+        so that decodes of addresses and counts see their values. A wider bus is drawn as
+        words of 64 bits, each in the same way."""
+        slice_index, bit = divmod(bit, 64)
+        if slice_index:
+            bus = f"{bus}:{slice_index}"
         if bus not in self.bus_words:
             generator = random.Random(f"{self.seed}:bus:{bus}")
+            # each bus takes the modes in an order of its own, so that a small address
+            # meets wide data
+            limits = [None, None, 8, 64, 256, 4096, -64, -8]
+            generator.shuffle(limits)
             words = []
-            for chunk, limit in enumerate((None, None, 8, 64, 256, 4096, -64, -8)):
+            for chunk, limit in enumerate(limits):
                 if limit is None:
                     values = [generator.getrandbits(64) for _ in range(CHUNK)]
                 elif limit > 0:
@@ -164,7 +172,11 @@ class Simulator:
 
     def boundary(self, net):
         if net not in self.drawn:
-            self.drawn[net] = self.draw_boundary(net)
+            value = self.draw_boundary(net)
+            # a register bit that no draw sets would hide every cone behind it
+            if value in (0, MASK) and net not in self.constants:
+                fail(f"the draw holds {net} at {value & 1} in every value")
+            self.drawn[net] = value
         return self.drawn[net]
 
     def draw_boundary(self, net):
@@ -344,6 +356,7 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--draws", type=int, default=16, help="further draws that judge each candidate")
     parser.add_argument("--tries", type=int, default=400, help="realizations judged at each point")
+    parser.add_argument("--list-only", action="store_true", help="stop after listing the registers that differ")
     arguments = parser.parse_args()
 
     functions = read_functions(arguments.liberty)
@@ -365,20 +378,36 @@ def main():
     if missing:
         fail(f"{len(missing)} registers of the changed netlist are not in the base, such as {missing[0]}")
 
+    # Further draws judge each candidate, so that a divisor that agrees with the need only on
+    # the first draw's few cases of a rare condition is not taken. They also look for
+    # registers that differ, since a read-back of one register at one address is reached
+    # by about one value in 4,096.
+    judges = [(Simulator(base, functions, arguments.seed + 500 + draw, constants_of(base)),
+               Simulator(changed, functions, arguments.seed + 500 + draw, constants_of(changed)))
+              for draw in range(arguments.draws)]
+
     differing = []
     targets = {}
-    for flop in sorted(changed_flops):
-        expected = changed_sim.next_state(flop)
-        if base_sim.next_state(flop) != expected or base_sim.reset(flop) != changed_sim.reset(flop):
-            if base_sim.reset(flop) != changed_sim.reset(flop):
+    for draw_base, draw_changed in [(base_sim, changed_sim)] + judges:
+        for flop in sorted(changed_flops):
+            if flop in targets:
+                continue
+            if draw_base.reset(flop) != draw_changed.reset(flop):
                 fail(f"the reset of {flop} differs, which no patch of its data can mend")
-            differing.append(flop)
-            targets[flop] = expected
+            if draw_base.next_state(flop) != draw_changed.next_state(flop):
+                differing.append(flop)
+                targets[flop] = changed_sim.next_state(flop)
+        if draw_base is not base_sim:
+            draw_base.clear()
+            draw_changed.clear()
+    differing.sort()
     print(f"eco patch: {len(differing)} of {len(changed_flops)} registers differ")
     for flop in differing:
         print(f"eco patch: differs {flop}")
     if not differing:
         fail("no register differs")
+    if arguments.list_only:
+        return
 
     # signatures of the base nets, for the nets that already exist
     base_nets = set(base.driver) | set(base.loads)
@@ -664,11 +693,6 @@ def main():
                 return None
         return moved
 
-    # Further draws judge each candidate, so that a divisor that agrees with the need only on
-    # the first draw's few cases of a rare condition is not taken.
-    judges = [(Simulator(base, functions, arguments.seed + 500 + draw, constants_of(base)),
-               Simulator(changed, functions, arguments.seed + 500 + draw, constants_of(changed)))
-              for draw in range(arguments.draws)]
 
     def centre_of(moved):
         points = [place_of(move[0]) for move in moved if place_of(move[0])]
