@@ -23,6 +23,10 @@ reviewer who took no part in them, with the interface specification, the referen
 and the bench, held before the release's sign-off runs. D1 to D7 come from a review of the cost-down
 derivative of release 1.6 by one reviewer who took no part in its plan, with the
 requirements, the plan and the layout scripts, held before the derivative's first run.
+H1 to H3 come from a review of release 1.7's fix of erratum B1 by one reviewer who took no
+part in it, with the interface specification, the RTL patch, the plan's section, the patch
+finder and the layout stage. It was held after the stage's first trials and while the first
+sign-off runs of the change ran, and before the runs that sign it off.
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +421,15 @@ requirements, the plan and the layout scripts, held before the derivative's firs
        ``reg_req`` is high. A read of ``CODE5`` raised during the reset with ``reg_wdata`` =
        0xBAD5 made the cut ``THRESHOLD`` write land as 0xBAD5 in ``CODE5``.
      - serious
-     - The design is released, so the interface now forbids it: ``reg_req`` must not rise
-       while ``rst_reg_n`` is low, and a request raised as the reset ends starts at the
-       third clk_reg edge at the earliest. The bench fails on its own if it raises a
-       request during the reset, and the README lists the behaviour.
-     - ``reg_reset``, ``resets``, ``cut_write`` (bench self-check)
+     - Release 1.5 forbade it in the interface: ``reg_req`` must not rise while
+       ``rst_reg_n`` is low, and a request raised as the reset ends starts at the third
+       clk_reg edge at the earliest; its bench fails on its own if it raises a request
+       during the reset. Release 1.7 fixes it in the metal layers of releases 1.3 and 1.6
+       (the held registers load only out of reset, ``REVISION`` reads 2); the 1.4 grade
+       and releases 1.0 to 1.2 keep it.
+     - ``reg_reset``, ``resets``, ``cut_write`` (bench self-check, releases 1.3 to 1.6);
+       ``cut_request``, ``cut_crossing``, ``reset_raise``, ``reset_length``, ``revision``
+       (release 1.7)
    * - B2
      - The interface said that the core drops an access whose request falls before it is
        performed, but a write cut after the first clk_core edge after R0 is performed
@@ -510,3 +518,29 @@ requirements, the plan and the layout scripts, held before the derivative's firs
      - minor
      - The plan says that the level's make line sets it.
      - the derivative's routed clock log
+   * - H1
+     - The patch finder drew every bus from 64-bit words, so bits 64 to 127 of
+       ``staging_codes`` and ``active_codes`` (``CODE4`` to ``CODE7``, bit 0 of ``CODE5``
+       among them) were 0 in all of its draws. A realization that dropped their read-back
+       would have passed every check of the finder, and only the equivalence proof would
+       have caught it. The first patches of both parts were indeed wrong at ``read_data[1]``
+       in the same way, and the proof caught them.
+     - minor
+     - A bus is drawn in words of 64 bits, each bus takes the draw's modes in an order of its
+       own, a register bit that every draw holds at one value stops the finder, and the
+       finder looks for differing registers in all seventeen draws. A bad case ties one
+       read-back input of ``CODE5`` bit 0 low, and the finder must list ``read_data[0]``.
+     - ``make eco-patch-case``; ``eco2-eq-final``, ``small_eco1-eq-final``
+   * - H2
+     - The plan's section still gave the first form of the patch logic (one gate, judged on
+       a second and a third draw), enable gates 30 to 110 um from their loads against up
+       to 146 um on release 1.3, about 0.5 ns on the enable path against 0.63 ns on
+       ``hold_data[12]``, and only release 1.6's first patch as wrong.
+     - minor
+     - The section was written again from the final patches, tables and reports.
+     - ``make eco2``, ``make small_eco1`` (assignment tables and new paths' reports)
+   * - H3
+     - Both new sign-off configurations cited the plan by file name.
+     - minor
+     - Cited by title and section.
+     - review of the configurations

@@ -508,8 +508,8 @@ specification (Resets and modes) gives:
        register is cleared by the core reset. After the reset the block drops sample
        beats up to the next ``smp_last`` and sends a reset summary.
    * - ``rst_reg_n`` alone
-     - ``reg_ack`` is 0 and the port accepts no request, and ``reg_req`` must not rise
-       during the reset. An access that the reset cuts is dropped if the reset falls
+     - ``reg_ack`` is 0 and the port takes nothing until the reset ends. Up to release 1.6
+       ``reg_req`` must not rise during the reset (Release 1.7 and errata). An access that the reset cuts is dropped if the reset falls
        before the first rising clk_core edge after the access started (R0). Otherwise the
        core performs it whole at the third such edge, and its acknowledge is discarded. A
        reset close to that edge can give either. The survey, the streams and the
@@ -971,6 +971,53 @@ Its power on the workload is 18.25 mW (release 1.3: 18.41 mW), from sign-off of 
 derivative's layout (small-rec2). It carries 88 spare clusters of the same mix (1,408 cells) on the same
 150 um grid, and every design cell lies within 177 um of one. A four-pen search still takes
 52,571 cycles.
+
+Release 1.7 and errata
+----------------------
+
+Release 1.7 fixes erratum B1 in both parts in production by a change of their signal
+metals and vias alone (plan, Erratum B1 in the metal layers of release 1.7). Release 1.3
+becomes level ``grillet_eco2`` and the derivative of release 1.6 becomes
+``grillet_small_eco1``. Each keeps its base's outline, pins, supply pins, cells, places and
+fill, so a chip that holds either part takes the new one with no change to its floorplan,
+wiring or timing budgets, and orders new masks for the metal and via layers that the
+change touches. ``make eco2-handoff`` and ``make small_eco1-handoff`` build the views into
+``build/eco2/handoff/`` and ``build/small_eco1/handoff/``, with the same files and checks as
+release 1.3's.
+
+Firmware tells the parts apart by one read of ``REVISION`` (0x0005):
+
+==========================  ===========  ===========================================
+Release                     REVISION     Register port rule
+==========================  ===========  ===========================================
+1.0 to 1.2                  0 (address   ``reg_req`` must not rise while ``rst_reg_n``
+                            unmapped)    is low
+1.3, 1.4 grade, 1.6         1            ``reg_req`` must not rise while ``rst_reg_n``
+derivative                               is low
+1.7 (both parts)            2            none: a request raised during the reset is
+                                         taken after it
+==========================  ===========  ===========================================
+
+The rule of release 1.5 came from a chip that cannot always keep it, since ``rst_reg_n``
+comes from the reset controller and the MCU's bus need not be idle when the reset is
+asserted. Where the rule is kept, every revision behaves alike.
+
+Errata:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Effect
+     - Releases affected
+     - Fixed in
+   * - B1 (design review)
+     - A request raised while ``rst_reg_n`` is low loads the port's held address and data,
+       and a write that the reset cut is then performed with them up to four clk_core
+       cycles after its start.
+     - 1.0 to 1.6, the 1.4 grade included
+     - 1.7 (both parts); the grade keeps it, and the same patches and stage will serve its
+       layout
 
 Memory test
 -----------

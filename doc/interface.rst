@@ -268,7 +268,7 @@ Address         Name                   Access  Bits
 0x0003          LAST_PENS              RO      2:0 pens found in the last window
 0x0004          FRAMING_ERRORS         WC      15:0 framing errors since reset or the
                                                last write, stopping at 0xFFFF
-0x0005          REVISION               RO      3:0 = 1, the block's revision
+0x0005          REVISION               RO      3:0 the block's revision (Revisions)
 0x0010 + f      BIN0 to BIN7           RW      6:0 staging bin of frequency f
 0x0018 + c      CODE0 to CODE7         RW      15:0 staging code c, bit k for chip k
 0x0020          THRESHOLD              RW      31:0 staging threshold
@@ -321,16 +321,24 @@ is performed.
 Revisions
 ---------
 
-Releases 1.0 to 1.2 are revision 0 and release 1.3 is revision 1. The two differ only in
-the registers below, and one read of address 0x0005 tells them apart.
+Releases 1.0 to 1.2 are revision 0, releases 1.3 to 1.6 are revision 1 and release 1.7
+is revision 2. They differ only in the rows below, and one read of address 0x0005 tells
+them apart.
 
-========  ==========================================  =====================================
-Address   Revision 0 (releases 1.0 to 1.2)            Revision 1 (release 1.3)
-========  ==========================================  =====================================
-0x0004    counts modulo 65,536, and writes are        stops at 0xFFFF, and a write clears it
-          ignored
-0x0005    unmapped, reads 0                           ``REVISION``, reads 1
-========  ==========================================  =====================================
+===============  =======================  =======================  =======================
+Behaviour        Revision 0 (releases     Revision 1 (releases     Revision 2 (release
+                 1.0 to 1.2)              1.3 to 1.6)              1.7)
+===============  =======================  =======================  =======================
+0x0004           counts modulo 65,536,    stops at 0xFFFF, and a   as revision 1
+                 and writes are ignored   write clears it
+0x0005           unmapped, reads 0        ``REVISION``, reads 1    ``REVISION``, reads 2
+request during   the held address and     as revision 0            taken only after the
+a register port  data load, and can                                reset (Resets and
+reset            change a cut write                                modes)
+===============  =======================  =======================  =======================
+
+In revisions 0 and 1 ``reg_req`` must not rise while ``rst_reg_n`` is low (design review,
+erratum B1). Revision 2 has no such rule.
 
 Resets and modes
 ----------------
@@ -370,12 +378,19 @@ Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 
 Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
 
-* ``reg_ack`` is 0 while ``rst_reg_n`` is low, and the port accepts no request.
-  ``reg_req`` must not rise while ``rst_reg_n`` is low. A request that is high when the
-  reset starts may stay high or fall.
+* ``reg_ack`` is 0 while ``rst_reg_n`` is low. From the fall of ``rst_reg_n`` until its
+  synchronizer releases the port, the port takes nothing: it raises no request to the
+  core, and its held write flag, address and data keep the values that they had when the
+  reset started. ``reg_req`` may rise, stay high or fall during the reset.
+* A request that is high once the reset has ended is taken as if it had risen then. After
+  ``rst_reg_n`` rises clear of an edge it starts at the third rising clk_reg edge (R0),
+  or at the first later edge at which the port is idle.
+* In revisions 0 and 1 the held registers load during the reset, so ``reg_req`` must not
+  rise while ``rst_reg_n`` is low (Revisions).
 * An access that the reset cuts (``rst_reg_n`` falls after R0, before ``reg_ack`` rises)
   is dropped if the reset falls before the first rising clk_core edge after R0.
-  Otherwise the core performs it whole at the third rising clk_core edge after R0, and
+  Otherwise the core performs it whole, with the address and data held before the reset,
+  at the third rising clk_core edge after R0, and
   its acknowledge is discarded, so it never reaches a later access. A reset that falls
   close to that edge can give either, within the delays of the reset and clock paths
   (the testbench, with zero delays, keeps 0.5 ns from it).

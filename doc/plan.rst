@@ -972,6 +972,125 @@ followed to only 5.6 ps. Release 1.3's slowest edge on an output port path is 0.
 with every clock-to-output arc within 3.0 ps, so the derivative's routed ECO stage holds those paths to
 0.9 ns. It sized two buffers, on ``smp_ready`` and ``rpt_valid``.
 
+Erratum B1 in the metal layers of release 1.7
+----------------------------------------------
+
+Release 1.7 fixes erratum B1 (design review) in both parts in production, release 1.3 and
+the derivative of release 1.6, in their signal metals and vias alone. Each keeps every
+cell, place and fill of its base. The register port's held write flag, address and data
+load only while the port is out of reset (``idle && reg_req && rst_n`` in ``reg_front``,
+where ``rst_n`` is the port's synchronized reset), and ``REVISION`` reads 2. The change
+is the patches ``eco/b1_*.patch``, which make applies after release 1.3's to a copy of the
+sources in ``build/eco2``. Both parts take that copy, synthesized once at 8.68 ns.
+
+Cones that change
+~~~~~~~~~~~~~~~~~
+
+``scripts/eco_patch.py`` compares every register of the base's final netlist with the
+same register of the changed synthesis. Both netlists are simulated 4,096 times in
+parallel from the same drawn values at the registers, memory outputs and inputs, with
+``scan_en`` low. A bus is drawn as a word, small in some draws, so that decodes of an
+address see their values. A register differs when its next state (through its scan mux
+and clock gates) or its reset differs. On both bases the 49 held registers
+(``hold_write``, ``hold_address``, ``hold_data``) and ``read_data[0]`` and
+``read_data[1]`` differ, and no other. The simulation finds the patch, and the proof of
+the changed final netlist against the patched RTL judges it.
+
+Patch logic
+~~~~~~~~~~~
+
+For each differing register the script looks for a net of the base that can take a new
+function, set from nets of the base, and give the changed next state. Forcing the net to
+0 and to 1 gives where each value is needed, and nets equal to it or to its complement in
+the same cones are forced with it. The largest set of registers first, then the fewest
+gates and moved pins, win. The new function is, in that order, a net of the base or its
+complement, one nand2, nor2 or xor2 of two nets of the base, or such a gate of the point's
+old function and either a net or a gate of two nets, with an inverter where the other
+polarity is needed, so only the spare types are used. Divisors come from the cones of
+every differing register in both netlists, and a constant comes only from a tie cell.
+Each candidate must agree on sixteen further draws before it is taken, and the whole
+patched base is simulated against the changed netlist on four more. A load moves only if
+it reaches nothing but the patched registers. Each driver of the old function gets its
+own gate, and no new or reused net drives more than the library's fanout limit of eight.
+
+In both bases the load enable ``idle && reg_req`` has several drivers (an and2 and nand2
+copies from synthesis and repair, with their buffers), all within 80 um of the held
+registers' muxes beside the register port's pins. The new enable is a nand2 of the old
+enable and the port's reset net, with an inverter for the true polarity.
+
+==============  ===========================================  ===========================================
+Register        Release 1.3 (``eco2``)                       Release 1.6 (``small_eco1``)
+==============  ===========================================  ===========================================
+held registers  four nand2 of ``net8205`` (and2 of ``idle``  two nand2 of ``_04184_`` (the enable) and
+                and ``reg_req``) and ``_05536_`` (the reset  ``_05652_`` (the reset pin net of
+                pin net of ``request``), two inv; 23 pins    ``request``), one inv; 12 pins moved from
+                moved from four drivers                      two drivers
+``read_data``   pin D back onto release 1.2's next state     the mux term of bit 0 becomes the nor2 of
+bit 0           ``_03166_`` (release 1.3's ``REVISION``      two decode nets, with an inv; one pin
+                mux stays, unloaded), no gate                moved
+``read_data``   an xor2 of a term of bit 1's mux and         the or of a term of bit 1's mux and the
+bit 1           release 1.3's ``eco_revision_read``, one     nor2 of two decode nets: three nor2 and an
+                pin moved                                    inv, one pin moved
+spares          four nand2_1, two inv_2, one xor2_1          two nand2_1, three nor2_1, three inv_2
+==============  ===========================================  ===========================================
+
+Each gate goes to the nearest free spare of its type from the mean of the points that it
+joins: the drivers of its inputs and the pins that move onto its output. On both parts
+the enable gates land in the clusters beside the port's pins (rows 1 and 2, column 15),
+up to 150 um from their loads, and the read gates in the middle region (columns 9 and
+10), 40 to 125 um from their loads.
+
+The first patches of both parts were wrong at ``read_data[1]``: each had taken a net that
+matched the need only where the first 12,288 values reached it (release 1.3 lost bit 1 of
+``ACTIVE_THRESHOLD`` and ``ACTIVE_PEN_LIMIT``, release 1.6 bit 1 of ``CODE0``), and release
+1.6's had taken ``scan_en``, low in every draw, for a logic 0. The equivalence proof of
+each changed netlist found them (runs/erratum-b1.rst). The judging draws, the tie-cell
+rule and the wider divisors came from that. Buses wider than 64 bits are drawn in words
+of 64, and a register bit that every draw holds at one value stops the script, since it
+would hide the cones behind it (design review H1).
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The enable path starts at ``reg_req`` (10.4 ns of input delay and 0.62 ns of uncertainty
+in the 20.83 ns clk_reg period) and crosses the input buffer, ``idle``'s nor3 and the and2,
+then the new nand2 (and inverter) and the existing a22oi and inverter into the mux. By the
+plan's cost of a spare level (``0.10 + 0.0017 d`` ns at ``d`` um, Spare cells) the two new
+levels add about 0.5 ns to a path that had about 8 ns to spare. On release 1.3 the worst
+clk_reg endpoint, ``hold_data[12]``, went from +7.84 to +7.21 ns at the slow corner, since
+one nand2 stands 100 um from its loads. The reset input comes
+from the request flop's own reset net, a clk_reg path of a whole period from the
+synchronizer. The read gates add one level on release 1.3 and two on release 1.6, with
+up to 250 um of wire each, to read paths into ``read_data``. On release 1.3 the xor2 sits
+on a term that the read decode reaches late, and that path keeps about 1 ns. Hold is not at risk: every new path starts at a register or an
+input and crosses its old logic as well.
+
+At the assertion of ``rst_reg_n`` the port's reset net falls at the request flop and at
+the nand2 together, and the old enable can only rise after the request flop's reset to
+output arc, ``idle``'s nor3 and the and2, about 0.4 ns later at the fast corner, so the
+new enable does not pulse. The same holds on release 1.6, whose reset net is the request
+flop's as well.
+
+Stage and bounds
+~~~~~~~~~~~~~~~~
+
+``make eco2`` and ``make small_eco1`` run the patch script and then a stage of their own
+(``flow/ihp/spare_eco.tcl``) as a flow variant on the base's final database:
+incremental global route, the spares connected and the pins moved, the wires of every
+touched net destroyed, the end of the incremental route, detailed route and the antenna
+check. The flow's report and GDS stages follow, the routed timing of each corner and mode
+on the open tool's extraction, and a report of the worst setup and hold path through
+each new gate and each pin moved onto an existing net (``flow/ihp/eco_paths.tcl``).
+The same scripts serve both parts, with the part's base, settings file and net prefix as
+variables.
+
+The change touches its new nets (seven on release 1.3, eight on release 1.6), the nets
+that lose or gain a pin (ten and seven), and the tie nets of the spares taken into use
+(three and five), so 20 nets on each part are routed again, and the detailed router may
+take up a few neighbours. Sign-off's bound on ``nets_rerouted`` is 40 for each part. No cell is
+added, removed, moved or resized. The gates of the base whose output loses every load
+stay placed.
+
 Port budgets
 ------------
 
