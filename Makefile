@@ -797,7 +797,7 @@ ci-$(1): $$(ECO2_DESIGN)
 	signoff run signoff/$(2).toml --only lock,design,bench --out build/signoff/ci-$(1)
 endef
 
-$(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr,eco-patch-case))
+$(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr,eco-patch-case released-bench released-bench-case))
 $(eval $(call changed_part,small_eco1,grillet_small_eco1,$(SMALL_DIR)/synth/hints,flow/ihp/small.mk,$(SMALL_PNR_DIR)))
 
 # mutants of the lines that release 1.7 changes, each caught by a run of its patched bench
@@ -828,3 +828,40 @@ eco-patch-case: $(ECO2_SYNTH_NETLIST)
 	  test $$(grep -c '^eco patch: differs' $(ECO_PATCH_CASE_DIR)/bad.log) -eq 1 || \
 	  { echo "eco-patch-case: read_data[0] alone not listed"; exit 1; }; \
 	  echo "eco-patch-case: the tied read-back input is found as expected"
+
+# Release 1.3's bench, unpatched, on release 1.7's RTL. A run may fail only where the change
+# acts, with the lines of tests/cases/released_bench.expect: the released bench expects
+# REVISION to read 1.
+RELEASED_BENCH_DIR = $(CHECK_DIR)/released_bench
+RELEASED_BENCH_EXPECT ?= tests/cases/released_bench.expect
+
+.PHONY: released-bench released-bench-case
+released-bench: $(ECO1_DESIGN) $(ECO2_DESIGN)
+	@rm -rf $(RELEASED_BENCH_DIR) && mkdir -p $(RELEASED_BENCH_DIR)
+	@cp -r $(ECO2_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/design.json $(RELEASED_BENCH_DIR)/
+	@cd $(RELEASED_BENCH_DIR) && status=0; index=0; \
+	  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > runs.txt; \
+	  while read -r run; do \
+	    index=$$((index + 1)); \
+	    $(BENCH_SIM) $(BENCH_SOURCES) $$run +period_ns=$(BENCH_PERIOD) > run_$$index.log 2>&1; \
+	    if [ "$$(tail -n 1 run_$$index.log)" = "BENCH PASS" ]; then echo "released-bench: $$run passes"; \
+	    else \
+	      grep -hE '^BENCH FAIL [0-9.]+ ns ' run_$$index.log | sed -E 's/^BENCH FAIL [0-9.]+ ns //' | sort -u > fails_$$index.txt; \
+	      if [ -s fails_$$index.txt ] && ! grep -vxFf $(CURDIR)/$(RELEASED_BENCH_EXPECT) fails_$$index.txt; then \
+	        echo "released-bench: $$run fails only where the change acts: $$(tr '\n' ' ' < fails_$$index.txt)"; \
+	      else echo "released-bench: FAIL $$run"; tail -n 3 run_$$index.log; status=1; fi; \
+	    fi; \
+	  done < runs.txt; \
+	  exit $$status
+
+# with no failure allowed, the same runs must fail on the two REVISION reads
+released-bench-case: $(ECO1_DESIGN) $(ECO2_DESIGN)
+	@mkdir -p $(CHECK_DIR)/released_bench_case
+	@: > $(CHECK_DIR)/released_bench_case/none.expect
+	@$(MAKE) --no-print-directory released-bench CHECK_DIR=$(CHECK_DIR)/released_bench_case \
+	  RELEASED_BENCH_EXPECT=$(CHECK_DIR)/released_bench_case/none.expect > $(CHECK_DIR)/released_bench_case/run.log 2>&1; \
+	  status=$$?; grep FAIL $(CHECK_DIR)/released_bench_case/run.log; \
+	  test $$status -ne 0 || { echo "released-bench-case: passed with no failure allowed"; exit 1; }; \
+	  test $$(grep -c '^released-bench: FAIL' $(CHECK_DIR)/released_bench_case/run.log) -eq 2 || \
+	    { echo "released-bench-case: not the two REVISION runs"; exit 1; }; \
+	  echo "released-bench-case: fails on the two REVISION runs as expected"

@@ -20,8 +20,10 @@ sys.setrecursionlimit(200000)
 OUTPUT_PINS = {"X", "Y", "Q", "GCLK", "L_HI", "L_LO"}
 SEQUENTIAL = ("sg13g2_dfrbpq", "sg13g2_sdfrbpq", "sg13g2_dllrq", "sg13g2_dlhq", "sg13g2_dfrbp")
 CLOCK_GATE = "sg13g2_slgcp"
-WIDTH = 4096
-CHUNK = WIDTH // 8
+BLOCK = 4096
+BLOCKS = 4
+WIDTH = BLOCK * BLOCKS
+CHUNK = BLOCK // 8
 MASK = (1 << WIDTH) - 1
 
 # Gate types of the spare clusters with the function and the pins that each offers.
@@ -130,20 +132,21 @@ class Simulator:
         if slice_index:
             bus = f"{bus}:{slice_index}"
         if bus not in self.bus_words:
-            generator = random.Random(f"{self.seed}:bus:{bus}")
-            # each bus takes the modes in an order of its own, so that a small address
-            # meets wide data
-            limits = [None, None, 8, 64, 256, 4096, -64, -8]
-            generator.shuffle(limits)
             words = []
-            for chunk, limit in enumerate(limits):
-                if limit is None:
-                    values = [generator.getrandbits(64) for _ in range(CHUNK)]
-                elif limit > 0:
-                    values = [generator.randrange(limit) for _ in range(CHUNK)]
-                else:
-                    values = [(1 << 64) - 1 - generator.randrange(-limit) for _ in range(CHUNK)]
-                words.append(values)
+            for block in range(BLOCKS):
+                generator = random.Random(f"{self.seed}:bus:{bus}" + (f":{block}" if block else ""))
+                # each bus takes the modes in an order of its own, so that a small address
+                # meets wide data
+                limits = [None, None, 8, 64, 256, 4096, -64, -8]
+                generator.shuffle(limits)
+                for limit in limits:
+                    if limit is None:
+                        values = [generator.getrandbits(64) for _ in range(CHUNK)]
+                    elif limit > 0:
+                        values = [generator.randrange(limit) for _ in range(CHUNK)]
+                    else:
+                        values = [(1 << 64) - 1 - generator.randrange(-limit) for _ in range(CHUNK)]
+                    words.append(values)
             self.bus_words[bus] = words
         value = 0
         for chunk, values in enumerate(self.bus_words[bus]):
@@ -157,17 +160,18 @@ class Simulator:
         match = re.match(r'^(\w+:.*?)\\?\[(\d+)\\?\](\$.*)?$', key)
         if match:
             return self.draw_bus(match.group(1), int(match.group(2)))
-        generator = random.Random(f"{self.seed}:{key}")
         value = 0
-        # chunks biased towards 1/2, 1/4, 3/4, 1/16, 15/16, 1/64 and 63/64, so that
-        # wide decodes see both values
-        for chunk, (ones, invert) in enumerate(((1, 0), (1, 0), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1))):
-            word = (1 << CHUNK) - 1
-            for _ in range(ones):
-                word &= generator.getrandbits(CHUNK)
-            if invert:
-                word ^= (1 << CHUNK) - 1
-            value |= word << (chunk * CHUNK)
+        for block in range(BLOCKS):
+            generator = random.Random(f"{self.seed}:{key}" + (f":{block}" if block else ""))
+            # chunks biased towards 1/2, 1/4, 3/4, 1/16, 15/16, 1/64 and 63/64, so that
+            # wide decodes see both values
+            for chunk, (ones, invert) in enumerate(((1, 0), (1, 0), (2, 0), (2, 1), (4, 0), (4, 1), (6, 0), (6, 1))):
+                word = (1 << CHUNK) - 1
+                for _ in range(ones):
+                    word &= generator.getrandbits(CHUNK)
+                if invert:
+                    word ^= (1 << CHUNK) - 1
+                value |= word << ((block * 8 + chunk) * CHUNK)
         return value
 
     def boundary(self, net):
@@ -354,8 +358,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-gates", type=int, default=40)
     parser.add_argument("--max-fanout", type=int, default=8)
-    parser.add_argument("--draws", type=int, default=16, help="further draws that judge each candidate")
+    parser.add_argument("--draws", type=int, default=4, help="further draws that judge each candidate")
     parser.add_argument("--tries", type=int, default=400, help="realizations judged at each point")
+    parser.add_argument("--watch", help="print the realizations tried at the point of this net")
     parser.add_argument("--list-only", action="store_true", help="stop after listing the registers that differ")
     arguments = parser.parse_args()
 
@@ -381,7 +386,7 @@ def main():
     # Further draws judge each candidate, so that a divisor that agrees with the need only on
     # the first draw's few cases of a rare condition is not taken. They also look for
     # registers that differ, since a read-back of one register at one address is reached
-    # by about one value in 4,096.
+    # by only a few values of a draw.
     judges = [(Simulator(base, functions, arguments.seed + 500 + draw, constants_of(base)),
                Simulator(changed, functions, arguments.seed + 500 + draw, constants_of(changed)))
               for draw in range(arguments.draws)]
@@ -397,9 +402,6 @@ def main():
             if draw_base.next_state(flop) != draw_changed.next_state(flop):
                 differing.append(flop)
                 targets[flop] = changed_sim.next_state(flop)
-        if draw_base is not base_sim:
-            draw_base.clear()
-            draw_changed.clear()
     differing.sort()
     print(f"eco patch: {len(differing)} of {len(changed_flops)} registers differ")
     for flop in differing:
@@ -436,12 +438,18 @@ def main():
             return 0
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
+    # forced values go to a simulator of their own on the same draw, so that the base's own
+    # values stay computed
+    forcing_sim = Simulator(base, functions, arguments.seed, constants_of(base))
+    forcing_sim.drawn = base_sim.drawn
+    forcing_sim.bus_words = base_sim.bus_words
+
     def resimulate(flops, forced):
-        base_sim.clear()
-        base_sim.forced = forced
-        result = {flop: base_sim.next_state(flop) for flop in flops}
-        base_sim.forced = {}
-        base_sim.clear()
+        forcing_sim.clear()
+        forcing_sim.forced = forced
+        result = {flop: forcing_sim.next_state(flop) for flop in flops}
+        forcing_sim.forced = {}
+        forcing_sim.clear()
         return result
 
     # candidate groups: a function s of the base and every net of a cone with s or its complement
@@ -509,6 +517,7 @@ def main():
         # the divisors come from the cones of every differing register, since the logic that
         # one register needs can stand in another's cone
         pool = {}
+        related = set()
         for net in all_cones:
             if usable(net):
                 pool.setdefault(base_sim.value(net), []).append(net)
@@ -517,41 +526,62 @@ def main():
             for candidate in signature_nets.get(value, []):
                 if usable(candidate):
                     pool.setdefault(value, []).append(candidate)
-        return pool, roots
+                    related.add(value)
+        return pool, roots, related
 
     # A realization is a tree: ("net", v) is a net of value v, ("inv", v) its complement,
     # ("gate", operation, inverted, left, right) a gate of two realizations.
     OPERATIONS = (("and", lambda a, b: a & b), ("or", lambda a, b: a | b), ("xor", lambda a, b: a ^ b))
 
-    def one_gate(need, care, values, first):
-        """Gates of two pool values equal to need on care, those with an input in first first."""
+    def one_gate(need, care, values, first, related):
+        """Gates of two pool values equal to need on care, those with an input in first first,
+        and of the second inputs those that the changed netlist also has first.
+        An and2 can only take inputs that are 1 wherever the need is, and an or2 inputs
+        that are 0 wherever it is 0, so each input is filtered before the pairs are tried."""
         order = [value for value in values if value in first] + [value for value in values if value not in first]
+        position = {value: index for index, value in enumerate(values)}
+        covers = {}
+        for inverted in (0, 1):
+            target = (need ^ (MASK if inverted else 0)) & care
+            covers["and", inverted] = [value for value in values if target & ~value & care == 0]
+            covers["or", inverted] = [value for value in values if value & ~target & care == 0]
+        by_care = {}
+        for value in values:
+            by_care.setdefault(value & care, []).append(value)
         for costly in (False, True):
             for a in order:
-                for b in values:
-                    if b == a:
-                        continue
-                    for kind, operation in OPERATIONS:
-                        result = operation(a, b)
-                        for inverted in (0, 1):
-                            if costly != (kind == "xor" and inverted == 1):
+                hits = []
+                for rank, (kind, operation) in enumerate(OPERATIONS):
+                    for inverted in (0, 1):
+                        if costly != (kind == "xor" and inverted == 1):
+                            continue
+                        target = (need ^ (MASK if inverted else 0)) & care
+                        if kind == "xor":
+                            partners = by_care.get((target ^ a) & care, [])
+                        else:
+                            if a not in covers[kind, inverted]:
                                 continue
-                            if (result ^ need ^ (MASK if inverted else 0)) & care == 0:
-                                yield ("gate", kind, inverted, ("net", a), ("net", b))
+                            partners = covers[kind, inverted]
+                        for b in partners:
+                            if b != a and (operation(a, b) & care) == target:
+                                hits.append((b not in related, position[b], rank, inverted, kind, b))
+                for _, _, _, inverted, kind, b in sorted(hits):
+                    yield ("gate", kind, inverted, ("net", a), ("net", b))
 
-    def search(need, care, pool, preferred):
+    def search(need, care, pool, preferred, related):
         """Realizations of need (on care) from the pool, the cheapest first: a net, one gate of
         two nets, then a gate of the point's old function and a net or a gate of two nets.
         Those that keep the point's old function as an input come first, since they change the
         least."""
         values = sorted(pool.keys())
-        for value in values:
+        ranked = sorted(values, key=lambda value: value not in related)
+        for value in ranked:
             if (value ^ need) & care == 0:
                 yield ("net", value)
-        for value in values:
+        for value in ranked:
             if (value ^ need ^ MASK) & care == 0:
                 yield ("inv", value)
-        yield from one_gate(need, care, values, preferred)
+        yield from one_gate(need, care, values, preferred, related)
         for old in sorted(value for value in preferred if value in pool):
             for kind, _ in OPERATIONS:
                 for inverted in (0, 1):
@@ -569,7 +599,7 @@ def main():
                     for value in values:
                         if (value ^ inner_need) & inner_care == 0:
                             yield ("gate", kind, inverted, ("net", old), ("net", value))
-                    for inner in one_gate(inner_need, inner_care, values, ()):
+                    for inner in one_gate(inner_need, inner_care, values, (), related):
                         yield ("gate", kind, inverted, ("net", old), inner)
 
     def leaves(node):
@@ -722,15 +752,21 @@ def main():
         fix = need_true if complement_out(realization) else need_false
         return count + (1 if fix else 0)
 
+    judge_forcing = []
+    for judge_base, _ in judges:
+        forcing = Simulator(base, functions, judge_base.seed, constants_of(base))
+        forcing.drawn = judge_base.drawn
+        forcing.bus_words = judge_base.bus_words
+        judge_forcing.append(forcing)
+
     def judges_agree(flops, members, realization, nets):
-        for judge_base, judge_changed in judges:
+        for (judge_base, judge_changed), forcing in zip(judges, judge_forcing):
             new_value = evaluate(realization, lambda value: judge_base.value(nets[value]))
-            forced = {net: new_value ^ (MASK if polarity else 0) for net, polarity in members}
-            judge_base.clear()
-            judge_base.forced = forced
-            agrees = all(judge_base.next_state(flop) == judge_changed.next_state(flop) for flop in flops)
-            judge_base.forced = {}
-            judge_base.clear()
+            forcing.clear()
+            forcing.forced = {net: new_value ^ (MASK if polarity else 0) for net, polarity in members}
+            agrees = all(forcing.next_state(flop) == judge_changed.next_state(flop) for flop in flops)
+            forcing.forced = {}
+            forcing.clear()
             if not agrees:
                 return False
         return True
@@ -743,18 +779,23 @@ def main():
         if found is None:
             return None
         members, need, care = found
-        pool, roots = divisors_for(flops, members)
+        pool, roots, related = divisors_for(flops, members)
         moved = plan_moves(flops, members, roots)
         if moved is None:
             return None
         centre = centre_of(moved)
-        for tries, realization in enumerate(search(need, care, pool, {signature, signature ^ MASK})):
+        watch = arguments.watch and arguments.watch in {net for net, _ in members}
+        for tries, realization in enumerate(search(need, care, pool, {signature, signature ^ MASK}, related)):
             if tries >= arguments.tries:
                 break
             nets = {value: pick(pool, value, centre) for value in leaves(realization)}
+            if watch:
+                print(f"eco patch: watch {arguments.watch}: try {tries} {describe(realization, nets)}")
             if judges_agree(flops, members, realization, nets):
                 cost = (gate_count(realization, moved), len(moved))
                 return cost, (flops, signature, members, roots, realization, nets, moved)
+        if watch:
+            print(f"eco patch: watch {arguments.watch}: nothing agrees, {bin(care).count('1')} values in care")
         return None
 
     # the largest set of registers first, and of the candidates for it the fewest gates and moves
@@ -884,14 +925,14 @@ def main():
     for net in sorted(touched):
         if loads_after.get(net, 0) > max(arguments.max_fanout, len(base.loads.get(net, []))):
             fail(f"net {net} drives {loads_after[net]} loads with the patch, more than {arguments.max_fanout}")
-    for draw in range(4):
+    for draw in range(2):
         check_base = Simulator(base, functions, arguments.seed + 1000 + draw, constants_of(base))
         check_changed = Simulator(changed, functions, arguments.seed + 1000 + draw, constants_of(changed))
         wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)]
         if wrong:
             fail(f"{len(wrong)} registers differ with the patch applied, such as {wrong[0]}")
     print(f"eco patch: with the patch applied every one of {len(changed_flops)} registers agrees over "
-          f"4 fresh draws of {WIDTH} values")
+          f"2 fresh draws of {WIDTH} values")
 
     with open(arguments.patch, "w") as out:
         out.write("set eco_gates {\n")
