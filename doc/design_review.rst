@@ -528,7 +528,7 @@ sign-off runs of the change ran, and before the runs that sign it off.
      - minor
      - A bus is drawn in words of 64 bits, each bus takes the draw's modes in an order of its
        own, a register bit that every draw holds at one value stops the finder, and the
-       finder looks for differing registers in all seventeen draws. A bad case ties one
+       finder looks for differing registers in five draws of 16,384 values. A bad case ties one
        read-back input of ``CODE5`` bit 0 low, and the finder must list ``read_data[0]``.
      - ``make eco-patch-case``; ``eco2-eq-final``, ``small_eco1-eq-final``
    * - H2

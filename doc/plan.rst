@@ -987,10 +987,11 @@ Cones that change
 ~~~~~~~~~~~~~~~~~
 
 ``scripts/eco_patch.py`` compares every register of the base's final netlist with the
-same register of the changed synthesis. Both netlists are simulated 4,096 times in
+same register of the changed synthesis. Both netlists are simulated 16,384 times in
 parallel from the same drawn values at the registers, memory outputs and inputs, with
-``scan_en`` low. A bus is drawn as a word, small in some draws, so that decodes of an
-address see their values. A register differs when its next state (through its scan mux
+``scan_en`` low, and then on four further draws of the same size. A bus is drawn in words
+of 64 bits, small in some values and wide in others, each bus in an order of its own, so
+that decodes of an address see their values with wide data behind them. A register differs when its next state (through its scan mux
 and clock gates) or its reset differs. On both bases the 49 held registers
 (``hold_write``, ``hold_address``, ``hold_data``) and ``read_data[0]`` and
 ``read_data[1]`` differ, and no other. The simulation finds the patch, and the proof of
@@ -1008,8 +1009,9 @@ complement, one nand2, nor2 or xor2 of two nets of the base, or such a gate of t
 old function and either a net or a gate of two nets, with an inverter where the other
 polarity is needed, so only the spare types are used. Divisors come from the cones of
 every differing register in both netlists, and a constant comes only from a tie cell.
-Each candidate must agree on sixteen further draws before it is taken, and the whole
-patched base is simulated against the changed netlist on four more. A load moves only if
+Nets that the changed netlist also has are tried first. Each candidate must agree on the
+four further draws before it is taken, and the whole patched base is simulated against
+the changed netlist on two more. A load moves only if
 it reaches nothing but the patched registers. Each driver of the old function gets its
 own gate, and no new or reused net drives more than the library's fanout limit of eight.
 
@@ -1041,13 +1043,13 @@ up to 150 um from their loads, and the read gates in the middle region (columns 
 10), 40 to 125 um from their loads.
 
 The first patches of both parts were wrong at ``read_data[1]``: each had taken a net that
-matched the need only where the first 12,288 values reached it (release 1.3 lost bit 1 of
+matched the need only where the first draw of 4,096 values reached it (release 1.3 lost bit 1 of
 ``ACTIVE_THRESHOLD`` and ``ACTIVE_PEN_LIMIT``, release 1.6 bit 1 of ``CODE0``), and release
 1.6's had taken ``scan_en``, low in every draw, for a logic 0. The equivalence proof of
-each changed netlist found them (runs/erratum-b1.rst). The judging draws, the tie-cell
-rule and the wider divisors came from that. Buses wider than 64 bits are drawn in words
-of 64, and a register bit that every draw holds at one value stops the script, since it
-would hide the cones behind it (design review H1).
+each changed netlist found them (runs/erratum-b1.rst). The judging draws, the wider
+draws, the tie-cell rule and the wider divisors came from that. A register bit that
+every draw holds at one value stops the script, since it would hide the cones behind it
+(design review H1).
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -312,22 +312,28 @@ def flop_inputs(netlist, flop):
     return nets
 
 
-def fan_out(netlist, nets):
+def fan_out(netlist, nets, output_ports=()):
+    """Nets that nets reach through logic, and the registers, memories and clock gates that
+    they reach, with "port" for an output port."""
     seen = set()
+    sinks = set()
     work = list(nets)
     while work:
         net = work.pop()
         if net in seen:
             continue
         seen.add(net)
+        if net in output_ports:
+            sinks.add("port")
         for name, pin in netlist.loads.get(net, []):
             master, pins = netlist.cells[name]
             if is_boundary(master):
+                sinks.add(name)
                 continue
             for output_pin, output_net in pins.items():
                 if Netlist.is_output(master, output_pin):
                     work.append(output_net)
-    return seen
+    return seen, sinks
 
 
 def read_places(path):
@@ -504,7 +510,7 @@ def main():
         roots = {net for net in member_nets
                  if not any(pin_net in member_nets for pin, pin_net in base.cells[base.driver[net][0]][1].items()
                             if not Netlist.is_output(base.cells[base.driver[net][0]][0], pin))}
-        excluded = fan_out(base, member_nets) - roots
+        excluded = fan_out(base, member_nets)[0] - roots
         # A constant comes only from a tie cell, so that the scan enable, which is low in this
         # mode, is never taken for a logic 0.
         def usable(net):
@@ -653,26 +659,9 @@ def main():
     def sinks(net):
         """Registers, memories and clock gates that a net reaches through logic, and the
         output ports."""
-        if net in sink_cache:
-            return sink_cache[net]
-        found = set()
-        seen = set()
-        work = [net]
-        while work:
-            current = work.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            if current in output_ports:
-                found.add("port")
-            for name, pin in base.loads.get(current, []):
-                master, pins = base.cells[name]
-                if is_boundary(master):
-                    found.add(name)
-                    continue
-                work += [n for p, n in pins.items() if Netlist.is_output(master, p)]
-        sink_cache[net] = found
-        return found
+        if net not in sink_cache:
+            sink_cache[net] = fan_out(base, [net], output_ports)[1]
+        return sink_cache[net]
 
     def plan_moves(flops, members, roots):
         """Loads that take the new function: those that reach only the patched registers.

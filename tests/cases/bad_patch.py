@@ -8,29 +8,10 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from eco_patch import Netlist, is_boundary
+from eco_patch import Netlist, fan_out, is_boundary
 
 SOURCE = "u_regs.staging_codes\\[80\\]"
 TARGET = "u_regs.read_data\\[0\\]"
-
-
-def reached(netlist, net):
-    """Registers that a net reaches through logic."""
-    found = set()
-    seen = set()
-    work = [net]
-    while work:
-        current = work.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        for name, pin in netlist.loads.get(current, []):
-            master, pins = netlist.cells[name]
-            if is_boundary(master):
-                found.add(name)
-                continue
-            work += [n for p, n in pins.items() if Netlist.is_output(master, p)]
-    return found
 
 
 def main():
@@ -49,7 +30,8 @@ def main():
         master, pins = netlist.cells[name]
         if is_boundary(master):
             continue
-        registers = set().union(*(reached(netlist, n) for p, n in pins.items() if Netlist.is_output(master, p)))
+        outputs = [n for p, n in pins.items() if Netlist.is_output(master, p)]
+        registers = fan_out(netlist, outputs)[1]
         if registers == {target[0]}:
             chosen = (name, pin)
             break
