@@ -1030,17 +1030,18 @@ held registers  four nand2 of ``net8205`` (and2 of ``idle``  two nand2 of ``_041
 ``read_data``   pin D back onto release 1.2's next state     the mux term of bit 0 becomes the nor2 of
 bit 0           ``_03166_`` (release 1.3's ``REVISION``      two decode nets, with an inv; one pin
                 mux stays, unloaded), no gate                moved
-``read_data``   an xor2 of a term of bit 1's mux and         the or of a term of bit 1's mux and the
-bit 1           release 1.3's ``eco_revision_read``, one     nor2 of two decode nets: three nor2 and an
-                pin moved                                    inv, one pin moved
-spares          four nand2_1, two inv_2, one xor2_1          two nand2_1, three nor2_1, three inv_2
+``read_data``   an xor2 of a term of bit 1's mux and         a term of bit 1's mux and the nand2 of two
+bit 1           release 1.3's ``eco_revision_read``, one     decode nets, joined by a nand2 and an inv,
+                pin moved                                    one pin moved
+spares          four nand2_1, two inv_2, one xor2_1          four nand2_1, one nor2_1, three inv_2
 ==============  ===========================================  ===========================================
 
 Each gate goes to the nearest free spare of its type from the mean of the points that it
 joins: the drivers of its inputs and the pins that move onto its output. On both parts
 the enable gates land in the clusters beside the port's pins (rows 1 and 2, column 15),
-up to 150 um from their loads, and the read gates in the middle region (columns 9 and
-10), 40 to 125 um from their loads.
+up to 150 um from their loads, and the read gates near the register file (column 11 in
+the cube region on release 1.3, column 9 in the middle region on release 1.6), 35 to 70 um
+from their loads.
 
 The first patches of both parts were wrong at ``read_data[1]``: each had taken a net that
 matched the need only where the first draw of 4,096 values reached it (release 1.3 lost bit 1 of
@@ -1088,8 +1089,8 @@ variables.
 
 The change touches its new nets (seven on release 1.3, eight on release 1.6), the nets
 that lose or gain a pin (ten and seven), and the tie nets of the spares taken into use
-(three and five), so 20 nets on each part are routed again, and the detailed router may
-take up a few neighbours. Sign-off's bound on ``nets_rerouted`` is 40 for each part. No cell is
+(three and three), so 20 and 18 nets are routed again, and the detailed router may take up
+a few neighbours. Sign-off's bound on ``nets_rerouted`` is 40 for each part. No cell is
 added, removed, moved or resized. The gates of the base whose output loses every load
 stay placed.
 
