@@ -985,6 +985,15 @@ change touches. ``make eco2-handoff`` and ``make small_eco1-handoff`` build the 
 ``build/eco2/handoff/`` and ``build/small_eco1/handoff/``, with the same files and checks as
 release 1.3's.
 
+On release 1.3 the change takes seven spare cells and on the derivative eight, and on both
+the masks of Metal2 to Metal5 and Via1 to Via4 differ from the base's; Metal1 and the base
+layers do not. Power on the workload is 18.41 mW and 18.25 mW, as on the bases, and the
+timing views change only on the register port's held registers and the read data of
+``REVISION`` (runs/erratum-b1.rst). The clock tree, the reset nets and the pins are the
+bases', so the reset release windows are those given above for release 1.3 and the
+derivative; the changed parts' own extraction gives the same (``make eco2-signoff``,
+``make small_eco1-signoff``).
+
 Firmware tells the parts apart by one read of ``REVISION`` (0x0005):
 
 ==========================  ===========  ===========================================

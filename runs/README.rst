@@ -686,6 +686,42 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.859
      - `release-1.6.rst`_
+   * - b1-1
+     - release 1.3 metal change of erratum B1, one gate per function: routed clean, 2 fanout violations (13 and 10 pins on one spare)
+     - +0.543
+     - 0.000
+     - +0.135
+     - not judged
+     - 0
+     - 0.856
+     - `erratum-b1.rst`_
+   * - b1-2
+     - both parts, a gate per old driver: routed clean; eq-final NOT-EQUIVALENT at read_data[1] on both (e2-1, se1-1: equiv fail)
+     - +0.543
+     - 0.000
+     - +0.109
+     - not judged
+     - not run
+     - 0.856, 0.859
+     - `erratum-b1.rst`_
+   * - b1-3
+     - wider divisors and judging draws: both EQUIVALENT; release 1.3 sign-off e2-2 passed every group run (stopped in drc)
+     - +0.543
+     - 0.000
+     - +0.135
+     - not judged
+     - not run
+     - 0.856
+     - `erratum-b1.rst`_
+   * - b1-4
+     - final patches (7 and 8 spares): SIGNOFF PASS grillet_eco2 and grillet_small_eco1, 31 passed each, frozen included; 20 and 18 nets rerouted
+     - +0.542, +0.824
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `erratum-b1.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -710,3 +746,4 @@ without the ten macros (1.393 mm2).
 .. _release-1.5.rst: release-1.5.rst
 .. _derivative.rst: derivative.rst
 .. _release-1.6.rst: release-1.6.rst
+.. _erratum-b1.rst: erratum-b1.rst
