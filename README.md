@@ -168,6 +168,17 @@ Open, not targets:
   stage against release 1.3's metal change script (the spare query, the reconnection and
   the reroute), which stays as it is so that release 1.3 rebuilds bit for bit.
 
+The release 1.7 work fixed erratum B1 in the metal layers of both parts in production,
+with a patch finder that takes the changed cones from the netlists and maps them onto
+the spare types, reviewed before its signing runs (doc/design_review.rst, H1 to H3), and
+signed off both levels (runs/erratum-b1.rst). Still open from it: the release run from a
+clean checkout with all six levels and the two `--release` runs; the grade of release 1.4,
+which keeps the erratum; and the bench's blind spots that its author listed (a held
+register loading in the first two clk_reg cycles after the release cannot be seen at the
+ports, the cut write is always THRESHOLD, and no cut falls within 0.5 ns of the deciding
+clk_core edge). A patch file rewritten with the same content reruns the layout stage,
+whose result is the same.
+
 The release 1.6 work closed the derivative, planned from the macro columns and channels
 and reviewed before its first run (doc/design_review.rst, D1 to D7), in eight runs
 (runs/derivative.rst), signed off at every target but the global route. The reset release
@@ -206,7 +217,7 @@ make eq         # equivalence of the placed netlist with the RTL
 make eq-final   # equivalence of the final netlist with the RTL
 make power-breakdown  # power by group and unit, after the sign-off run
 make handoff    # hand-off views and their checks against the layout
-make signoff    # the four sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade, the 1.6 derivative), three at a time, and the own checks
+make signoff    # the six sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade, the 1.6 derivative, release 1.7's two changes), three at a time, and the own checks
 make eco1       # release 1.3: the metal change on release 1.2's final database, GDS, timing
 make eco1-cones # the cones of release 1.2's netlist that the patched RTL moves
 make eco1-eq-final eco1-checks eco1-masks eco1-handoff  # the change's proof, checks, masks, views
@@ -218,6 +229,10 @@ make small-final # release 1.6: the cost-down derivative from synthesis to GDS, 
 make small-signoff small-handoff  # the derivative's sign-off with its own checks and views, its views alone
 make small-RULE # any rule above, run for the derivative (small-place, small-check-utilization, small-reset-windows)
 make small-pictures  # the derivative's routed layout and congestion map for runs/
+make eco2 small_eco1 # release 1.7: the erratum B1 patch and metal change on releases 1.3 and 1.6, GDS, timing, new paths
+make eco2-signoff small_eco1-signoff  # their sign-off, proof, own checks, masks, bench mutants and hand-off views
+make released-bench  # release 1.3's bench on release 1.7's RTL, failing only where the change acts
+make channel-counts  # cell area and crossing nets of the column channels (runs/derivative.rst)
 ```
 
 The RTL is frozen (see doc/plan.rst, Size and outline). An RTL change now needs a reason
