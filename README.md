@@ -95,7 +95,9 @@ all six levels, is not yet made.
 | setup func slow, typ, fast; shift slow | +0.542, +2.257, +3.156; +0.972 ns | +0.824, +2.485, +3.214; +1.066 ns |
 | hold, fast | +0.135 ns | +0.109 ns |
 | new paths, worst setup and hold | +1.101 ns (bit 1's xor2), +0.325 ns | +2.840 ns, +0.257 ns |
-| clock tree skew, sign-off | 0.254 ns | 0.275 ns (own check 0.280 / 0.131) |
+| clock tree skew, sign-off; own check slow / fast | 0.254 ns; 0.256 / 0.131 ns | 0.275 ns; 0.280 / 0.131 ns |
+| SRAM clock advance slow / fast | 1.289 / 0.505 ns | 1.337 / 0.542 ns |
+| reset windows at the pins (`rst_core_n`, `rst_reg_n`) | 1.2 to 8.6 ns, 0.2 to 20.8 ns | 1.0 to 8.6 ns, 0.3 to 20.8 ns |
 | power (goal) | 18.413 mW (18.597) | 18.250 mW (18.413) |
 | IR drop | 0.043% | 0.088% |
 | equivalence of the final netlist | EQUIVALENT | EQUIVALENT |
