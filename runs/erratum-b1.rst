@@ -116,7 +116,13 @@ small_eco1-signoff`` at commit 7fb10ca gave::
     SIGNOFF PASS grillet_eco2: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS grillet_small_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-with the record rows of e2-rec2 and se1-rec. The frozen check found no cell added,
+with the record rows of e2-rec2 and se1-rec. Both make targets ended with exit 0: every
+project check after the sign-off run passed, namely the equivalence proof, the own checks
+with their planted faults, the SRAM clock advance, the clock tree, the power breakdown,
+the reset windows, the clock-detour rule, the masks, the released bench mutants and the
+three of the changed lines, and the hand-off views with their checks (worst Liberty arc
+against the block 3.0 ps on both parts); on release 1.3 also ``make eco-patch-case`` and
+``make released-bench`` with its bad case. The frozen check found no cell added,
 removed, resized or moved, and 20 and 18 nets rerouted, which are exactly the touched nets
 that the stage lists: the detailed router took up no neighbour.
 
