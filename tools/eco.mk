@@ -92,10 +92,12 @@ $(1)_FLOW := $$(PNR_PINNED) $$(MAKE) -j1 --no-print-directory -f $$(FLOW_HOME)/M
 $(1): $(1)-layout $(1)-timing
 $(1)-layout: build/$(1)/pnr/final.def build/$(1)/pnr/final.v build/$(1)/pnr/final.gds
 
-build/$(1)/pnr/stamps/eco.sha256: pnr-stamps
+# The patch is rewritten whenever its finder runs, so the stage follows its content through
+# the stamp and not its date.
+build/$(1)/pnr/stamps/eco.sha256: pnr-stamps | $(4)
 	$$(call pnr_stamp,$(3) flow/ihp/config.mk flow/ihp/spare_eco.tcl tools/eco.mk $(2)/6_final.odb $(4))
 
-build/$(1)/pnr/results/6_1_fill.odb: $(2)/6_final.odb $(4) build/$(1)/pnr/stamps/eco.sha256
+build/$(1)/pnr/results/6_1_fill.odb: $(2)/6_final.odb build/$(1)/pnr/stamps/eco.sha256
 	@mkdir -p build/$(1)/pnr/results build/$(1)/pnr/logs build/$(1)/pnr/reports
 	cp $(2)/5_route.sdc build/$(1)/pnr/results/5_route.sdc
 	cp $(2)/6_1_fill.sdc build/$(1)/pnr/results/6_1_fill.sdc
