@@ -178,8 +178,7 @@ clean checkout with all six levels and the two `--release` runs; the grade of re
 which keeps the erratum; and the bench's blind spots that its author listed (a held
 register loading in the first two clk_reg cycles after the release cannot be seen at the
 ports, the cut write is always THRESHOLD, and no cut falls within 0.5 ns of the deciding
-clk_core edge). A patch file rewritten with the same content reruns the layout stage,
-whose result is the same.
+clk_core edge).
 
 The release 1.6 work closed the derivative, planned from the macro columns and channels
 and reviewed before its first run (doc/design_review.rst, D1 to D7), in eight runs
