@@ -427,6 +427,10 @@ def main():
         signature_nets.setdefault(value, []).append(net)
 
     cone_of = {flop: fan_in(base, flop_inputs(base, flop), is_boundary) for flop in differing}
+
+    # reset nets of the registers, since a change can qualify a load with its domain's reset
+    reset_nets = sorted({pins["RESET_B"] for master, pins in base.cells.values()
+                         if master.startswith(SEQUENTIAL) and "RESET_B" in pins})
     changed_cone_of = {flop: fan_in(changed, flop_inputs(changed, flop), is_boundary) for flop in differing}
 
     def place_of(inst):
@@ -524,7 +528,7 @@ def main():
         # one register needs can stand in another's cone
         pool = {}
         related = set()
-        for net in all_cones:
+        for net in all_cones + reset_nets:
             if usable(net):
                 pool.setdefault(base_sim.value(net), []).append(net)
         for net in all_changed_cones:
@@ -544,6 +548,8 @@ def main():
         and of the second inputs those that the changed netlist also has first.
         An and2 can only take inputs that are 1 wherever the need is, and an or2 inputs
         that are 0 wherever it is 0, so each input is filtered before the pairs are tried."""
+        # a gate with a constant input is a net or an inverter, which the search tries as such
+        values = [value for value in values if value not in (0, MASK)]
         order = [value for value in values if value in first] + [value for value in values if value not in first]
         position = {value: index for index, value in enumerate(values)}
         covers = {}
@@ -765,6 +771,16 @@ def main():
             found = requirement(signature, flops)
             if found is not None:
                 break
+        # A point that feeds registers of two changes can mend those of one, and leave the
+        # others to their own point, whose loads it does not move.
+        if found is None and len(flops) > 1:
+            for signature in (key, key ^ MASK):
+                served = [flop for flop in flops if requirement(signature, [flop]) is not None]
+                if served and len(served) < len(flops):
+                    found = requirement(signature, served)
+                    if found is not None:
+                        flops = served
+                        break
         if found is None:
             return None
         members, need, care = found
