@@ -292,7 +292,7 @@ clean::
 # reference is built first.
 .PHONY: signoff signoff-base signoff-level
 signoff: final eco1-layout fast-final small-final eco2-layout small_eco1-layout $(REF_NETLIST) $(ECO1_SYNTH_NETLIST) \
-  $(ECO2_SYNTH_NETLIST)
+  $(ECO2_SYNTH_NETLIST) eco2-ref
 	$(MAKE) --no-print-directory -j3 signoff-base eco1-signoff small-signoff fast-signoff eco2-signoff small_eco1-signoff
 
 signoff-base: final $(REF_NETLIST)
@@ -673,13 +673,13 @@ ci-small: $(SMALL_DESIGN)
 	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(SMALL_LEVEL) CPUS=$(SMALL_CI_CPUS) \
 	  CI_EARLY_OUT=build/signoff/ci-small-early
 
-# Release 1.7: erratum B1 fixed in the metal layers of releases 1.3 and 1.6
-# Both parts take the same sources: release 1.3's patches and then eco/b1_*, applied to a
-# copy in build/eco2, whose design description names that copy. rtl/, tb/ and release
-# 1.3's patches stay as they are, so every released database still rebuilds.
+# Release 1.7: errata B1 and P1 fixed in the metal layers of releases 1.3 and 1.6
+# Both parts take the same sources: release 1.3's patches and then eco/b1_* and eco/p1_*,
+# applied to a copy in build/eco2, whose design description names that copy. rtl/, tb/ and
+# release 1.3's patches stay as they are, so every released database still rebuilds.
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/b1_*.patch))
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/b1_*.patch)) $(sort $(wildcard eco/p1_*.patch))
 ECO2_FILES := $(ECO2_SRC)/files_ihp.f
 ECO2_DESIGN := $(ECO2_DIR)/design.json
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
@@ -703,6 +703,19 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha256
 	@rm -rf $(ECO2_SYNTH_DIR)/stages $(ECO2_SYNTH_DIR)/hints
 	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(ECO2_FILES),$(IHP_SDC) $(SYNTH_VIEW_SDC),$(ECO2_SYNTH_DIR),$(LANES))
 	@cat $(ECO2_SYNTH_DIR)/counts.txt
+
+# The sky130 reference of release 1.7 comes from the same patched copy, so that its sources
+# differ from the IHP netlist's only at the kit boundary. Every step that compares with the
+# reference or hands it off takes these settings.
+ECO2_REF_SETTINGS = REF_DIR=$(ECO2_DIR)/ref SKY130_FILES=$(ECO2_SRC)/files_sky130.f
+ECO2_REF_NETLIST := $(ECO2_DIR)/ref/grillet_sky130.v
+
+$(ECO2_SRC)/files_sky130.f: $(ECO2_DESIGN) $(SKY130_FILES)
+	sed -e 's@^rtl/@$(ECO2_SRC)/rtl/@' $(SKY130_FILES) > $@
+
+.PHONY: eco2-ref
+eco2-ref: $(ECO2_SRC)/files_sky130.f
+	$(MAKE) --no-print-directory ref $(ECO2_REF_SETTINGS)
 
 # Patch logic of each part: the registers of the base's final netlist whose next state the
 # changed RTL moves, and the spare gates and moved pins that mend them.
@@ -754,7 +767,7 @@ $(1)-eq-final: $$(ECO2_DESIGN)
 $(1)-checks: $$(ECO2_DESIGN)
 	status=0; \
 	$$(MAKE) --no-print-directory own-checks own-checks-faults NETLIST=build/$(1)/pnr/final.v \
-	  CHECK_DIR=build/$(1)/checks ONESOURCE_ROOT=$$(ECO2_SRC) || status=1; \
+	  CHECK_DIR=build/$(1)/checks ONESOURCE_ROOT=$$(ECO2_SRC) $$(ECO2_REF_SETTINGS) || status=1; \
 	$$(MAKE) --no-print-directory check-advance check-clock-tree power-breakdown reset-windows \
 	  FINAL_DEF=build/$(1)/pnr/final.def FINAL_NETLIST=build/$(1)/pnr/final.v \
 	  -o build/$(1)/pnr/final.def -o build/$(1)/pnr/final.v ADVANCE_DIR=build/$(1)/checks/advance \
@@ -773,7 +786,7 @@ $(1)-masks:
 	@cat build/$(1)/checks/masks.txt
 
 # whole sign-off of the change, its proof, checks, masks, bench mutants and hand-off views
-$(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) $$(REF_NETLIST)
+$(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) eco2-ref
 	status=0; \
 	signoff run signoff/$(2).toml || status=1; \
 	$$(MAKE) --no-print-directory $(1)-eq-final || status=1; \
@@ -786,8 +799,8 @@ $(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) $$(REF_NETLIST)
 	exit $$$$status
 
 # hand-off views of the changed part, with the same rules and checks as release 1.3's
-$(1)-handoff: $(1)-layout
-	$$(MAKE) --no-print-directory handoff FINAL_ODB=build/$(1)/pnr/results/6_final.odb \
+$(1)-handoff: $(1)-layout eco2-ref
+	$$(MAKE) --no-print-directory handoff $$(ECO2_REF_SETTINGS) FINAL_ODB=build/$(1)/pnr/results/6_final.odb \
 	  FINAL_GDS=build/$(1)/pnr/final.gds FINAL_DEF=build/$(1)/pnr/final.def HANDOFF_DIR=build/$(1)/handoff \
 	  HANDOFF_CHECK_DIR=build/$(1)/checks/handoff -o build/$(1)/pnr/results/6_final.odb \
 	  -o build/$(1)/pnr/final.gds -o build/$(1)/pnr/final.def
