@@ -792,7 +792,7 @@ $(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) eco2-ref
 	$$(MAKE) --no-print-directory $(1)-eq-final || status=1; \
 	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-masks || status=1; \
-	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants BENCH_ROOT=$$(ECO2_SRC) \
+	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants p1-bench-mutants BENCH_ROOT=$$(ECO2_SRC) \
 	  CHECK_DIR=build/$(1)/checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-handoff || status=1; \
 	$(if $(6),$$(MAKE) --no-print-directory $(6) || status=1;) \
@@ -813,7 +813,7 @@ endef
 $(eval $(call changed_part,eco2,grillet_eco2,$(SYNTH_DIR)/hints,flow/ihp/config.mk,$(ECO1_DIR)/pnr,eco-patch-case released-bench released-bench-case))
 $(eval $(call changed_part,small_eco1,grillet_small_eco1,$(SMALL_DIR)/synth/hints,flow/ihp/small.mk,$(SMALL_PNR_DIR)))
 
-# mutants of the lines that release 1.7 changes, each caught by a run of its patched bench
+# mutants of the lines that erratum B1 changes, each caught by a run of its patched bench
 .PHONY: b1-bench-mutants
 b1-bench-mutants: BENCH_ROOT = $(ECO2_SRC)
 b1-bench-mutants: $(ECO2_DESIGN)
@@ -823,6 +823,17 @@ b1-bench-mutants: $(ECO2_DESIGN)
 	  +test=cut_crossing,tests/mutants/b1_reset_or.expect)
 	$(call bench_mutant,b1_revision,tests/mutants/b1_revision.sed,rtl/reg_file.sv,\
 	  +test=revision,tests/mutants/b1_revision.expect)
+
+# mutants of the line that erratum P1 changes, each caught by held_request
+.PHONY: p1-bench-mutants
+p1-bench-mutants: BENCH_ROOT = $(ECO2_SRC)
+p1-bench-mutants: $(ECO2_DESIGN)
+	$(call bench_mutant,p1_request_kept,tests/mutants/p1_request_kept.sed,rtl/reg_front.sv,\
+	  +test=held_request,tests/mutants/p1_request_kept.expect)
+	$(call bench_mutant,p1_write_kept,tests/mutants/p1_write_kept.sed,rtl/reg_front.sv,\
+	  +test=held_request,tests/mutants/p1_write_kept.expect)
+	$(call bench_mutant,p1_read_kept,tests/mutants/p1_read_kept.sed,rtl/reg_front.sv,\
+	  +test=held_request,tests/mutants/p1_read_kept.expect)
 
 # The patch finder on release 1.7's own netlist with one read-back input of CODE5 bit 0 (past
 # the first 64 bits of its bus) tied low must list read_data[0], and nothing else, as differing.

@@ -1,0 +1,1 @@
+/^ *end else if (request && acknowledge_seen) begin$/{n;s/^\( *request <= \)1'b0;$/\1!hold_write;/}
