@@ -26,7 +26,10 @@ requirements, the plan and the layout scripts, held before the derivative's firs
 H1 to H3 come from a review of release 1.7's fix of erratum B1 by one reviewer who took no
 part in it, with the interface specification, the RTL patch, the plan's section, the patch
 finder and the layout stage. It was held after the stage's first trials and while the first
-sign-off runs of the change ran, and before the runs that sign it off.
+sign-off runs of the change ran, and before the runs that sign it off. P1 is a fault found
+by simulation of release 1.7's sources, a 12-lane build of them and the sky130 reference,
+before release 1.7's release run, with every core reset at least 62.5 ns long and
+released at least 1 ns from a clk_core edge.
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +547,25 @@ sign-off runs of the change ran, and before the runs that sign it off.
      - minor
      - Cited by title and section.
      - review of the configurations
+   * - P1
+     - The port's request to the core stayed high until ``reg_req`` fell, and a core reset
+       clears the core's request synchronizer and acknowledge but no clk_reg state (C2).
+       With ``reg_req`` held after ``reg_ack`` across a core reset, the core performed the
+       acknowledged access again after the reset. Its second acknowledge reached the port
+       after it had taken the next access: a read of ``BIN3`` raised as ``reg_ack`` fell,
+       after a read of ``ID`` held across a 73 ns reset, was acknowledged with the ``ID``
+       value before the core performed it. The second perform of a held write took the
+       next access's address and data, so a read of ``BIN3`` with ``reg_wdata`` =
+       0x26EE_B32A wrote 0x2A into it. A ``THRESHOLD`` write acknowledged before a reset
+       stood after it. C2 and R4 had taken the port to be idle only once the synchronized
+       acknowledge was low, and after a core reset it was low with a second one to come.
+     - serious
+     - The port withdraws its request at the edge at which ``reg_ack`` rises, so an
+       acknowledged access leaves nothing to perform after a core reset, and the core's
+       acknowledge falls behind the request while ``reg_ack`` stays high. The core reset
+       still clears no clk_reg state. Release 1.7 fixes it in the metal layers of releases
+       1.3 and 1.6, with three more spares each; releases 1.0 to 1.6 and the 1.4 grade keep
+       it, and there ``reg_req`` must fall at least one clk_reg cycle before a core reset
+       ends once ``reg_ack`` is high.
+     - ``held_request`` (release 1.7), with ``make p1-bench-mutants``; ``eco2-eq-final``,
+       ``small_eco1-eq-final``

@@ -85,6 +85,12 @@ has no layout, so every figure on it is an estimate from synthesis. Its port beh
 equals that of the routed IHP netlist, with 134 report beats identical over 52,571 cycles
 (the port check of whole-4, and again of whole-6 and whole-7).
 
+``make ref`` builds the reference from the sources without the release patches, so the
+reference delivered with releases 1.0 to 1.6 is revision 0 (interface specification,
+Revisions). Release 1.7 delivers a reference built by ``make eco2-ref`` from the same
+patched sources as its two parts, which is revision 2, and whose sources differ from
+theirs only at the kit boundary. It has 27,804 cells and 0.309 mm2 of standard cells.
+
 Ports
 -----
 
@@ -516,8 +522,9 @@ specification (Resets and modes) gives:
        configuration go on.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both reset
-pins reach every flop directly, so a reset is moved only with both clocks stopped (see
-Scan).
+pins reach every flop directly, except the acknowledge synchronizer, which has no reset.
+A reset is therefore moved only with both clocks stopped (see Scan), and each reset must
+be low for at least two rising edges of each clock, which clear that synchronizer.
 
 Clock gating
 ------------
@@ -975,8 +982,8 @@ derivative's layout (small-rec2). It carries 88 spare clusters of the same mix (
 Release 1.7 and errata
 ----------------------
 
-Release 1.7 fixes erratum B1 in both parts in production by a change of their signal
-metals and vias alone (plan, Erratum B1 in the metal layers of release 1.7). Release 1.3
+Release 1.7 fixes errata B1 and P1 in both parts in production by a change of their signal
+metals and vias alone (plan, Errata B1 and P1 in the metal layers of release 1.7). Release 1.3
 becomes level ``grillet_eco2`` and the derivative of release 1.6 becomes
 ``grillet_small_eco1``. Each keeps its base's outline, pins, supply pins, cells, places and
 fill, so a chip that holds either part takes the new one with no change to its floorplan,
@@ -985,11 +992,11 @@ change touches. ``make eco2-handoff`` and ``make small_eco1-handoff`` build the 
 ``build/eco2/handoff/`` and ``build/small_eco1/handoff/``, with the same files and checks as
 release 1.3's.
 
-On release 1.3 the change takes seven spare cells and on the derivative eight, and on both
+On release 1.3 the change takes ten spare cells and on the derivative nine, and on both
 the masks of Metal2 to Metal5 and Via1 to Via4 differ from the base's; Metal1 and the base
 layers do not. Power on the workload is 18.41 mW and 18.25 mW, as on the bases, and the
-timing views change only on the register port's held registers and the read data of
-``REVISION`` (runs/erratum-b1.rst). The clock tree, the reset nets and the pins are the
+timing views change only on the register port's held registers, its request to the core
+and the read data of ``REVISION`` (runs/erratum-b1.rst, runs/erratum-p1.rst). The clock tree, the reset nets and the pins are the
 bases', so the reset release windows are those given above for release 1.3 and the
 derivative; the changed parts' own extraction gives the same (``make eco2-signoff``,
 ``make small_eco1-signoff``).
@@ -997,19 +1004,25 @@ derivative; the changed parts' own extraction gives the same (``make eco2-signof
 Firmware tells the parts apart by one read of ``REVISION`` (0x0005):
 
 ==========================  ===========  ===========================================
-Release                     REVISION     Register port rule
+Release                     REVISION     Register port rules
 ==========================  ===========  ===========================================
 1.0 to 1.2                  0 (address   ``reg_req`` must not rise while ``rst_reg_n``
-                            unmapped)    is low
-1.3, 1.4 grade, 1.6         1            ``reg_req`` must not rise while ``rst_reg_n``
-derivative                               is low
+                            unmapped)    is low, and once ``reg_ack`` is high it
+                                         must fall at least one clk_reg cycle
+                                         before a core reset ends
+1.3, 1.4 grade, 1.6         1            as for revision 0
+derivative
 1.7 (both parts)            2            none: a request raised during the reset is
-                                         taken after it
+                                         taken after it, and an acknowledged access
+                                         is never performed again
 ==========================  ===========  ===========================================
 
-The rule of release 1.5 came from a chip that cannot always keep it, since ``rst_reg_n``
-comes from the reset controller and the MCU's bus need not be idle when the reset is
-asserted. Where the rule is kept, every revision behaves alike.
+The first rule, of release 1.5, came from a chip that cannot always keep it, since
+``rst_reg_n`` comes from the reset controller and the MCU's bus need not be idle when the
+reset is asserted. The second has the same cause, since the reset controller also drives
+``rst_core_n``. Where both rules are kept, every revision gives the same results, and only
+the edge from which the port is idle again after ``reg_ack`` differs (interface
+specification, Revisions).
 
 Errata:
 
@@ -1027,6 +1040,14 @@ Errata:
      - 1.0 to 1.6, the 1.4 grade included
      - 1.7 (both parts); the grade keeps it, and the same patches and stage will serve its
        layout
+   * - P1 (design review)
+     - With ``reg_req`` held high after ``reg_ack`` across a core reset, the core performs
+       the acknowledged access again after the reset. Its second acknowledge can answer
+       the next access before that access is performed, with the old read data, and the
+       second perform of a write can take the next access's address and data, so a read
+       can write its data bus. A write acknowledged before the reset stands after it.
+     - 1.0 to 1.6, the 1.4 grade included
+     - 1.7 (both parts); the grade keeps it
 
 Memory test
 -----------

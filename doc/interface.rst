@@ -105,7 +105,8 @@ settles the order wherever they meet the stream:
   the pending mark clear.
 
 Bins run from 1 to 127. A frequency whose bin is 0 is mixed like any other but takes no
-part in the peak search. The active pen limit is ``min(PEN_LIMIT, 4)``.
+part in the peak search. A window is searched for at most ``min(ACTIVE_PEN_LIMIT, 4)``
+pens.
 
 Arithmetic
 ~~~~~~~~~~
@@ -239,17 +240,26 @@ Each access is a four-phase handshake in the clk_reg domain:
 4. The block drops ``reg_ack``. The MCU raises the next request only after that.
 
 The access is started at the first rising clk_reg edge ``R0`` at which ``reg_req`` is
-high and the port is idle. After ``reg_ack`` falls, the port waits for the core's
-acknowledge to fall too, and is idle again from the fourth rising clk_reg edge after
-the edge at which ``reg_ack`` fell. A request raised earlier waits, so an MCU that needs
-to know ``R0`` exactly raises the next request no earlier than that. The core performs
-it at the third rising clk_core edge after ``R0`` (the cycle that ends at that edge),
-unless it is in reset or the access is a cube
-read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles.
+high and the port is idle. The core performs it at the third rising clk_core edge after
+``R0`` (the cycle that ends at that edge), unless it is in reset or the access is a cube
+read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles, at an
+edge called ``A`` below. At ``A`` the port also withdraws its request from the core,
+whose acknowledge falls behind it while ``reg_ack`` stays high.
+
+The port is idle again from the first rising clk_reg edge after the edge at which
+``reg_ack`` fell, but not before the third or fourth rising clk_reg edge after ``A``
+(which one is free). A request raised earlier starts at the first of these edges at which
+the port is idle. In test mode, with one tester clock on both clock ports, the port is
+idle from the sixth edge after ``A`` at the earliest, and the core performs an access at
+the third edge after ``R0``. These test-mode edges are the testbench's, whose clocks have
+no skew. On a layout the request crossing can take the value launched at the same edge
+(integration notes, Scan), and then both come one edge earlier.
+
 Registers have no read side effects, and writing a value twice has the same effect as
 writing it once, except at ``FRAMING_ERRORS``, where a second write clears the errors
 counted since the first. Writes to read-only or unmapped addresses are acknowledged and
-ignored. Reads of unmapped addresses return 0. For a write, ``reg_rdata`` is
+ignored. Reads of unmapped addresses return 0. A read performed in the cycle in which a
+register changes returns the value before the change. For a write, ``reg_rdata`` is
 undefined.
 
 Register map
@@ -279,7 +289,8 @@ Address         Name                   Access  Bits
 0x0030 + f      ACTIVE_BIN0 to 7       RO      active copy of BINf
 0x0038 + c      ACTIVE_CODE0 to 7      RO      active copy of CODEc
 0x0040          ACTIVE_THRESHOLD       RO      active copy of THRESHOLD
-0x0041          ACTIVE_PEN_LIMIT       RO      active copy of PEN_LIMIT
+0x0041          ACTIVE_PEN_LIMIT       RO      active copy of PEN_LIMIT as written; the
+                                               survey uses min(ACTIVE_PEN_LIMIT, 4)
 0x0042          ACTIVE_ENABLE          RO      active copy of ENABLE
 0x1000 + 2i     CUBE_I (i = 0..2047)   RO      ``I`` of entry i
 0x1001 + 2i     CUBE_Q                 RO      ``Q`` of entry i
@@ -323,7 +334,8 @@ Revisions
 
 Releases 1.0 to 1.2 are revision 0, releases 1.3 to 1.6 are revision 1 and release 1.7
 is revision 2. They differ only in the rows below, and one read of address 0x0005 tells
-them apart.
+them apart. The sky130 reference delivered with release 1.7 is revision 2, and the one
+delivered with releases 1.0 to 1.6 is revision 0.
 
 ===============  =======================  =======================  =======================
 Behaviour        Revision 0 (releases     Revision 1 (releases     Revision 2 (release
@@ -335,10 +347,21 @@ Behaviour        Revision 0 (releases     Revision 1 (releases     Revision 2 (r
 request during   the held address and     as revision 0            taken only after the
 a register port  data load, and can                                reset (Resets and
 reset            change a cut write                                modes)
+``reg_req``      the acknowledged access  as revision 0            never performed again
+held after       is performed again after                          (Resets and modes)
+``reg_ack``      the reset, and its
+across a core    acknowledge can answer
+reset            the next access, which
+                 can also write its data
+                 bus to its address
+port idle        third or fourth edge     as revision 0            Protocol
+after            after ``reg_ack`` falls,
+``reg_ack``      sixth in test mode
 ===============  =======================  =======================  =======================
 
 In revisions 0 and 1 ``reg_req`` must not rise while ``rst_reg_n`` is low (design review,
-erratum B1). Revision 2 has no such rule.
+erratum B1), and once ``reg_ack`` is high, ``reg_req`` must fall at least one clk_reg
+cycle before a core reset ends (erratum P1). Revision 2 has neither rule.
 
 Resets and modes
 ----------------
@@ -369,10 +392,20 @@ Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
   no register access.
 * A register access that the core has not performed when the reset starts stays
   pending, and is performed after the reset ends.
-* An access that the core performed just before the reset can still be acknowledged in
-  the first three clk_reg cycles of the reset, because the acknowledge was already on
-  its way to the clk_reg domain. The block never clears clk_reg state from the core
-  reset, so ``reg_ack`` never falls while ``reg_req`` is high.
+* An access that the core has performed is acknowledged once. The core raises its
+  acknowledge at the perform edge, or for a cube read that waits, when the cube has been
+  read. If the reset starts after the first rising clk_reg edge that follows, the
+  acknowledge is already on its way to the clk_reg domain, and ``reg_ack`` rises in the
+  first three clk_reg cycles of the reset. If the reset starts before that clk_reg edge,
+  it clears the acknowledge, and the access is pending: it is performed again after the
+  reset and acknowledged then, so a write stands after the reset. A reset that starts
+  close to that clk_reg edge can give either.
+* An access that has been acknowledged is never performed again, however long
+  ``reg_req`` stays high after ``reg_ack``, because the port withdrew its request at
+  ``A``. A write acknowledged before the reset therefore does not stand after it.
+* The block never clears clk_reg state from the core reset, so ``reg_ack`` never falls
+  while ``reg_req`` is high, and the next access is acknowledged only after its own
+  perform.
 * After the reset the block drops sample beats up to the next ``smp_last`` and sends a
   reset summary.
 
@@ -399,8 +432,10 @@ Register port reset alone (``rst_reg_n`` low, ``rst_core_n`` high):
 Both resets together clear the whole block.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both resets
-reach every flop directly, so a reset ends as it rises. A reset is therefore moved only
-with both clocks stopped, and ``rst_reg_n`` only with no access in progress. After a core
+reach every flop directly, except the acknowledge synchronizer, which has no reset. A
+reset ends as it rises. A reset is therefore moved only with both clocks stopped, and
+``rst_reg_n`` only with no access in progress. Each reset must be low for at least two
+rising edges of each clock, which clear the acknowledge synchronizer. After a core
 reset ``smp_ready`` is low at the first rising clk_core edge after the clocks restart and
 high at the second. After a register port reset a request that is high when the clocks
 restart starts at the first rising clk_reg edge. With ``scan_en`` low the block otherwise

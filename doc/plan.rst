@@ -139,23 +139,25 @@ Cycle budget
 ~~~~~~~~~~~~
 
 From the window's last beat to the last summary beat, four pens, sink always ready. A
-pass is ``256*ceil(256/LANES)`` cycles of mixing plus about 160 cycles to fill and drain
-the aligner, mixer, integrator and despreader pipelines. A peak search is 512 reads plus
-about 8 cycles of pipeline. A cancellation is 2,048 words plus about 22 cycles for the
-per-electrode amplitude fetch and the pipeline.
+pass takes ``32 * max(8*ceil(256/LANES), 192)`` cycles, the larger of mixing and
+despreading per electrode, plus about 40 cycles of pipeline. Mixing sets it up to 11
+lanes and the despreader at 12 (Survey pass). A peak search is 512 reads plus about 8
+cycles of pipeline. A cancellation is 2,048 words plus about 22 cycles for the
+per-electrode amplitude fetch and the pipeline. The last pen's report and the summary
+add about 80 cycles.
 
 =======  ========  ======  ================  ===============
 LANES    pass      peak    three cancels     four-pen total
 =======  ========  ======  ================  ===============
-6        11,168    520     6,210             about 53,000
-7        9,632     520     6,210             about 46,800
-8        8,352     520     6,210             about 41,700
-12       5,792     520     6,210             about 31,500
+6        11,048    520     6,210             about 52,600
+7        9,512     520     6,210             about 46,400
+8        8,232     520     6,210             about 41,300
+12       6,184     520     6,210             about 33,100
 =======  ========  ======  ================  ===============
 
-The bound is 55,000 cycles. Six lanes meet it with about 3.5% to spare, and that margin
-is not spent: the cancellation stays at one word per cycle, since two cycles per word
-would give about 59,000 cycles at six lanes.
+The bound is 55,000 cycles. Six lanes meet it with about 4% to spare, and that margin is
+not spent: the cancellation stays at one word per cycle, since two cycles per word would
+give about 58,700 cycles at six lanes.
 
 Size and outline
 ----------------
@@ -972,16 +974,20 @@ followed to only 5.6 ps. Release 1.3's slowest edge on an output port path is 0.
 with every clock-to-output arc within 3.0 ps, so the derivative's routed ECO stage holds those paths to
 0.9 ns. It sized two buffers, on ``smp_ready`` and ``rpt_valid``.
 
-Erratum B1 in the metal layers of release 1.7
-----------------------------------------------
+Errata B1 and P1 in the metal layers of release 1.7
+----------------------------------------------------
 
-Release 1.7 fixes erratum B1 (design review) in both parts in production, release 1.3 and
-the derivative of release 1.6, in their signal metals and vias alone. Each keeps every
-cell, place and fill of its base. The register port's held write flag, address and data
-load only while the port is out of reset (``idle && reg_req && rst_n`` in ``reg_front``,
-where ``rst_n`` is the port's synchronized reset), and ``REVISION`` reads 2. The change
-is the patches ``eco/b1_*.patch``, which make applies after release 1.3's to a copy of the
-sources in ``build/eco2``. Both parts take that copy, synthesized once at 8.68 ns.
+Release 1.7 fixes errata B1 and P1 (design review) in both parts in production, release
+1.3 and the derivative of release 1.6, in their signal metals and vias alone. Each keeps
+every cell, place and fill of its base. For B1 the register port's held write flag,
+address and data load only while the port is out of reset (``idle && reg_req && rst_n`` in
+``reg_front``, where ``rst_n`` is the port's synchronized reset). For P1 the port's request
+to the core falls at the edge at which ``reg_ack`` rises, in place of the edge after
+``reg_req`` falls, so an acknowledged access leaves nothing for the core to perform after
+a core reset. ``REVISION`` reads 2. The change is the patches ``eco/b1_*.patch`` and
+``eco/p1_*.patch``, which make applies after release 1.3's to a copy of the sources in
+``build/eco2``. Both parts and release 1.7's sky130 reference take that copy, and the IHP
+netlist of the copy is synthesized once at 8.68 ns.
 
 Cones that change
 ~~~~~~~~~~~~~~~~~
@@ -993,7 +999,7 @@ parallel from the same drawn values at the registers, memory outputs and inputs,
 of 64 bits, small in some values and wide in others, each bus in an order of its own, so
 that decodes of an address see their values with wide data behind them. A register differs when its next state (through its scan mux
 and clock gates) or its reset differs. On both bases the 49 held registers
-(``hold_write``, ``hold_address``, ``hold_data``) and ``read_data[0]`` and
+(``hold_write``, ``hold_address``, ``hold_data``), ``request``, ``read_data[0]`` and
 ``read_data[1]`` differ, and no other. The simulation finds the patch, and the proof of
 the changed final netlist against the patched RTL judges it.
 
@@ -1008,17 +1014,22 @@ gates and moved pins, win. The new function is, in that order, a net of the base
 complement, one nand2, nor2 or xor2 of two nets of the base, or such a gate of the point's
 old function and either a net or a gate of two nets, with an inverter where the other
 polarity is needed, so only the spare types are used. Divisors come from the cones of
-every differing register in both netlists, and a constant comes only from a tie cell.
+every differing register in both netlists and from the registers' reset nets, and a
+constant comes only from a tie cell, and never as an input of a gate.
 Nets that the changed netlist also has are tried first. Each candidate must agree on the
 four further draws before it is taken, and the whole patched base is simulated against
 the changed netlist on two more. A load moves only if
-it reaches nothing but the patched registers. Each driver of the old function gets its
+it reaches nothing but the patched registers. A point that feeds registers of both
+changes mends those of one and leaves the others to a point of their own. Each driver of the old function gets its
 own gate, and no new or reused net drives more than the library's fanout limit of eight.
 
 In both bases the load enable ``idle && reg_req`` has several drivers (an and2 and nand2
 copies from synthesis and repair, with their buffers), all within 80 um of the held
 registers' muxes beside the register port's pins. The new enable is a nand2 of the old
-enable and the port's reset net, with an inverter for the true polarity.
+enable and the port's reset net, with an inverter for the true polarity. The same enable
+also feeds ``request``'s next state, so it takes the held registers alone. ``request``
+gets its own point at its D pin: the old next state and the nand2 of the existing and2 of
+``request`` and the synchronized acknowledge, joined by a nand2 and an inverter.
 
 ==============  ===========================================  ===========================================
 Register        Release 1.3 (``eco2``)                       Release 1.6 (``small_eco1``)
@@ -1027,21 +1038,25 @@ held registers  four nand2 of ``net8205`` (and2 of ``idle``  two nand2 of ``_041
                 and ``reg_req``) and ``_05536_`` (the reset  ``_05652_`` (the reset pin net of
                 pin net of ``request``), two inv; 23 pins    ``request``), one inv; 12 pins moved from
                 moved from four drivers                      two drivers
-``read_data``   pin D back onto release 1.2's next state     the mux term of bit 0 becomes the nor2 of
-bit 0           ``_03166_`` (release 1.3's ``REVISION``      two decode nets, with an inv; one pin
-                mux stays, unloaded), no gate                moved
+``read_data``   pin D back onto release 1.2's next state     two pins of bit 0's mux moved onto
+bit 0           ``_03166_`` (release 1.3's ``REVISION``      ``_02864_``, a net of the base with the
+                mux stays, unloaded), no gate                needed function, no gate
 ``read_data``   an xor2 of a term of bit 1's mux and         a term of bit 1's mux and the nand2 of two
 bit 1           release 1.3's ``eco_revision_read``, one     decode nets, joined by a nand2 and an inv,
                 pin moved                                    one pin moved
-spares          four nand2_1, two inv_2, one xor2_1          four nand2_1, one nor2_1, three inv_2
+``request``     nand2 of ``_02830_`` (and2 of ``request``    nand2 of ``_02616_`` (the same and2) and
+                and the acknowledge) and the acknowledge,    the acknowledge, nand2 with the old D net
+                nand2 with the old D net ``_05537_``, inv;   ``_05653_``, inv; pin D moved
+                pin D moved
+spares          six nand2_1, three inv_2, one xor2_1         six nand2_1, three inv_2
 ==============  ===========================================  ===========================================
 
 Each gate goes to the nearest free spare of its type from the mean of the points that it
 joins: the drivers of its inputs and the pins that move onto its output. On both parts
-the enable gates land in the clusters beside the port's pins (rows 1 and 2, column 15),
-up to 150 um from their loads, and the read gates near the register file (column 11 in
-the cube region on release 1.3, column 9 in the middle region on release 1.6), 35 to 70 um
-from their loads.
+the enable and request gates land in the clusters beside the port's pins (rows 1 and 2,
+columns 13 to 15), up to 135 um from their aim, and the read gates near the register
+file (column 11 in the cube region on release 1.3, column 9 in the middle region on
+release 1.6), 35 to 70 um from their aim.
 
 The first patches of both parts were wrong at ``read_data[1]``: each had taken a net that
 matched the need only where the first draw of 4,096 values reached it (release 1.3 lost bit 1 of
@@ -1065,8 +1080,10 @@ one nand2 stands 100 um from its loads. The reset input comes
 from the request flop's own reset net, a clk_reg path of a whole period from the
 synchronizer. The read gates add one level on release 1.3 and two on release 1.6, with
 up to 250 um of wire each, to read paths into ``read_data``. On release 1.3 the xor2 sits
-on a term that the read decode reaches late, and that path keeps about 1 ns. Hold is not at risk: every new path starts at a register or an
-input and crosses its old logic as well.
+on a term that the read decode reaches late, and that path keeps about 1 ns. The
+request's new gates add two levels after its old next state, whose worst path starts at
+``reg_req``, and keep about 8.2 ns at the slow corner on both parts. Hold is not at risk:
+every new path starts at a register or an input and crosses its old logic as well.
 
 At the assertion of ``rst_reg_n`` the port's reset net falls at the request flop and at
 the nand2 together, and the old enable can only rise after the request flop's reset to

@@ -40,7 +40,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the plan's bound (plan, Erratum B1 in the metal layers of release 1.7)
+# the plan's bound (plan, Errata B1 and P1 in the metal layers of release 1.7)
 [[goal]]
 figure = "nets_rerouted"
 max = 40
