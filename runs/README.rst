@@ -722,6 +722,33 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856, 0.859
      - `erratum-b1.rst`_
+   * - p1-1
+     - held_request on release 1.7's sources without the P1 mend: fails at 8.0, 8.68 and 13.02 ns (484 of 936 trials at 8.68 ns); passes with it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `erratum-p1.rst`_
+   * - p1-2
+     - both changes on release 1.3: patch finder stopped (no point for the held registers, then a tie net over its fanout); fixed, both parts patched
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `erratum-p1.rst`_
+   * - p1-3
+     - errata B1 and P1 (10 and 9 spares): SIGNOFF PASS grillet_eco2 and grillet_small_eco1, 31 passed each, frozen included; 27 and 23 nets rerouted; every project check passed
+     - +0.542, +0.825
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `erratum-p1.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -747,3 +774,4 @@ without the ten macros (1.393 mm2).
 .. _derivative.rst: derivative.rst
 .. _release-1.6.rst: release-1.6.rst
 .. _erratum-b1.rst: erratum-b1.rst
+.. _erratum-p1.rst: erratum-p1.rst

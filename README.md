@@ -79,29 +79,31 @@ view, and are estimates.
 
 ## Release 1.7, signed off as levels
 
-Release 1.7 fixes erratum B1 in the metal layers of releases 1.3 and 1.6: the register
-port takes nothing while it is in reset, and `REVISION` reads 2 (doc/interface.rst,
-Revisions). Both changed parts are signed off as levels, from commit 7fb10ca's layouts in
-the project's checkout (runs/erratum-b1.rst). The release run from a clean checkout, with
-all six levels, is not yet made.
+Release 1.7 fixes errata B1 and P1 in the metal layers of releases 1.3 and 1.6: the
+register port takes nothing while it is in reset, an access acknowledged before a core
+reset is never performed again, and `REVISION` reads 2 (doc/interface.rst, Revisions). Its
+sky130 reference is built from the same patched sources (`make eco2-ref`). Both changed
+parts are signed off as levels from commit 2f56ded's layouts in the project's checkout
+(runs/erratum-p1.rst, p1-3).
 
 | Figure | Release 1.3 changed (`grillet_eco2`) | Release 1.6 changed (`grillet_small_eco1`) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 31 passed, frozen included | SIGNOFF PASS, 31 passed, frozen included |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| nets rerouted (plan's bound 40) | 20 | 18 |
-| spares taken | 4 nand2_1, 2 inv_2, 1 xor2_1 | 4 nand2_1, 1 nor2_1, 3 inv_2 |
+| nets rerouted (plan's bound 40) | 27 | 23 |
+| spares taken | 6 nand2_1, 3 inv_2, 1 xor2_1 | 6 nand2_1, 3 inv_2 |
 | masks that differ from the base | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
-| setup func slow, typ, fast; shift slow | +0.542, +2.257, +3.156; +0.972 ns | +0.824, +2.485, +3.214; +1.066 ns |
+| setup func slow, typ, fast; shift slow | +0.542, +2.257, +3.155; +0.972 ns | +0.825, +2.485, +3.214; +1.066 ns |
 | hold, fast | +0.135 ns | +0.109 ns |
-| new paths, worst setup and hold | +1.101 ns (bit 1's xor2), +0.325 ns | +2.840 ns, +0.257 ns |
-| clock tree skew, sign-off; own check slow / fast | 0.254 ns; 0.256 / 0.131 ns | 0.275 ns; 0.280 / 0.131 ns |
-| SRAM clock advance slow / fast | 1.289 / 0.505 ns | 1.337 / 0.542 ns |
+| new paths, worst setup and hold | +1.192 ns (bit 1's xor2), +0.314 ns | +2.853 ns, +0.257 ns |
+| clock tree skew, sign-off; own check slow / fast | 0.254 ns; 0.256 / 0.131 ns | 0.271 ns; 0.276 / 0.131 ns |
+| SRAM clock advance slow / fast | 1.289 / 0.508 ns | 1.336 / 0.542 ns |
 | reset windows at the pins (`rst_core_n`, `rst_reg_n`) | 1.2 to 8.6 ns, 0.2 to 20.8 ns | 1.0 to 8.6 ns, 0.3 to 20.8 ns |
-| power (goal) | 18.413 mW (18.597) | 18.250 mW (18.413) |
+| power (goal) | 18.415 mW (18.597) | 18.251 mW (18.413) |
 | IR drop | 0.043% | 0.088% |
 | equivalence of the final netlist | EQUIVALENT | EQUIVALENT |
-| search cycles, coverage, mutants | 52,571; 98.48% / 97.46%; 27/30, 17/20 | the same |
+| search cycles, coverage, mutants | 52,571; 98.48% / 97.46%; 27/30, 18/20 | the same |
+| hand-off views, worst Liberty arc against the block | +2.0 ps | +2.2 ps |
 
 ## Releases
 
@@ -109,7 +111,7 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Release | Commit | Sign-off level and configuration | Base | Verdict of the release run | Record |
 |---|---|---|---|---|---|
-| 1.7 | not yet released | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes | no release run yet; the level runs are in runs/erratum-b1.rst | runs/erratum-b1.rst |
+| 1.7 | not yet released | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes | no release run yet; the level runs are in runs/erratum-p1.rst | runs/erratum-b1.rst, runs/erratum-p1.rst |
 | 1.6 | 6a0e9a9 | `grillet_small`, signoff/grillet_small.toml | release 1.3, as a cost-down derivative | `SIGNOFF PASS grillet_small: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.6.rst; release notes, Release 1.6 |
 | 1.5 | 7998c74 | `grillet`, `grillet_eco1` and `grillet_fast` (`make signoff`); the release run on signoff/grillet_fast.toml | releases 1.2 to 1.4, with a new testbench and their layouts unchanged | `SIGNOFF PASS grillet_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.5.rst; release notes, Release 1.5 |
 | 1.4 | 291be60 | `grillet_fast`, signoff/grillet_fast.toml | release 1.3, as a 125 MHz grade | `SIGNOFF PASS grillet_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.4.rst; release notes, Release 1.4 |
@@ -122,7 +124,8 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Erratum | Behaviour | Releases | Workaround | Fixed in |
 |---|---|---|---|---|
-| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | the metal change of release 1.7 on releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`, signed off as levels, release run not yet made); `REVISION` reads 2 there. The grade keeps it. |
+| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | the metal change of release 1.7 on releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`); `REVISION` reads 2 there. The grade keeps it. |
+| P1 | With `reg_req` held after `reg_ack` across a core reset, the core performs the acknowledged access again after the reset. Its second acknowledge can answer the next access before that is performed, with the old read data, and a held write can then be performed at the next access's address with its data, so a read can write. A write acknowledged before the reset stands after it (doc/design_review.rst, P1). | 1.0 to 1.6, the 1.4 grade included, and every sky130 reference before release 1.7's | once `reg_ack` is high, `reg_req` must fall at least one clk_reg cycle before a core reset ends (doc/interface.rst, Revisions) | the same metal change of release 1.7 on releases 1.3 and 1.6, and release 1.7's sky130 reference. The grade keeps it. |
 
 ## Closed and open
 
@@ -170,15 +173,19 @@ Open, not targets:
   stage against release 1.3's metal change script (the spare query, the reconnection and
   the reroute), which stays as it is so that release 1.3 rebuilds bit for bit.
 
-The release 1.7 work fixed erratum B1 in the metal layers of both parts in production,
-with a patch finder that takes the changed cones from the netlists and maps them onto
-the spare types, reviewed before its signing runs (doc/design_review.rst, H1 to H3), and
-signed off both levels (runs/erratum-b1.rst). Still open from it: the release run from a
-clean checkout with all six levels and the two `--release` runs; the grade of release 1.4,
-which keeps the erratum; and the bench's blind spots that its author listed (a held
-register loading in the first two clk_reg cycles after the release cannot be seen at the
-ports, the cut write is always THRESHOLD, and no cut falls within 0.5 ns of the deciding
-clk_core edge).
+The release 1.7 work fixed errata B1 and P1 in the metal layers of both parts in
+production, with a patch finder that takes the changed cones from the netlists and maps
+them onto the spare types, reviewed before its signing runs (doc/design_review.rst, H1 to
+H3), and signed off both levels (runs/erratum-b1.rst, runs/erratum-p1.rst). Still open
+from it: the release run from a clean checkout with all six levels and the two
+`--release` runs; the grade of release 1.4, which keeps both errata; and the bench's
+blind spots that its authors listed. For B1, a held register loading in the first two
+clk_reg cycles after the release cannot be seen at the ports, the cut write is always
+THRESHOLD, and no cut falls within 0.5 ns of the deciding clk_core edge. For P1,
+`held_request` never saw an early acknowledge with the right data, held reads hit the
+window in few trials, and held cube reads, `COMMIT`, `FRAMING_ERRORS`, test mode and a
+reset before `reg_ack` rises are not covered; `cut_crossing` fails its own self-checks at
+13.02 ns, a period at which no sign-off run uses the bench (runs/erratum-p1.rst).
 
 The release 1.6 work closed the derivative, planned from the macro columns and channels
 and reviewed before its first run (doc/design_review.rst, D1 to D7), in eight runs
@@ -230,8 +237,10 @@ make small-final # release 1.6: the cost-down derivative from synthesis to GDS, 
 make small-signoff small-handoff  # the derivative's sign-off with its own checks and views, its views alone
 make small-RULE # any rule above, run for the derivative (small-place, small-check-utilization, small-reset-windows)
 make small-pictures  # the derivative's routed layout and congestion map for runs/
-make eco2 small_eco1 # release 1.7: the erratum B1 patch and metal change on releases 1.3 and 1.6, GDS, timing, new paths
+make eco2 small_eco1 # release 1.7: the errata B1 and P1 patch and metal change on releases 1.3 and 1.6, GDS, timing, new paths
+make eco2-ref   # release 1.7's sky130 reference, from the same patched sources
 make eco2-signoff small_eco1-signoff  # their sign-off, proof, own checks, masks, bench mutants and hand-off views
+make b1-bench-mutants p1-bench-mutants  # mutants of the lines that each erratum's fix changes, each caught by its bench run
 make released-bench  # release 1.3's bench on release 1.7's RTL, failing only where the change acts
 make channel-counts  # cell area and crossing nets of the column channels (runs/derivative.rst)
 ```
