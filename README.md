@@ -171,7 +171,9 @@ Open, not targets:
 - `duplicates` lists the mutant miters' port lists, the frame buffer's macro model (the
   cube's but for one name), the bench's two clock moves, and release 1.7's spare-cell
   stage against release 1.3's metal change script (the spare query, the reconnection and
-  the reroute), which stays as it is so that release 1.3 rebuilds bit for bit.
+  the reroute), which stays as it is so that release 1.3 rebuilds bit for bit, and the
+  bench mutant lists of B1 and P1 against each other and the released ones, each a list
+  of calls of one define with its own arguments.
 
 The release 1.7 work fixed errata B1 and P1 in the metal layers of both parts in
 production, with a patch finder that takes the changed cones from the netlists and maps
