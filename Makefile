@@ -742,6 +742,13 @@ $(ECO2_PATCH_DIR)/patch.tcl: $(ECO2_PATCH_DIR)/inputs.sha256
 $(SMALL_ECO1_PATCH_DIR)/inputs.sha256: $(SMALL_PNR_DIR)/final.v $(SMALL_PNR_DIR)/final.def $(ECO2_SYNTH_NETLIST) FORCE
 	$(call stamp,scripts/eco_patch.py $(SMALL_PNR_DIR)/final.v $(SMALL_PNR_DIR)/final.def $(ECO2_SYNTH_NETLIST),)
 
+# The derivative's final files come from its own make, so that its change builds from a
+# clean checkout as release 1.3's does. That make builds them itself.
+ifneq ($(PNR_DIR),$(SMALL_PNR_DIR))
+$(SMALL_PNR_DIR)/results/6_final.odb $(SMALL_PNR_DIR)/final.v $(SMALL_PNR_DIR)/final.def: small-final
+	@:
+endif
+
 $(SMALL_ECO1_PATCH_DIR)/patch.tcl: $(SMALL_ECO1_PATCH_DIR)/inputs.sha256
 	$(call eco_patch,$(SMALL_PNR_DIR)/final.v,$(SMALL_PNR_DIR)/final.def,small_eco1,$(SMALL_ECO1_PATCH_DIR))
 
