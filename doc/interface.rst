@@ -348,15 +348,17 @@ request during   the held address and     as revision 0            taken only af
 a register port  data load, and can                                reset (Resets and
 reset            change a cut write                                modes)
 ``reg_req``      the acknowledged access  as revision 0            never performed again
-held after       is performed again after                          (Resets and modes)
-``reg_ack``      the reset, and its
-across a core    acknowledge can answer
-reset            the next access, which
-                 can also write its data
-                 bus to its address
+held after       is performed again                                (Resets and modes)
+``reg_ack``      after the reset, and
+across a core    its acknowledge can
+reset            answer the next access,
+                 which can also write
+                 its data bus to its
+                 address
 port idle        third or fourth edge     as revision 0            Protocol
-after            after ``reg_ack`` falls,
-``reg_ack``      sixth in test mode
+after            after ``reg_ack``
+``reg_ack``      falls, sixth in test
+                 mode
 ===============  =======================  =======================  =======================
 
 In revisions 0 and 1 ``reg_req`` must not rise while ``rst_reg_n`` is low (design review,

@@ -6,6 +6,51 @@ pass sign-off. The parts in production, their figures against the targets, the k
 errata and what is open today are given in the README (Targets and results, Releases,
 Errata, Closed and open).
 
+Release 1.7
+-----------
+
+Release 1.7 (commit 4cfb3b1) fixes errata B1 and P1 in both parts in production by a
+change of their signal metals and vias alone. Release 1.3 becomes level ``grillet_eco2``
+and the derivative of release 1.6 ``grillet_small_eco1``; each keeps its base's outline,
+pins, supply pins, cells, places and fill, so a chip takes the new part with no change to
+its floorplan, wiring or budgets and orders new masks for Metal2 to Metal5 and Via1 to
+Via4. The register port takes nothing while it is in reset (B1), an access acknowledged
+before a core reset is never performed again (P1), and ``REVISION`` reads 2
+(interface specification, Revisions). The grade of release 1.4 keeps both errata.
+
+Both changes are patches (``eco/b1_*.patch``, ``eco/p1_*.patch``) that make applies after
+release 1.3's to a copy of the sources in ``build/eco2``, so ``rtl/``, ``tb/`` and every
+released database stay as they were. ``scripts/eco_patch.py`` finds the registers whose
+next state the patched RTL moves and the spare gates that mend them, and
+``flow/ihp/spare_eco.tcl`` connects the nearest free spares by query and routes again: ten
+spares and 27 nets on release 1.3, nine spares and 23 nets on the derivative (plan,
+Errata B1 and P1 in the metal layers of release 1.7; runs/erratum-b1.rst and
+runs/erratum-p1.rst). ``signoff/grillet_eco2.toml`` and ``signoff/grillet_small_eco1.toml``
+sign them off on the locked limits of the two levels, with ``[frozen]`` on the base's
+final DEF and goals that hold every cell count at 0 and the rerouted nets to 40. The
+sky130 reference of release 1.7 is built from the same patched copy (``make eco2-ref``),
+and the changed parts' port check and hand-off take it. The review of the patch finder
+before its signing runs found H1 to H3, and P1 was found by simulation before the release
+run (doc/design_review.rst).
+
+To rebuild it from a clean checkout: ``make signoff`` (all six levels, three at a time,
+with every project check), ``make eco2-handoff small_eco1-handoff`` (the views alone) and
+``signoff run signoff/grillet_eco2.toml --release`` and ``signoff run
+signoff/grillet_small_eco1.toml --release``. At 4cfb3b1 ``make small_eco1-layout`` alone
+needs ``make small-final`` before it, which ``make signoff`` runs first; commit f91119f
+adds that prerequisite.
+
+From clean checkouts of the release commit 4cfb3b1 with empty build folders, ``make
+signoff`` (checkout Q) built all six levels, rebuilt the four released final DEFs bit for
+bit (04fe18ff, 2e03687a, c09a3b72, 494b06dd) and the changed parts' (c29b380b, 4a0eaf89),
+and gave SIGNOFF PASS at five levels before it stopped on a time-out of one planted-fault
+proof of release 1.2 under load. That proof and the sixth level, ``grillet_small_eco1``,
+ran after it in the same checkout (runs/release-1.7.rst). ``signoff run
+signoff/grillet_eco2.toml --release`` and ``signoff run signoff/grillet_small_eco1.toml
+--release`` (checkout R) gave ``SIGNOFF PASS grillet_eco2: 31 passed`` and ``SIGNOFF PASS
+grillet_small_eco1: 31 passed``. The figures of both parts are in the README (Release
+1.7).
+
 Release 1.6
 -----------
 

@@ -749,6 +749,15 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856, 0.859
      - `erratum-p1.rst`_
+   * - release-1.7
+     - clean checkout Q of 4cfb3b1: make signoff, SIGNOFF PASS at five levels, the six final DEFs rebuilt (04fe18ff, 2e03687a, c09a3b72, 494b06dd, c29b380b, 4a0eaf89), stopped on a planted-fault proof's time-out under load; that proof and small_eco1-signoff after it in Q; checkout R: both changed parts' --release SIGNOFF PASS (31 passed each)
+     - +0.542, +0.825
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `release-1.7.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -775,3 +784,4 @@ without the ten macros (1.393 mm2).
 .. _release-1.6.rst: release-1.6.rst
 .. _erratum-b1.rst: erratum-b1.rst
 .. _erratum-p1.rst: erratum-p1.rst
+.. _release-1.7.rst: release-1.7.rst

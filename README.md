@@ -12,9 +12,12 @@ reference netlist of the port.
 
 ## Targets and results
 
-Each part in production has a column of its own: today the full part (release 1.3, level
+Each part in production has a column of its own: the full part (release 1.3, level
 `grillet_eco1`), the 125 MHz grade (release 1.4, `grillet_fast`) and the cost-down
-derivative (release 1.6, `grillet_small`). Every figure names its run and commit as in the
+derivative (release 1.6, `grillet_small`). Release 1.7 replaces the full part and the
+derivative by their metal changes (`grillet_eco2`, `grillet_small_eco1`); their figures
+are in the table of release 1.7 below, and every other figure of their bases holds on
+them (runs/erratum-p1.rst, runs/release-1.7.rst). Every figure names its run and commit as in the
 run table (runs/README.rst); release-1.4 is checkout G at c5932c2 and checkout J at
 291be60, on the same layout. Timing is sign-off's, on its own extraction, at the slow
 corner (1.08 V, 125 C) for setup and both corners for hold, with 5% derates.
@@ -77,14 +80,15 @@ not known here, so it leaves out the chip's own drop down to those pins. The sky
 figures rest on the typical corner alone, because the sky130 SRAMs have only a typical
 view, and are estimates.
 
-## Release 1.7, signed off as levels
+## Release 1.7
 
-Release 1.7 fixes errata B1 and P1 in the metal layers of releases 1.3 and 1.6: the
-register port takes nothing while it is in reset, an access acknowledged before a core
-reset is never performed again, and `REVISION` reads 2 (doc/interface.rst, Revisions). Its
-sky130 reference is built from the same patched sources (`make eco2-ref`). Both changed
-parts are signed off as levels from commit 2f56ded's layouts in the project's checkout
-(runs/erratum-p1.rst, p1-3).
+Release 1.7 (commit 4cfb3b1) fixes errata B1 and P1 in the metal layers of releases 1.3
+and 1.6: the register port takes nothing while it is in reset, an access acknowledged
+before a core reset is never performed again, and `REVISION` reads 2 (doc/interface.rst,
+Revisions). Its sky130 reference is built from the same patched sources (`make eco2-ref`).
+The figures below are those of the project's checkout at 2f56ded (runs/erratum-p1.rst,
+p1-3), on the same final DEFs that the release run rebuilt bit for bit, and the `--release`
+runs of both parts gave SIGNOFF PASS, 31 passed (runs/release-1.7.rst).
 
 | Figure | Release 1.3 changed (`grillet_eco2`) | Release 1.6 changed (`grillet_small_eco1`) |
 |---|---|---|
@@ -111,7 +115,7 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Release | Commit | Sign-off level and configuration | Base | Verdict of the release run | Record |
 |---|---|---|---|---|---|
-| 1.7 | not yet released | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes | no release run yet; the level runs are in runs/erratum-p1.rst | runs/erratum-b1.rst, runs/erratum-p1.rst |
+| 1.7 | 4cfb3b1 | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes | `SIGNOFF PASS grillet_eco2: 31 passed; not applicable: rebuilt, levels, faults` and `SIGNOFF PASS grillet_small_eco1: 31 passed; not applicable: rebuilt, levels, faults` | runs/release-1.7.rst; runs/erratum-b1.rst, runs/erratum-p1.rst; release notes, Release 1.7 |
 | 1.6 | 6a0e9a9 | `grillet_small`, signoff/grillet_small.toml | release 1.3, as a cost-down derivative | `SIGNOFF PASS grillet_small: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.6.rst; release notes, Release 1.6 |
 | 1.5 | 7998c74 | `grillet`, `grillet_eco1` and `grillet_fast` (`make signoff`); the release run on signoff/grillet_fast.toml | releases 1.2 to 1.4, with a new testbench and their layouts unchanged | `SIGNOFF PASS grillet_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.5.rst; release notes, Release 1.5 |
 | 1.4 | 291be60 | `grillet_fast`, signoff/grillet_fast.toml | release 1.3, as a 125 MHz grade | `SIGNOFF PASS grillet_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.4.rst; release notes, Release 1.4 |
@@ -124,8 +128,8 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Erratum | Behaviour | Releases | Workaround | Fixed in |
 |---|---|---|---|---|
-| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | the metal change of release 1.7 on releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`); `REVISION` reads 2 there. The grade keeps it. |
-| P1 | With `reg_req` held after `reg_ack` across a core reset, the core performs the acknowledged access again after the reset. Its second acknowledge can answer the next access before that is performed, with the old read data, and a held write can then be performed at the next access's address with its data, so a read can write. A write acknowledged before the reset stands after it (doc/design_review.rst, P1). | 1.0 to 1.6, the 1.4 grade included, and every sky130 reference before release 1.7's | once `reg_ack` is high, `reg_req` must fall at least one clk_reg cycle before a core reset ends (doc/interface.rst, Revisions) | the same metal change of release 1.7 on releases 1.3 and 1.6, and release 1.7's sky130 reference. The grade keeps it. |
+| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | release 1.7, the metal change of releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`); `REVISION` reads 2 there. The grade keeps it. |
+| P1 | With `reg_req` held after `reg_ack` across a core reset, the core performs the acknowledged access again after the reset. Its second acknowledge can answer the next access before that is performed, with the old read data, and a held write can then be performed at the next access's address with its data, so a read can write. A write acknowledged before the reset stands after it (doc/design_review.rst, P1). | 1.0 to 1.6, the 1.4 grade included, and every sky130 reference before release 1.7's | once `reg_ack` is high, `reg_req` must fall at least one clk_reg cycle before a core reset ends (doc/interface.rst, Revisions) | release 1.7, the same metal change, and release 1.7's sky130 reference. The grade keeps it. |
 
 ## Closed and open
 
@@ -178,10 +182,11 @@ Open, not targets:
 The release 1.7 work fixed errata B1 and P1 in the metal layers of both parts in
 production, with a patch finder that takes the changed cones from the netlists and maps
 them onto the spare types, reviewed before its signing runs (doc/design_review.rst, H1 to
-H3), and signed off both levels (runs/erratum-b1.rst, runs/erratum-p1.rst). Still open
-from it: the release run from a clean checkout with all six levels and the two
-`--release` runs; the grade of release 1.4, which keeps both errata; and the bench's
-blind spots that its authors listed. For B1, a held register loading in the first two
+H3), signed off both levels (runs/erratum-b1.rst, runs/erratum-p1.rst) and released them
+from clean checkouts (runs/release-1.7.rst). There `make signoff` stopped on a time-out of
+one planted-fault proof of release 1.2 under load, before its sixth level; both were run
+after it in the same checkout. Still open from it: the grade of release 1.4, which keeps
+both errata, and the bench's blind spots that its authors listed. For B1, a held register loading in the first two
 clk_reg cycles after the release cannot be seen at the ports, the cut write is always
 THRESHOLD, and no cut falls within 0.5 ns of the deciding clk_core edge. For P1,
 `held_request` never saw an early acknowledge with the right data, held reads hit the
