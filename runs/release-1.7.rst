@@ -51,7 +51,16 @@ In the same checkout Q, after the make had ended, ``make check-mutants faults-mu
 (the rest of release 1.2's checks after the failed step) and ``make small_eco1-signoff``
 (the sixth level, with all its checks) gave:
 
-QRERUN
+* ``make check-mutants faults-mutants``: exit 0 after 12 min, every survivor proof
+  passing and every planted fault failing as it must, the same rebuild-round bad case
+  among them in 34 s. Why its first try ran past 900 s was not found; it is listed as a
+  weakness of that check (README, Closed and open).
+* ``make small_eco1-signoff``: ``SIGNOFF PASS grillet_small_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults`` and every project check after it, the hand-off
+  views and their checks included (31 lines ``fails as expected``), exit 0 after 46 min.
+
+With these, every level of ``make signoff`` and every project check of each has passed
+in checkout Q, though not in one run.
 
 Checkout R rebuilt both changed parts' final DEFs bit for bit (``c29b380b``,
 ``4a0eaf89``) and gave, in 20 and 22 minutes::

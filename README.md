@@ -152,6 +152,10 @@ Open, not targets:
 
 - The derivative's power (18.250 mW) is 0.9% under release 1.3's and its slow skew
   (0.280 ns) 0.02 ns under the budget, so a change to it has little room in either.
+- The planted-fault check of the rebuild-round survivor proof (`check-mutant-rebuild-round`)
+  ran past its 900 s time-out in release 1.7's `make signoff` and failed as it must in 34 s
+  when run again in the same checkout; why the first try took so long was not found
+  (runs/release-1.7.rst).
 - Mutant 94 of `--seed 5` (the report output taking a command while its port register
   still holds a beat) moves only the cycle in which the next packet is first offered,
   which the interface leaves free, so no run can catch it and no proof of equality holds.
