@@ -523,8 +523,11 @@ specification (Resets and modes) gives:
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both reset
 pins reach every flop directly, except the acknowledge synchronizer, which has no reset.
-A reset is therefore moved only with both clocks stopped (see Scan), and each reset must
-be low for at least two rising edges of each clock, which clear that synchronizer.
+A reset is therefore moved only with both clocks stopped (see Scan), and ``rst_reg_n``
+only while the register port is idle, which in test mode is from the sixth clk_reg edge
+after ``reg_ack`` rises at the earliest (interface specification, Register port,
+Protocol). Each reset must be low for at least two rising edges of each clock, which
+clear that synchronizer.
 
 Clock gating
 ------------
@@ -763,11 +766,11 @@ with the own checks of whole-7. The 112 spare flops are in no chain.
 In test mode ``test_mode`` is high, both clock ports carry the tester clock at 25 MHz at
 most (40 ns), and ``rst_core_n`` and ``rst_reg_n`` are held high through shift and
 capture. The tester moves a reset only with both clocks stopped, and ``rst_reg_n`` only
-with no register access in progress. ``scan_en`` is high for shift and low for each
-capture cycle. It drives the scan enable of every flop and the test enable of every clock
-gate, which therefore pass the clock during shift (see Clock gating) and follow their
-enables in a capture. ``test_mode`` bypasses the reset
-synchronizers. Each ``scan_out`` leaves through an AND gate with ``test_mode``
+while the register port is idle (see Clocks and resets). ``scan_en`` is high for shift and
+low for each capture cycle. It drives the scan enable of every flop and the test enable of
+every clock gate, which therefore pass the clock during shift (see Clock gating) and
+follow their enables in a capture. ``test_mode`` bypasses the reset synchronizers. Each
+``scan_out`` leaves through an AND gate with ``test_mode``
 (``scan_out_gate_0`` to ``scan_out_gate_7``), so that it is 0 in functional mode.
 
 The shift mode times both. ``test_mode`` is 1 by case analysis, since it changes only on

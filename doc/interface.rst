@@ -128,8 +128,8 @@ The entry index is ``i = f * 256 + c * 32 + e`` (0 to 2,047).
 Passes and peaks
 ~~~~~~~~~~~~~~~~
 
-A surveyed window runs up to ``L`` passes (the active pen limit). Pass ``p`` computes the
-whole cube ``I``, ``Q`` from the frame buffer as it stands and searches it:
+A surveyed window runs up to ``L = min(ACTIVE_PEN_LIMIT, 4)`` passes. Pass ``p`` computes
+the whole cube ``I``, ``Q`` from the frame buffer as it stands and searches it:
 
 1. The candidates are all entries whose frequency has a non-zero bin and whose
    (frequency, code) pair has not been reported in an earlier pass of this window.
@@ -239,12 +239,13 @@ Each access is a four-phase handshake in the clk_reg domain:
 3. The MCU drops ``reg_req``.
 4. The block drops ``reg_ack``. The MCU raises the next request only after that.
 
-The access is started at the first rising clk_reg edge ``R0`` at which ``reg_req`` is
-high and the port is idle. The core performs it at the third rising clk_core edge after
-``R0`` (the cycle that ends at that edge), unless it is in reset or the access is a cube
-read that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles, at an
-edge called ``A`` below. At ``A`` the port also withdraws its request from the core,
-whose acknowledge falls behind it while ``reg_ack`` stays high.
+The access is started at the first rising clk_reg edge ``R0`` at which ``reg_req`` is high
+and the port is idle. The core performs it at the third rising clk_core edge after ``R0``
+(the cycle that ends at that edge), unless it is in reset or the access is a cube read
+that waits for the cube. ``reg_ack`` then rises within four clk_reg cycles, and for a cube
+read that reads a macro within two clk_core cycles and three clk_reg cycles of the cycle
+in which it is served, at an edge called ``A`` below. At ``A`` the port also withdraws its
+request from the core, whose acknowledge falls behind it while ``reg_ack`` stays high.
 
 The port is idle again from the first rising clk_reg edge after the edge at which
 ``reg_ack`` fell, but not before the third or fourth rising clk_reg edge after ``A``
@@ -395,13 +396,13 @@ Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
 * A register access that the core has not performed when the reset starts stays
   pending, and is performed after the reset ends.
 * An access that the core has performed is acknowledged once. The core raises its
-  acknowledge at the perform edge, or for a cube read that waits, when the cube has been
-  read. If the reset starts after the first rising clk_reg edge that follows, the
-  acknowledge is already on its way to the clk_reg domain, and ``reg_ack`` rises in the
-  first three clk_reg cycles of the reset. If the reset starts before that clk_reg edge,
-  it clears the acknowledge, and the access is pending: it is performed again after the
-  reset and acknowledged then, so a write stands after the reset. A reset that starts
-  close to that clk_reg edge can give either.
+  acknowledge at the perform edge, or for a cube read that reads a macro, at the second
+  rising clk_core edge after the cycle in which it is served. If the reset starts after
+  the first rising clk_reg edge that follows, the acknowledge is already on its way to the
+  clk_reg domain, and ``reg_ack`` rises in the first three clk_reg cycles of the reset. If
+  the reset starts before that clk_reg edge, it clears the acknowledge, and the access is
+  pending: it is performed again after the reset and acknowledged then, so a write stands
+  after the reset. A reset that starts close to that clk_reg edge can give either.
 * An access that has been acknowledged is never performed again, however long
   ``reg_req`` stays high after ``reg_ack``, because the port withdrew its request at
   ``A``. A write acknowledged before the reset therefore does not stand after it.
@@ -436,10 +437,11 @@ Both resets together clear the whole block.
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and both resets
 reach every flop directly, except the acknowledge synchronizer, which has no reset. A
 reset ends as it rises. A reset is therefore moved only with both clocks stopped, and
-``rst_reg_n`` only with no access in progress. Each reset must be low for at least two
-rising edges of each clock, which clear the acknowledge synchronizer. After a core
-reset ``smp_ready`` is low at the first rising clk_core edge after the clocks restart and
-high at the second. After a register port reset a request that is high when the clocks
-restart starts at the first rising clk_reg edge. With ``scan_en`` low the block otherwise
-works as in functional mode, with both clocks at up to 25 MHz. In scan shift
-(``scan_en`` high) the chains shift at up to 25 MHz on both clocks.
+``rst_reg_n`` only while the port is idle (Register port, Protocol: in test mode from the
+sixth edge after ``A``). Each reset must be low for at least two rising edges of each
+clock, which clear the acknowledge synchronizer. After a core reset ``smp_ready`` is low
+at the first rising clk_core edge after the clocks restart and high at the second. After a
+register port reset a request that is high when the clocks restart starts at the first
+rising clk_reg edge. With ``scan_en`` low the block otherwise works as in functional mode,
+with both clocks at up to 25 MHz. In scan shift (``scan_en`` high) the chains shift at up
+to 25 MHz on both clocks.

@@ -241,7 +241,9 @@ while the acknowledge is high, so both are qualified by the synchronized level. 
 reset touches no clk_reg register, so it cannot clear part of a running clk_reg
 handshake. The acknowledge synchronizer has no reset, so it always follows the core's
 acknowledge. A request pending at a core reset is therefore served after it, and an
-acknowledge raised before the reset completes its access.
+acknowledge that has reached the clk_reg synchronizer when the reset starts completes its
+access. One that the reset clears leaves the access pending, to be performed again
+(interface specification, Resets and modes).
 
 There is one ``clock_gate`` per unit enable: fill, mixers, integrator, despreader, peak
 search, cancellation, report and configuration registers (IHP sg13g2_slgcp_1, sky130
