@@ -106,6 +106,15 @@ class Netlist:
             return "DOUT" in pin
         return pin in OUTPUT_PINS
 
+    def rename(self, old, new):
+        master, pins = self.cells.pop(old)
+        self.cells[new] = (master, pins)
+        for net, (name, pin) in list(self.driver.items()):
+            if name == old:
+                self.driver[net] = (new, pin)
+        for net, loads in self.loads.items():
+            self.loads[net] = [(new if name == old else name, pin) for name, pin in loads]
+
     def flops(self):
         return {name: pins for name, (master, pins) in self.cells.items()
                 if master.startswith(SEQUENTIAL) and "D" in pins}
@@ -383,7 +392,17 @@ def main():
     base_sim = Simulator(base, functions, arguments.seed, constants_of(base))
     changed_sim = Simulator(changed, functions, arguments.seed, constants_of(changed))
 
+    # A register whose kind of flop changes, such as one that loses its reset, keeps the stem
+    # of its name, so it takes the base's name and draws the same values.
     base_flops = base.flops()
+    stems = {}
+    for name in base_flops:
+        stems.setdefault(name.split("$")[0], []).append(name)
+    for name in sorted(set(changed.flops()) - set(base_flops)):
+        matches = stems.get(name.split("$")[0], [])
+        if len(matches) == 1 and matches[0] not in changed.cells:
+            print(f"eco patch: {name} of the changed netlist is {matches[0]} of the base")
+            changed.rename(name, matches[0])
     changed_flops = changed.flops()
     missing = sorted(set(changed_flops) - set(base_flops))
     if missing:
@@ -397,22 +416,31 @@ def main():
                Simulator(changed, functions, arguments.seed + 500 + draw, constants_of(changed)))
               for draw in range(arguments.draws)]
 
+    # A register that the change takes out of its reset has its reset pin moved to a tie-high
+    # net of the base. Any other change of a reset is beyond a patch of the data.
     differing = []
     targets = {}
+    released = set()
     for draw_base, draw_changed in [(base_sim, changed_sim)] + judges:
         for flop in sorted(changed_flops):
             if flop in targets:
                 continue
             if draw_base.reset(flop) != draw_changed.reset(flop):
-                fail(f"the reset of {flop} differs, which no patch of its data can mend")
+                if draw_changed.reset(flop) != MASK or "RESET_B" not in base.cells[flop][1]:
+                    fail(f"the reset of {flop} differs, which no patch of its data can mend")
+                released.add(flop)
             if draw_base.next_state(flop) != draw_changed.next_state(flop):
                 differing.append(flop)
                 targets[flop] = changed_sim.next_state(flop)
     differing.sort()
+    released = sorted(released)
     print(f"eco patch: {len(differing)} of {len(changed_flops)} registers differ")
     for flop in differing:
         print(f"eco patch: differs {flop}")
-    if not differing:
+    print(f"eco patch: {len(released)} registers lose their reset")
+    for flop in released:
+        print(f"eco patch: reset released {flop}")
+    if not differing and not released:
         fail("no register differs")
     if arguments.list_only:
         return
@@ -516,9 +544,10 @@ def main():
                             if not Netlist.is_output(base.cells[base.driver[net][0]][0], pin))}
         excluded = fan_out(base, member_nets)[0] - roots
         # A constant comes only from a tie cell, so that the scan enable, which is low in this
-        # mode, is never taken for a logic 0.
+        # mode, is never taken for a logic 0. An input port's own net is left to its buffer,
+        # whose output carries the same value.
         def usable(net):
-            if net in excluded or net not in base_nets:
+            if net in excluded or net not in base_nets or net not in base.driver:
                 return False
             if base_sim.value(net) in (0, MASK):
                 return net in base.driver and base.cells[base.driver[net][0]][0].startswith("sg13g2_tie")
@@ -905,6 +934,19 @@ def main():
                 new_gate("inv_2", ("A", output), inverter)
                 attach(group, inverter)
 
+    # the nearest tie-high net of the base for each released reset pin
+    tie_nets = sorted(net for net, (name, pin) in base.driver.items()
+                      if base.cells[name][0].startswith("sg13g2_tiehi"))
+    for flop in released:
+        room = [net for net in tie_nets if existing_room(net) > 0]
+        if not room:
+            fail(f"no tie-high net with room for the reset of {flop}")
+        net = min(room, key=lambda candidate: (distance(net_place(candidate), place_of(flop)), candidate))
+        moves.append((flop, "RESET_B", net))
+        added_loads[net] = added_loads.get(net, 0) + 1
+        print(f"eco patch: reset pin of {flop} moves to tie-high net {net}, "
+              f"{distance(net_place(net), place_of(flop)) / 1000:.1f} um away")
+
     for flops, signature, members, roots, realization, nets, moved in patches:
         print(f"eco patch: point {' '.join(sorted(roots))} for {len(flops)} registers ({flops[0]} ...), "
               f"{describe(realization, nets)}, {len(moved)} loads")
@@ -933,7 +975,8 @@ def main():
     for draw in range(2):
         check_base = Simulator(base, functions, arguments.seed + 1000 + draw, constants_of(base))
         check_changed = Simulator(changed, functions, arguments.seed + 1000 + draw, constants_of(changed))
-        wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)]
+        wrong = [flop for flop in changed_flops if check_base.next_state(flop) != check_changed.next_state(flop)
+                 or check_base.reset(flop) != check_changed.reset(flop)]
         if wrong:
             fail(f"{len(wrong)} registers differ with the patch applied, such as {wrong[0]}")
     print(f"eco patch: with the patch applied every one of {len(changed_flops)} registers agrees over "
@@ -949,7 +992,8 @@ def main():
         out.write("}\n")
     for name, kind, inputs, output in gates:
         print(f"eco patch: gate {name} {kind} {' '.join(inputs)} -> {output}")
-    print(f"eco patch: {len(gates)} gates, {len(moves)} pins moved, {len(patches)} patch points")
+    print(f"eco patch: {len(gates)} gates, {len(moves)} pins moved, {len(patches)} patch points, "
+          f"{len(released)} resets released")
     print("eco patch: PASS")
 
 
