@@ -285,7 +285,7 @@ clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR)
 
 # whole sign-off of release 1.2's block, of the release 1.3 change, of the release 1.4
-# grade, of the release 1.6 derivative and of release 1.7's changes of releases 1.3 and 1.6,
+# grade, of the release 1.6 derivative and of release 1.8's changes of releases 1.3 and 1.6,
 # three at a time, each followed by the project's own checks; every step runs, and the
 # target fails if any of them failed
 # The port check compares the sky130 reference with the routed netlist, so the
@@ -673,13 +673,14 @@ ci-small: $(SMALL_DESIGN)
 	$(MAKE) --no-print-directory place check-floorplan eq ci-early $(SMALL_LEVEL) CPUS=$(SMALL_CI_CPUS) \
 	  CI_EARLY_OUT=build/signoff/ci-small-early
 
-# Release 1.7: errata B1 and P1 fixed in the metal layers of releases 1.3 and 1.6
-# Both parts take the same sources: release 1.3's patches and then eco/b1_* and eco/p1_*,
-# applied to a copy in build/eco2, whose design description names that copy. rtl/, tb/ and
+# Release 1.8: errata B1, P1 and A1 fixed in the metal layers of releases 1.3 and 1.6
+# Both parts take the same sources: release 1.3's patches and then eco/b1_*, eco/p1_* and
+# eco/a1_*, applied to a copy in build/eco2, whose design description names that copy. rtl/, tb/ and
 # release 1.3's patches stay as they are, so every released database still rebuilds.
 ECO2_DIR := build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/b1_*.patch)) $(sort $(wildcard eco/p1_*.patch))
+ECO2_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/b1_*.patch)) $(sort $(wildcard eco/p1_*.patch)) \
+  $(sort $(wildcard eco/a1_*.patch))
 ECO2_FILES := $(ECO2_SRC)/files_ihp.f
 ECO2_DESIGN := $(ECO2_DIR)/design.json
 ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
@@ -704,7 +705,7 @@ $(ECO2_SYNTH_NETLIST): $(ECO2_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_IHP_SCRIPT),$(ECO2_FILES),$(IHP_SDC) $(SYNTH_VIEW_SDC),$(ECO2_SYNTH_DIR),$(LANES))
 	@cat $(ECO2_SYNTH_DIR)/counts.txt
 
-# The sky130 reference of release 1.7 comes from the same patched copy, so that its sources
+# The sky130 reference of release 1.8 comes from the same patched copy, so that its sources
 # differ from the IHP netlist's only at the kit boundary. Every step that compares with the
 # reference or hands it off takes these settings.
 ECO2_REF_SETTINGS = REF_DIR=$(ECO2_DIR)/ref SKY130_FILES=$(ECO2_SRC)/files_sky130.f
@@ -799,7 +800,8 @@ $(1)-signoff: $(1)-layout $(1)-timing $$(ECO2_SYNTH_NETLIST) eco2-ref
 	$$(MAKE) --no-print-directory $(1)-eq-final || status=1; \
 	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-masks || status=1; \
-	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants p1-bench-mutants BENCH_ROOT=$$(ECO2_SRC) \
+	$$(MAKE) --no-print-directory faults-bench-mutants b1-bench-mutants p1-bench-mutants a1-bench-mutants \
+	  BENCH_ROOT=$$(ECO2_SRC) \
 	  CHECK_DIR=build/$(1)/checks || status=1; \
 	$$(MAKE) --no-print-directory $(1)-handoff || status=1; \
 	$(if $(6),$$(MAKE) --no-print-directory $(6) || status=1;) \
@@ -828,8 +830,6 @@ b1-bench-mutants: $(ECO2_DESIGN)
 	  +test=cut_request,tests/mutants/b1_reset_term.expect)
 	$(call bench_mutant,b1_reset_or,tests/mutants/b1_reset_or.sed,rtl/reg_front.sv,\
 	  +test=cut_crossing,tests/mutants/b1_reset_or.expect)
-	$(call bench_mutant,b1_revision,tests/mutants/b1_revision.sed,rtl/reg_file.sv,\
-	  +test=revision,tests/mutants/b1_revision.expect)
 
 # mutants of the line that erratum P1 changes, each caught by held_request
 .PHONY: p1-bench-mutants
@@ -842,7 +842,16 @@ p1-bench-mutants: $(ECO2_DESIGN)
 	$(call bench_mutant,p1_read_kept,tests/mutants/p1_read_kept.sed,rtl/reg_front.sv,\
 	  +test=held_request,tests/mutants/p1_read_kept.expect)
 
-# The patch finder on release 1.7's own netlist with one read-back input of CODE5 bit 0 (past
+# mutants of the lines that erratum A1's fix changes, and of REVISION
+.PHONY: a1-bench-mutants
+a1-bench-mutants: BENCH_ROOT = $(ECO2_SRC)
+a1-bench-mutants: $(ECO2_DESIGN)
+	$(call bench_mutant,a1_served_reset,tests/mutants/a1_served_reset.sed,rtl/reg_file.sv,\
+	  +test=cut_read,tests/mutants/a1_served_reset.expect)
+	$(call bench_mutant,a1_revision,tests/mutants/a1_revision.sed,rtl/reg_file.sv,\
+	  +test=revision,tests/mutants/a1_revision.expect)
+
+# The patch finder on release 1.8's own netlist with one read-back input of CODE5 bit 0 (past
 # the first 64 bits of its bus) tied low must list read_data[0], and nothing else, as differing.
 ECO_PATCH_CASE_DIR := $(CHECK_DIR)/eco_patch
 
@@ -860,7 +869,7 @@ eco-patch-case: $(ECO2_SYNTH_NETLIST)
 	  { echo "eco-patch-case: read_data[0] alone not listed"; exit 1; }; \
 	  echo "eco-patch-case: the tied read-back input is found as expected"
 
-# Release 1.3's bench, unpatched, on release 1.7's RTL. A run may fail only where the change
+# Release 1.3's bench, unpatched, on release 1.8's RTL. A run may fail only where the change
 # acts, with the lines of tests/cases/released_bench.expect: the released bench expects
 # REVISION to read 1.
 RELEASED_BENCH_DIR = $(CHECK_DIR)/released_bench

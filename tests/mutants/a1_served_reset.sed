@@ -1,0 +1,1 @@
+/^ *always_ff @(posedge clk) begin$/{N;s/^\( *\)always_ff @(posedge clk) begin\n\( *\)served_q <= served\[1\];$/\1always_ff @(posedge clk or negedge rst_n) begin\n\2if (!rst_n) begin\n\2    served_q <= 1'b0;\n\2end else begin\n\2    served_q <= served[1];\n\2end/}
