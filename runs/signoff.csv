@@ -31,16 +31,16 @@ grillet_eco2,bench_search_cycles,52571
 grillet_eco2,cell_area_um2,856217
 grillet_eco2,core_area_um2,3.81464e+06
 grillet_eco2,die_area_um2,3.90228e+06
-grillet_eco2,excepted_endpoints,3361
+grillet_eco2,excepted_endpoints,3359
 grillet_eco2,exceptions,12
 grillet_eco2,hold_slack_ns,0.135473
 grillet_eco2,max_delays_ns,8.68
 grillet_eco2,period_ns,8.68
-grillet_eco2,power_mw,18.4134
-grillet_eco2,setup_slack_ns,0.541791
-grillet_eco2,synth_cells,43857
-grillet_eco2,timed_endpoints,36655
-grillet_eco2,wire_length_um,3.84152e+06
+grillet_eco2,power_mw,18.4149
+grillet_eco2,setup_slack_ns,0.541541
+grillet_eco2,synth_cells,43960
+grillet_eco2,timed_endpoints,36653
+grillet_eco2,wire_length_um,3.84258e+06
 grillet_fast,bench_search_cycles,52571
 grillet_fast,cell_area_um2,856395
 grillet_fast,core_area_um2,3.81464e+06
@@ -73,13 +73,13 @@ grillet_small_eco1,bench_search_cycles,52571
 grillet_small_eco1,cell_area_um2,859334
 grillet_small_eco1,core_area_um2,3.22561e+06
 grillet_small_eco1,die_area_um2,3.30846e+06
-grillet_small_eco1,excepted_endpoints,3345
+grillet_small_eco1,excepted_endpoints,3343
 grillet_small_eco1,exceptions,12
 grillet_small_eco1,hold_slack_ns,0.109384
 grillet_small_eco1,max_delays_ns,8.68
 grillet_small_eco1,period_ns,8.68
-grillet_small_eco1,power_mw,18.2499
-grillet_small_eco1,setup_slack_ns,0.824474
-grillet_small_eco1,synth_cells,43857
-grillet_small_eco1,timed_endpoints,36634
-grillet_small_eco1,wire_length_um,3.88044e+06
+grillet_small_eco1,power_mw,18.2501
+grillet_small_eco1,setup_slack_ns,0.82452
+grillet_small_eco1,synth_cells,43960
+grillet_small_eco1,timed_endpoints,36632
+grillet_small_eco1,wire_length_um,3.88099e+06
