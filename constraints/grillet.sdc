@@ -139,7 +139,9 @@ if {$mode eq "func"} {
     set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 }
 
-# the read data, held while the acknowledge is up
+# The read data changes no later than one core cycle after the acknowledge rises, and
+# then holds while the acknowledge is up. The port takes it two clk_reg cycles after
+# the synchronizer first samples the acknowledge.
 set read_data [get_cells {u_regs.read_data*}]
 set_max_delay $func_core_period -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
 if {$mode eq "func"} {

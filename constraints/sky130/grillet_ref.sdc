@@ -88,7 +88,9 @@ set acknowledge_sync [get_cells {u_front.u_acknowledge_sync.stage*}]
 set_max_delay 13.02 -ignore_clock_latency -from $acknowledge_level -to $acknowledge_sync
 set_false_path -hold -from $acknowledge_level -to $acknowledge_sync
 
-# the read data, held while the acknowledge is up
+# The read data changes no later than one core cycle after the acknowledge rises, and
+# then holds while the acknowledge is up. The port takes it two clk_reg cycles after
+# the synchronizer first samples the acknowledge.
 set read_data [get_cells {u_regs.read_data*}]
 set_max_delay 13.02 -ignore_clock_latency -from $read_data -to [get_clocks clk_reg]
 set_false_path -hold -from $read_data -to [get_clocks clk_reg]
