@@ -29,7 +29,8 @@ finder and the layout stage. It was held after the stage's first trials and whil
 sign-off runs of the change ran, and before the runs that sign it off. P1 is a fault found
 by simulation of release 1.7's sources, a 12-lane build of them and the sky130 reference,
 before release 1.7's release run, with every core reset at least 62.5 ns long and
-released at least 1 ns from a clk_core edge.
+released at least 1 ns from a clk_core edge. A1 is a fault found in the same way in the
+sources of release 1.7, at 6 and 12 lanes, and in its sky130 reference.
 
 .. list-table::
    :header-rows: 1
@@ -568,4 +569,22 @@ released at least 1 ns from a clk_core edge.
        it, and there ``reg_req`` must fall at least one clk_reg cycle before a core reset
        ends once ``reg_ack`` is high.
      - ``held_request`` (release 1.7), with ``make p1-bench-mutants``; ``eco2-eq-final``,
+       ``small_eco1-eq-final``
+   * - A1
+     - A cube read that reads a macro is acknowledged at the second clk_core edge after it
+       is served, and its read data loads one edge later, when the served flag ``served_q``
+       is set. The core reset cleared that flag. With the cube valid and the engine idle, a
+       read of ``ID`` and then of ``CUBE_I`` of entry 1501, and ``rst_core_n`` falling 2.5 ns
+       after the clk_reg edge that took the acknowledge and 3.0 ns before the load edge,
+       gave ``reg_ack`` in the reset with 0x4752_4C54, the ``ID`` value, in place of the
+       entry's 0x0000_3A6A. A reset swept over that clk_core cycle hit it in every run, at
+       8.68 ns and 13.02 ns. The acknowledge synchronizer has no reset (C2), so the
+       acknowledge was already on its way.
+     - serious
+     - ``served_q`` has no reset, so the read data loads once the acknowledge has risen,
+       whether or not a core reset follows. The acknowledge edge and the core reset outcome
+       are as before. Release 1.8 fixes it in the metal layers of releases 1.3 and 1.6 by
+       moving the flag's reset pin to a tie-high net; releases 1.0 to 1.7, the 1.4 grade and
+       every sky130 reference before release 1.8's keep it.
+     - ``cut_read`` (release 1.8), with ``make a1-bench-mutants``; ``eco2-eq-final``,
        ``small_eco1-eq-final``

@@ -87,9 +87,11 @@ equals that of the routed IHP netlist, with 134 report beats identical over 52,5
 
 ``make ref`` builds the reference from the sources without the release patches, so the
 reference delivered with releases 1.0 to 1.6 is revision 0 (interface specification,
-Revisions). Release 1.7 delivers a reference built by ``make eco2-ref`` from the same
-patched sources as its two parts, which is revision 2, and whose sources differ from
-theirs only at the kit boundary. It has 27,804 cells and 0.309 mm2 of standard cells.
+Revisions). Release 1.8 delivers a reference built by ``make eco2-ref`` from the same
+patched sources as its two parts, which is revision 3, and whose sources differ from
+theirs only at the kit boundary. It has 27,843 cells and 0.310 mm2 of standard
+cells. Release 1.7's reference, built the same way without erratum A1's patch, is
+revision 2.
 
 Ports
 -----
@@ -511,11 +513,12 @@ specification (Resets and modes) gives:
        during the reset. A register access that the core has not performed stays pending
        and is performed after the reset. An access performed just before it can still be
        acknowledged in the first three clk_reg cycles of the reset, because no clk_reg
-       register is cleared by the core reset. After the reset the block drops sample
+       register is cleared by the core reset. Before release 1.8 such a cube read can
+       return the previous read's data (erratum A1). After the reset the block drops sample
        beats up to the next ``smp_last`` and sends a reset summary.
    * - ``rst_reg_n`` alone
      - ``reg_ack`` is 0 and the port takes nothing until the reset ends. Up to release 1.6
-       ``reg_req`` must not rise during the reset (Release 1.7 and errata). An access that the reset cuts is dropped if the reset falls
+       ``reg_req`` must not rise during the reset (Release 1.8 and errata). An access that the reset cuts is dropped if the reset falls
        before the first rising clk_core edge after the access started (R0). Otherwise the
        core performs it whole at the third such edge, and its acknowledge is discarded. A
        reset close to that edge can give either. The survey, the streams and the
@@ -982,27 +985,29 @@ derivative's layout (small-rec2). It carries 88 spare clusters of the same mix (
 150 um grid, and every design cell lies within 177 um of one. A four-pen search still takes
 52,571 cycles.
 
-Release 1.7 and errata
+Release 1.8 and errata
 ----------------------
 
-Release 1.7 fixes errata B1 and P1 in both parts in production by a change of their signal
-metals and vias alone (plan, Errata B1 and P1 in the metal layers of release 1.7). Release 1.3
+Release 1.8 fixes errata B1, P1 and A1 in both parts in production by a change of their
+signal metals and vias alone (plan, Errata B1, P1 and A1 in the metal layers). Release 1.3
 becomes level ``grillet_eco2`` and the derivative of release 1.6 becomes
 ``grillet_small_eco1``. Each keeps its base's outline, pins, supply pins, cells, places and
 fill, so a chip that holds either part takes the new one with no change to its floorplan,
 wiring or timing budgets, and orders new masks for the metal and via layers that the
 change touches. ``make eco2-handoff`` and ``make small_eco1-handoff`` build the views into
 ``build/eco2/handoff/`` and ``build/small_eco1/handoff/``, with the same files and checks as
-release 1.3's.
+release 1.3's. Release 1.7 was the same levels with B1 and P1 alone, and release 1.8
+replaces it.
 
-On release 1.3 the change takes ten spare cells and on the derivative nine, and on both
+On release 1.3 the change takes twelve spare cells and on the derivative nine, and on both
 the masks of Metal2 to Metal5 and Via1 to Via4 differ from the base's; Metal1 and the base
 layers do not. Power on the workload is 18.41 mW and 18.25 mW, as on the bases, and the
-timing views change only on the register port's held registers, its request to the core
-and the read data of ``REVISION`` (runs/erratum-b1.rst, runs/erratum-p1.rst). The clock tree, the reset nets and the pins are the
-bases', so the reset release windows are those given above for release 1.3 and the
-derivative; the changed parts' own extraction gives the same (``make eco2-signoff``,
-``make small_eco1-signoff``).
+timing views change only on the register port's held registers, its request to the core,
+the read data of ``REVISION`` and the reset pin of ``served_q``, which no longer has a
+recovery or removal arc (runs/erratum-a1.rst). The clock tree and the pins are the bases',
+and the reset nets lose only that pin, so the reset release windows are those given above
+for release 1.3 and the derivative, which the changed parts' own extraction gives again
+(``make eco2-signoff``, ``make small_eco1-signoff``).
 
 Firmware tells the parts apart by one read of ``REVISION`` (0x0005):
 
@@ -1017,7 +1022,10 @@ Release                     REVISION     Register port rules
 derivative
 1.7 (both parts)            2            none: a request raised during the reset is
                                          taken after it, and an acknowledged access
-                                         is never performed again
+                                         is never performed again; a cube read
+                                         acknowledged while ``rst_core_n`` is low
+                                         can return the previous read's data
+1.8 (both parts)            3            none
 ==========================  ===========  ===========================================
 
 The first rule, of release 1.5, came from a chip that cannot always keep it, since
@@ -1041,8 +1049,8 @@ Errata:
        and a write that the reset cut is then performed with them up to four clk_core
        cycles after its start.
      - 1.0 to 1.6, the 1.4 grade included
-     - 1.7 (both parts); the grade keeps it, and the same patches and stage will serve its
-       layout
+     - 1.7 and 1.8 (both parts); the grade keeps it, and the same patches and stage will
+       serve its layout
    * - P1 (design review)
      - With ``reg_req`` held high after ``reg_ack`` across a core reset, the core performs
        the acknowledged access again after the reset. Its second acknowledge can answer
@@ -1050,7 +1058,15 @@ Errata:
        second perform of a write can take the next access's address and data, so a read
        can write its data bus. A write acknowledged before the reset stands after it.
      - 1.0 to 1.6, the 1.4 grade included
-     - 1.7 (both parts); the grade keeps it
+     - 1.7 and 1.8 (both parts); the grade keeps it
+   * - A1 (design review)
+     - A cube read that reads a macro, whose acknowledge has reached the clk_reg
+       synchronizer when a core reset starts in the clk_core cycle after it, is
+       acknowledged in the reset with the previous read's data, because the reset stops
+       the load of its own. Firmware must discard the data of a cube read whose
+       ``reg_ack`` rises while ``rst_core_n`` is low.
+     - 1.0 to 1.7, the 1.4 grade included, and every sky130 reference before release 1.8's
+     - 1.8 (both parts); the grade keeps it
 
 Memory test
 -----------

@@ -333,38 +333,53 @@ is performed.
 Revisions
 ---------
 
-Releases 1.0 to 1.2 are revision 0, releases 1.3 to 1.6 are revision 1 and release 1.7
-is revision 2. They differ only in the rows below, and one read of address 0x0005 tells
-them apart. The sky130 reference delivered with release 1.7 is revision 2, and the one
-delivered with releases 1.0 to 1.6 is revision 0.
+Releases 1.0 to 1.2 are revision 0, releases 1.3 to 1.6 are revision 1, release 1.7 is
+revision 2 and release 1.8 is revision 3. They differ only in the rows below, and one read
+of address 0x0005 tells them apart. The sky130 reference delivered with release 1.8 is
+revision 3, the one delivered with release 1.7 revision 2, and the one delivered with
+releases 1.0 to 1.6 revision 0.
 
-===============  =======================  =======================  =======================
-Behaviour        Revision 0 (releases     Revision 1 (releases     Revision 2 (release
-                 1.0 to 1.2)              1.3 to 1.6)              1.7)
-===============  =======================  =======================  =======================
-0x0004           counts modulo 65,536,    stops at 0xFFFF, and a   as revision 1
-                 and writes are ignored   write clears it
-0x0005           unmapped, reads 0        ``REVISION``, reads 1    ``REVISION``, reads 2
-request during   the held address and     as revision 0            taken only after the
-a register port  data load, and can                                reset (Resets and
-reset            change a cut write                                modes)
-``reg_req``      the acknowledged access  as revision 0            never performed again
-held after       is performed again                                (Resets and modes)
-``reg_ack``      after the reset, and
-across a core    its acknowledge can
-reset            answer the next access,
-                 which can also write
-                 its data bus to its
+===============  ==================  ==================  ==================  ==================
+Behaviour        Revision 0          Revision 1          Revision 2          Revision 3
+                 (releases 1.0 to    (releases 1.3 to    (release 1.7)       (release 1.8)
+                 1.2)                1.6)
+===============  ==================  ==================  ==================  ==================
+0x0004           counts modulo       stops at 0xFFFF,    as revision 1       as revision 1
+                 65,536, and writes  and a write clears
+                 are ignored         it
+0x0005           unmapped, reads 0   ``REVISION``,       ``REVISION``,       ``REVISION``,
+                                     reads 1             reads 2             reads 3
+request during   the held address    as revision 0       taken only after    as revision 2
+a register port  and data load, and                      the reset (Resets
+reset            can change a cut                        and modes)
+                 write
+``reg_req``      the acknowledged    as revision 0       never performed     as revision 2
+held after       access is                               again (Resets and
+``reg_ack``      performed again                         modes)
+across a core    after the reset,
+reset            and its
+                 acknowledge can
+                 answer the next
+                 access, which can
+                 also write its
+                 data bus to its
                  address
-port idle        third or fourth edge     as revision 0            Protocol
-after            after ``reg_ack``
-``reg_ack``      falls, sixth in test
-                 mode
-===============  =======================  =======================  =======================
+cube read        ``reg_ack`` can     as revision 0       as revision 0       ``reg_ack``
+acknowledged     carry the previous                                          carries the
+in a core reset  read's data                                                 entry (Resets and
+                                                                             modes)
+port idle        third or fourth     as revision 0       Protocol            as revision 2
+after            edge after
+``reg_ack``      ``reg_ack`` falls,
+                 sixth in test mode
+===============  ==================  ==================  ==================  ==================
 
 In revisions 0 and 1 ``reg_req`` must not rise while ``rst_reg_n`` is low (design review,
 erratum B1), and once ``reg_ack`` is high, ``reg_req`` must fall at least one clk_reg
-cycle before a core reset ends (erratum P1). Revision 2 has neither rule.
+cycle before a core reset ends (erratum P1). Revision 2 has neither rule. In revisions 0
+to 2 a cube read that reads a macro and is acknowledged while ``rst_core_n`` is low can
+return the data of the read before it (erratum A1), so its data must be discarded.
+Revision 3 has none of these rules.
 
 Resets and modes
 ----------------
@@ -399,8 +414,9 @@ Core reset alone (``rst_core_n`` low, ``rst_reg_n`` high):
   acknowledge at the perform edge, or for a cube read that reads a macro, at the second
   rising clk_core edge after the cycle in which it is served. If the reset starts after
   the first rising clk_reg edge that follows, the acknowledge is already on its way to the
-  clk_reg domain, and ``reg_ack`` rises in the first three clk_reg cycles of the reset. If
-  the reset starts before that clk_reg edge, it clears the acknowledge, and the access is
+  clk_reg domain, and ``reg_ack`` rises in the first three clk_reg cycles of the reset,
+  with the access's read data from revision 3 on (Revisions). If the reset starts before
+  that clk_reg edge, it clears the acknowledge, and the access is
   pending: it is performed again after the reset and acknowledged then, so a write stands
   after the reset. A reset that starts close to that clk_reg edge can give either.
 * An access that has been acknowledged is never performed again, however long

@@ -976,20 +976,24 @@ followed to only 5.6 ps. Release 1.3's slowest edge on an output port path is 0.
 with every clock-to-output arc within 3.0 ps, so the derivative's routed ECO stage holds those paths to
 0.9 ns. It sized two buffers, on ``smp_ready`` and ``rpt_valid``.
 
-Errata B1 and P1 in the metal layers of release 1.7
-----------------------------------------------------
+Errata B1, P1 and A1 in the metal layers
+----------------------------------------
 
-Release 1.7 fixes errata B1 and P1 (design review) in both parts in production, release
-1.3 and the derivative of release 1.6, in their signal metals and vias alone. Each keeps
-every cell, place and fill of its base. For B1 the register port's held write flag,
+Release 1.8 fixes errata B1, P1 and A1 (design review) in both parts in production,
+release 1.3 and the derivative of release 1.6, in their signal metals and vias alone. Each
+keeps every cell, place and fill of its base. For B1 the register port's held write flag,
 address and data load only while the port is out of reset (``idle && reg_req && rst_n`` in
 ``reg_front``, where ``rst_n`` is the port's synchronized reset). For P1 the port's request
 to the core falls at the edge at which ``reg_ack`` rises, in place of the edge after
 ``reg_req`` falls, so an acknowledged access leaves nothing for the core to perform after
-a core reset. ``REVISION`` reads 2. The change is the patches ``eco/b1_*.patch`` and
-``eco/p1_*.patch``, which make applies after release 1.3's to a copy of the sources in
-``build/eco2``. Both parts and release 1.7's sky130 reference take that copy, and the IHP
-netlist of the copy is synthesized once at 8.68 ns.
+a core reset. For A1 the flag ``served_q`` of ``reg_file``, which loads a cube read's data
+into ``read_data`` one clk_core edge after the read's acknowledge rises, has no reset, so a
+core reset that starts after the acknowledge no longer stops that load. The acknowledge
+edge is unchanged. ``REVISION`` reads 3. The change is the patches ``eco/b1_*.patch``,
+``eco/p1_*.patch`` and ``eco/a1_*.patch``, which make applies after release 1.3's to a
+copy of the sources in ``build/eco2``. Both parts and release 1.8's sky130 reference take
+that copy, and the IHP netlist of the copy is synthesized once at 8.68 ns. Release 1.7
+was the same change without A1, with ``REVISION`` at 2.
 
 Cones that change
 ~~~~~~~~~~~~~~~~~
@@ -1001,9 +1005,14 @@ parallel from the same drawn values at the registers, memory outputs and inputs,
 of 64 bits, small in some values and wide in others, each bus in an order of its own, so
 that decodes of an address see their values with wide data behind them. A register differs when its next state (through its scan mux
 and clock gates) or its reset differs. On both bases the 49 held registers
-(``hold_write``, ``hold_address``, ``hold_data``), ``request``, ``read_data[0]`` and
-``read_data[1]`` differ, and no other. The simulation finds the patch, and the proof of
-the changed final netlist against the patched RTL judges it.
+(``hold_write``, ``hold_address``, ``hold_data``), ``request`` and ``read_data[1]``
+differ in their next state, and ``served_q`` in its reset, and no other. ``read_data[0]``
+does not differ, because ``REVISION`` goes from release 1.3's 1 to 3. A register that
+loses its reset is mapped to another kind of flop, so it is matched to the base's register
+by the name before the flop suffix. Its reset pin moves to the nearest tie-high net of the
+base, since every flop without a reset has its pin on a tie cell already. Any other
+change of a reset stops the script. The simulation finds the patch, and the proof of the
+changed final netlist against the patched RTL judges it.
 
 Patch logic
 ~~~~~~~~~~~
@@ -1017,7 +1026,9 @@ complement, one nand2, nor2 or xor2 of two nets of the base, or such a gate of t
 old function and either a net or a gate of two nets, with an inverter where the other
 polarity is needed, so only the spare types are used. Divisors come from the cones of
 every differing register in both netlists and from the registers' reset nets, and a
-constant comes only from a tie cell, and never as an input of a gate.
+constant comes only from a tie cell, and never as an input of a gate. An input port's own
+net is never taken, because a gate on it would load the port ahead of its buffer, whose
+output carries the same value.
 Nets that the changed netlist also has are tried first. Each candidate must agree on the
 four further draws before it is taken, and the whole patched base is simulated against
 the changed netlist on two more. A load moves only if
@@ -1030,8 +1041,9 @@ copies from synthesis and repair, with their buffers), all within 80 um of the h
 registers' muxes beside the register port's pins. The new enable is a nand2 of the old
 enable and the port's reset net, with an inverter for the true polarity. The same enable
 also feeds ``request``'s next state, so it takes the held registers alone. ``request``
-gets its own point at its D pin: the old next state and the nand2 of the existing and2 of
-``request`` and the synchronized acknowledge, joined by a nand2 and an inverter.
+gets its own point at its D pin: the old next state and the nand2 of the synchronized
+acknowledge and the output of ``reg_req``'s input buffer, joined by a nand2 and an
+inverter.
 
 ==============  ===========================================  ===========================================
 Register        Release 1.3 (``eco2``)                       Release 1.6 (``small_eco1``)
@@ -1040,25 +1052,24 @@ held registers  four nand2 of ``net8205`` (and2 of ``idle``  two nand2 of ``_041
                 and ``reg_req``) and ``_05536_`` (the reset  ``_05652_`` (the reset pin net of
                 pin net of ``request``), two inv; 23 pins    ``request``), one inv; 12 pins moved from
                 moved from four drivers                      two drivers
-``read_data``   pin D back onto release 1.2's next state     two pins of bit 0's mux moved onto
-bit 0           ``_03166_`` (release 1.3's ``REVISION``      ``_02864_``, a net of the base with the
-                mux stays, unloaded), no gate                needed function, no gate
-``read_data``   an xor2 of a term of bit 1's mux and         a term of bit 1's mux and the nand2 of two
-bit 1           release 1.3's ``eco_revision_read``, one     decode nets, joined by a nand2 and an inv,
-                pin moved                                    one pin moved
-``request``     nand2 of ``_02830_`` (and2 of ``request``    nand2 of ``_02616_`` (the same and2) and
-                and the acknowledge) and the acknowledge,    the acknowledge, nand2 with the old D net
-                nand2 with the old D net ``_05537_``, inv;   ``_05653_``, inv; pin D moved
-                pin D moved
-spares          six nand2_1, three inv_2, one xor2_1         six nand2_1, three inv_2
+``read_data``   a nand2 of two decode nets (``_03010_``,     a nor2 of two decode nets (``_02723_``,
+bit 1           ``_02948_``), a nand2 with the old next      ``_02856_``), a nor2 with the old next
+                state ``_03168_`` and an inv; one pin moved  state ``_03144_`` and an inv; one pin moved
+``request``     nand2 of the synchronized acknowledge and    nand2 of the synchronized acknowledge and
+                ``net8721`` (``reg_req`` buffered), nand2    ``net8852`` (``reg_req`` buffered), nand2
+                with the old D net ``_05537_``, inv; pin D   with the old D net ``_05653_``, inv; pin D
+                moved                                        moved
+``served_q``    reset pin moved from the core reset tree to  reset pin moved from the core reset tree to
+                the tie-high net ``net7454``, 42 um away     the tie-high net ``net6221``, 51 um away
+spares          eight nand2_1, four inv_2                    four nand2_1, two nor2_1, three inv_2
 ==============  ===========================================  ===========================================
 
 Each gate goes to the nearest free spare of its type from the mean of the points that it
 joins: the drivers of its inputs and the pins that move onto its output. On both parts
 the enable and request gates land in the clusters beside the port's pins (rows 1 and 2,
-columns 13 to 15), up to 135 um from their aim, and the read gates near the register
-file (column 11 in the cube region on release 1.3, column 9 in the middle region on
-release 1.6), 35 to 70 um from their aim.
+columns 14 and 15), up to 133 um from their aim, and the read gates near the register
+file (columns 9 and 10 on release 1.3, column 9 on release 1.6), 61 to 132 um from their
+aim. ``served_q`` takes the tie-high net of the nearest register without a reset.
 
 The first patches of both parts were wrong at ``read_data[1]``: each had taken a net that
 matched the need only where the first draw of 4,096 values reached it (release 1.3 lost bit 1 of
@@ -1076,16 +1087,17 @@ The enable path starts at ``reg_req`` (10.4 ns of input delay and 0.62 ns of unc
 in the 20.83 ns clk_reg period) and crosses the input buffer, ``idle``'s nor3 and the and2,
 then the new nand2 (and inverter) and the existing a22oi and inverter into the mux. By the
 plan's cost of a spare level (``0.10 + 0.0017 d`` ns at ``d`` um, Spare cells) the two new
-levels add about 0.5 ns to a path that had about 8 ns to spare. On release 1.3 the worst
-clk_reg endpoint, ``hold_data[12]``, went from +7.84 to +7.21 ns at the slow corner, since
-one nand2 stands 100 um from its loads. The reset input comes
-from the request flop's own reset net, a clk_reg path of a whole period from the
-synchronizer. The read gates add one level on release 1.3 and two on release 1.6, with
-up to 250 um of wire each, to read paths into ``read_data``. On release 1.3 the xor2 sits
-on a term that the read decode reaches late, and that path keeps about 1 ns. The
-request's new gates add two levels after its old next state, whose worst path starts at
-``reg_req``, and keep about 8.2 ns at the slow corner on both parts. Hold is not at risk:
+levels add about 0.5 ns to a path that had about 8 ns to spare. On the routed layouts the
+enable paths keep +7.05 ns on release 1.3 and +6.89 ns on release 1.6 at the slow corner,
+since one nand2 stands about 100 um from its loads. The reset input comes from the
+request flop's own reset net, a clk_reg path of a whole period from the synchronizer. The
+read gates add two levels on both parts, with up to 250 um of wire, to read paths into
+``read_data``, which keep +2.40 and +2.57 ns. The request's new gates add two levels after
+its old next state, whose worst path starts at ``reg_req``, and keep +8.19 and +8.07 ns.
+These are the stage's own figures on the open tool's extraction. Hold is not at risk:
 every new path starts at a register or an input and crosses its old logic as well.
+``served_q``'s reset pin on a tie net loses its recovery and removal checks and adds no
+path.
 
 At the assertion of ``rst_reg_n`` the port's reset net falls at the request flop and at
 the nand2 together, and the old enable can only rise after the request flop's reset to
@@ -1106,10 +1118,10 @@ each new gate and each pin moved onto an existing net (``flow/ihp/eco_paths.tcl`
 The same scripts serve both parts, with the part's base, settings file and net prefix as
 variables.
 
-The change touches its new nets (seven on release 1.3, eight on release 1.6), the nets
-that lose or gain a pin (ten and seven), and the tie nets of the spares taken into use
-(three and three), so 20 and 18 nets are routed again, and the detailed router may take up
-a few neighbours. Sign-off's bound on ``nets_rerouted`` is 40 for each part. No cell is
+The change touches its new nets (twelve on release 1.3, nine on release 1.6), the nets
+that lose or gain a pin (14 and 11), and the tie nets of the spares taken into use (five
+and four), so 31 and 24 nets are routed again, and the detailed router may take up a few
+neighbours. Sign-off's bound on ``nets_rerouted`` is 40 for each part. No cell is
 added, removed, moved or resized. The gates of the base whose output loses every load
 stay placed.
 

@@ -6,6 +6,47 @@ pass sign-off. The parts in production, their figures against the targets, the k
 errata and what is open today are given in the README (Targets and results, Releases,
 Errata, Closed and open).
 
+Release 1.8
+-----------
+
+Release 1.8 fixes erratum A1 in both parts in production, together with B1 and P1, by a
+new change of their signal metals and vias alone. It replaces release 1.7 in the same
+levels, ``grillet_eco2`` on release 1.3 and ``grillet_small_eco1`` on the derivative of
+release 1.6, each on its base's outline, pins, supply pins, cells, places and fill, so a
+chip takes it with no change to its floorplan, wiring or budgets. A cube read that the
+core has acknowledged before a core reset now returns its entry (A1), and ``REVISION``
+reads 3 (interface specification, Revisions). The grade of release 1.4 keeps all three
+errata.
+
+The change is release 1.7's with one more patch, ``eco/a1_*.patch``, which takes the
+flag ``served_q`` of ``reg_file`` out of the core reset, and the bench run ``cut_read``.
+The patch finder maps it on each base as a move of that flag's reset pin to a tie-high
+net, and finds the patch of B1 and P1 again from the same bases (plan, Errata B1, P1 and
+A1 in the metal layers; runs/erratum-a1.rst). The layouts are built again from the bases'
+final databases by the same stage, so release 1.8's masks are a new set for Metal2 to
+Metal5 and Via1 to Via4 against either base, and its nets differ from release 1.7's in
+the patch of B1 and P1 as well as in A1. The sky130 reference of release 1.8 is built
+from the same patched copy (``make eco2-ref``). Release 1.7 stays buildable from
+4cfb3b1, and ``tests/mutants/b1_revision.*``, whose line (``REVISION`` at 2) the new
+patch changes, runs there.
+
+In the project's checkout at f818654 both levels were laid out again with twelve and
+nine spares and 31 and 25 rerouted nets, and passed every project check, the proof of the
+final netlist, the masks check, the bench mutants and the hand-off views (``make
+eco2-signoff``, ``make small_eco1-signoff``). Their first sign-off runs failed only
+``record``, since ``served_q``'s reset pin is no longer an excepted endpoint, and whole
+runs with ``--record`` gave ``SIGNOFF PASS grillet_eco2: 30 passed`` and ``SIGNOFF PASS
+grillet_small_eco1: 30 passed`` (runs/erratum-a1.rst). With the record committed (b986974), ``signoff run --release`` of both levels in the same
+checkout gave ``SIGNOFF PASS grillet_eco2: 31 passed`` and ``SIGNOFF PASS
+grillet_small_eco1: 31 passed``. No release run was
+made from clean checkouts of the release commit, and ``make signoff`` was not run in one
+pass for this release. The figures of both parts are in the README (Release 1.8).
+
+To rebuild it from a clean checkout: ``make signoff`` (all six levels, three at a time,
+with every project check), ``make eco2-handoff small_eco1-handoff`` (the views alone) and
+``signoff run signoff/grillet_eco2.toml --release`` and ``signoff run
+signoff/grillet_small_eco1.toml --release``.
+
 Release 1.7
 -----------
 
@@ -23,9 +64,9 @@ release 1.3's to a copy of the sources in ``build/eco2``, so ``rtl/``, ``tb/`` a
 released database stay as they were. ``scripts/eco_patch.py`` finds the registers whose
 next state the patched RTL moves and the spare gates that mend them, and
 ``flow/ihp/spare_eco.tcl`` connects the nearest free spares by query and routes again: ten
-spares and 27 nets on release 1.3, nine spares and 23 nets on the derivative (plan,
-Errata B1 and P1 in the metal layers of release 1.7; runs/erratum-b1.rst and
-runs/erratum-p1.rst). ``signoff/grillet_eco2.toml`` and ``signoff/grillet_small_eco1.toml``
+spares and 27 nets on release 1.3, nine spares and 23 nets on the derivative
+(runs/erratum-b1.rst and runs/erratum-p1.rst; the plan's section, Errata B1, P1 and A1 in
+the metal layers, now gives release 1.8's change). ``signoff/grillet_eco2.toml`` and ``signoff/grillet_small_eco1.toml``
 sign them off on the locked limits of the two levels, with ``[frozen]`` on the base's
 final DEF and goals that hold every cell count at 0 and the rerouted nets to 40. The
 sky130 reference of release 1.7 is built from the same patched copy (``make eco2-ref``),

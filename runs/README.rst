@@ -758,6 +758,51 @@ without the ten macros (1.393 mm2).
      - 0 (drc pass)
      - 0.856, 0.859
      - `release-1.7.rst`_
+   * - a1-1
+     - cut_read on release 1.7's sources: 17 of 18 reads at 8.68 ns and 26 of 27 at 13.02 ns acknowledged in the core reset with the ID value; passes with the A1 patch
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `erratum-a1.rst`_
+   * - a1-2
+     - patch finder on all three changes: stopped on served_q's new flop name, then the stage refused a gate on the reg_req port net; both fixed, 12 and 9 spares
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `erratum-a1.rst`_
+   * - a1-3
+     - errata B1, P1 and A1 (12 and 9 spares, 31 and 25 nets rerouted): make eco2-signoff and small_eco1-signoff, 30 passed each, record failed on excepted endpoints (3359 and 3343, two fewer); every project check passed; both EQUIVALENT
+     - +0.542, +0.825
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `erratum-a1.rst`_
+   * - a1-rec
+     - the same layouts, whole runs with --record: SIGNOFF PASS grillet_eco2 and grillet_small_eco1, 30 passed each, record written
+     - +0.542, +0.825
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `erratum-a1.rst`_
+   * - a1-release
+     - the project's checkout at b986974: --release runs of both levels, SIGNOFF PASS grillet_eco2 and grillet_small_eco1, 31 passed each, record compared
+     - +0.542, +0.825
+     - 0.000
+     - +0.135, +0.109
+     - not judged (base's routes kept)
+     - 0 (drc pass)
+     - 0.856, 0.859
+     - `erratum-a1.rst`_
 .. _first-synthesis.rst: first-synthesis.rst
 .. _placement.rst: placement.rst
 .. _routing.rst: routing.rst
@@ -785,3 +830,4 @@ without the ten macros (1.393 mm2).
 .. _erratum-b1.rst: erratum-b1.rst
 .. _erratum-p1.rst: erratum-p1.rst
 .. _release-1.7.rst: release-1.7.rst
+.. _erratum-a1.rst: erratum-a1.rst

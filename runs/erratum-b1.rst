@@ -3,7 +3,7 @@ Erratum B1 in the metal layers
 
 Release 1.7 fixes erratum B1 on release 1.3's final database (level ``grillet_eco2``) and
 on the derivative's of release 1.6 (``grillet_small_eco1``) with spare cells and routing
-alone (plan, Errata B1 and P1 in the metal layers of release 1.7). Both parts take the sources
+alone (plan of release 1.7, Errata B1 and P1 in the metal layers of release 1.7). Both parts take the sources
 of ``build/eco2``: release 1.3's patches and then ``eco/b1_*.patch``, synthesized at
 8.68 ns (43,867 cells). These runs brought the patch finder and the stage to the layouts
 that are signed off.
@@ -107,7 +107,7 @@ and both parts got their final patches in about five minutes each.
 b1-4: the signed-off layouts
 ----------------------------
 
-The final patches (plan, Errata B1 and P1 in the metal layers of release 1.7) took seven spares
+The final patches (plan of release 1.7, Errata B1 and P1 in the metal layers of release 1.7) took seven spares
 on release 1.3 and eight on release 1.6. Both stages routed with no detailed routing
 violation and no antenna, and both changed netlists proved EQUIVALENT to the patched RTL
 (``make eco2-eq-final``, ``make small_eco1-eq-final``). ``make eco2-signoff`` and ``make

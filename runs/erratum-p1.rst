@@ -2,7 +2,7 @@ Erratum P1 in the metal layers
 ==============================
 
 Release 1.7 fixes erratum P1 (design review, P1) together with B1 in the metal layers of
-both parts in production (plan, Errata B1 and P1 in the metal layers of release 1.7). The
+both parts in production (plan of release 1.7, Errata B1 and P1 in the metal layers of release 1.7). The
 port's request to the core falls at the edge at which ``reg_ack`` rises
 (``eco/p1_rtl.patch``), so an access acknowledged before a core reset is not performed
 again after it. make applies the patch after ``eco/b1_*`` to the same copy of the

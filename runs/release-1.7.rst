@@ -2,7 +2,7 @@ Release 1.7
 ===========
 
 Release 1.7 of ``grillet`` is commit 4cfb3b1: errata B1 and P1 fixed in the metal layers
-of both parts in production (plan, Errata B1 and P1 in the metal layers of release 1.7).
+of both parts in production (plan of release 1.7, Errata B1 and P1 in the metal layers of release 1.7).
 Release 1.3 becomes level ``grillet_eco2`` and the derivative of release 1.6 becomes
 ``grillet_small_eco1``, each with every cell, place, pin and base layer of its base, and
 ``REVISION`` reads 2. Its sky130 reference is built from the same patched sources. The

@@ -22,7 +22,7 @@ sdc = ["constraints/grillet.sdc"]
 start = "build/small/pnr/final.def"
 keep = ["ports", "base_layers", "clock_tree", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.7 reconnects spare cells of release 1.6 and changes no cell, place or fill"
+reason = "release 1.8 reconnects spare cells of release 1.6 and changes no cell, place or fill"
 
 [[goal]]
 figure = "cells_added"
@@ -40,7 +40,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the plan's bound (plan, Errata B1 and P1 in the metal layers of release 1.7)
+# the plan's bound (plan, Errata B1, P1 and A1 in the metal layers)
 [[goal]]
 figure = "nets_rerouted"
 max = 40
