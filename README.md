@@ -14,10 +14,10 @@ reference netlist of the port.
 
 Each part in production has a column of its own: the full part (release 1.3, level
 `grillet_eco1`), the 125 MHz grade (release 1.4, `grillet_fast`) and the cost-down
-derivative (release 1.6, `grillet_small`). Release 1.7 replaces the full part and the
+derivative (release 1.6, `grillet_small`). Release 1.8 replaces the full part and the
 derivative by their metal changes (`grillet_eco2`, `grillet_small_eco1`); their figures
-are in the table of release 1.7 below, and every other figure of their bases holds on
-them (runs/erratum-p1.rst, runs/release-1.7.rst). Every figure names its run and commit as in the
+are in the table of release 1.8 below, and every other figure of their bases holds on
+them (runs/erratum-a1.rst). Every figure names its run and commit as in the
 run table (runs/README.rst); release-1.4 is checkout G at c5932c2 and checkout J at
 291be60, on the same layout. Timing is sign-off's, on its own extraction, at the slow
 corner (1.08 V, 125 C) for setup and both corners for hold, with 5% derates.
@@ -80,34 +80,35 @@ not known here, so it leaves out the chip's own drop down to those pins. The sky
 figures rest on the typical corner alone, because the sky130 SRAMs have only a typical
 view, and are estimates.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 (commit 4cfb3b1) fixes errata B1 and P1 in the metal layers of releases 1.3
+Release 1.8 (commit af1d341) fixes errata B1, P1 and A1 in the metal layers of releases 1.3
 and 1.6: the register port takes nothing while it is in reset, an access acknowledged
-before a core reset is never performed again, and `REVISION` reads 2 (doc/interface.rst,
-Revisions). Its sky130 reference is built from the same patched sources (`make eco2-ref`).
-The figures below are those of the project's checkout at 2f56ded (runs/erratum-p1.rst,
-p1-3), on the same final DEFs that the release run rebuilt bit for bit, and the `--release`
-runs of both parts gave SIGNOFF PASS, 31 passed (runs/release-1.7.rst).
+before a core reset is never performed again, a cube read acknowledged in a core reset
+returns its entry, and `REVISION` reads 3 (doc/interface.rst, Revisions). It replaces
+release 1.7 in the same levels. Its sky130 reference is built from the same patched
+sources (`make eco2-ref`). The figures below are those of the project's checkout at
+f818654 (runs/erratum-a1.rst, a1-3 and a1-rec), and the `--release` runs at b986974 gave
+SIGNOFF PASS, 31 passed, at both levels (a1-release).
 
 | Figure | Release 1.3 changed (`grillet_eco2`) | Release 1.6 changed (`grillet_small_eco1`) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 31 passed, frozen included | SIGNOFF PASS, 31 passed, frozen included |
+| sign-off | SIGNOFF PASS, 31 passed (`--release`), frozen included | SIGNOFF PASS, 31 passed (`--release`), frozen included |
 | cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| nets rerouted (plan's bound 40) | 27 | 23 |
-| spares taken | 6 nand2_1, 3 inv_2, 1 xor2_1 | 6 nand2_1, 3 inv_2 |
+| nets rerouted (plan's bound 40) | 31 | 25 |
+| spares taken | 8 nand2_1, 4 inv_2 | 4 nand2_1, 2 nor2_1, 3 inv_2 |
 | masks that differ from the base | Metal2 to Metal5, Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 |
-| setup func slow, typ, fast; shift slow | +0.542, +2.257, +3.155; +0.972 ns | +0.825, +2.485, +3.214; +1.066 ns |
+| setup func slow, typ, fast; shift slow | +0.542, +2.257, +3.155; +0.951 ns | +0.825, +2.485, +3.214; +1.066 ns |
 | hold, fast | +0.135 ns | +0.109 ns |
-| new paths, worst setup and hold | +1.192 ns (bit 1's xor2), +0.314 ns | +2.853 ns, +0.257 ns |
-| clock tree skew, sign-off; own check slow / fast | 0.254 ns; 0.256 / 0.131 ns | 0.271 ns; 0.276 / 0.131 ns |
-| SRAM clock advance slow / fast | 1.289 / 0.508 ns | 1.336 / 0.542 ns |
+| new paths, worst setup and hold (the layout stage's extraction) | +2.396 ns (bit 1's read gates), +0.270 ns | +2.573 ns, +0.244 ns |
+| clock tree skew, sign-off; own check slow / fast | 0.255 ns; 0.257 / 0.130 ns | 0.275 ns; 0.280 / 0.131 ns |
+| SRAM clock advance slow / fast | 1.289 / 0.506 ns | 1.337 / 0.542 ns |
 | reset windows at the pins (`rst_core_n`, `rst_reg_n`) | 1.2 to 8.6 ns, 0.2 to 20.8 ns | 1.0 to 8.6 ns, 0.3 to 20.8 ns |
-| power (goal) | 18.415 mW (18.597) | 18.251 mW (18.413) |
+| power (goal) | 18.415 mW (18.597) | 18.250 mW (18.413) |
 | IR drop | 0.043% | 0.088% |
 | equivalence of the final netlist | EQUIVALENT | EQUIVALENT |
-| search cycles, coverage, mutants | 52,571; 98.48% / 97.46%; 27/30, 18/20 | the same |
-| hand-off views, worst Liberty arc against the block | +2.0 ps | +2.2 ps |
+| search cycles, coverage, mutants | 52,571; 98.47% / 97.45%; 27/30, 18/20 | the same |
+| hand-off views, worst Liberty arc against the block: clock-to-output late, setup | +2.0 ps, +2.8 ps (`reg_req`) | +2.2 ps, +0.0 ps |
 
 ## Releases
 
@@ -115,6 +116,7 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Release | Commit | Sign-off level and configuration | Base | Verdict of the release run | Record |
 |---|---|---|---|---|---|
+| 1.8 | af1d341 | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes, in place of release 1.7 | `SIGNOFF PASS grillet_eco2: 31 passed; not applicable: rebuilt, levels, faults` and `SIGNOFF PASS grillet_small_eco1: 31 passed; not applicable: rebuilt, levels, faults`, in the project's checkout at b986974, not a clean checkout | runs/erratum-a1.rst; release notes, Release 1.8 |
 | 1.7 | 4cfb3b1 | `grillet_eco2` and `grillet_small_eco1`, signoff/grillet_eco2.toml and signoff/grillet_small_eco1.toml | releases 1.3 and 1.6, as metal changes | `SIGNOFF PASS grillet_eco2: 31 passed; not applicable: rebuilt, levels, faults` and `SIGNOFF PASS grillet_small_eco1: 31 passed; not applicable: rebuilt, levels, faults` | runs/release-1.7.rst; runs/erratum-b1.rst, runs/erratum-p1.rst; release notes, Release 1.7 |
 | 1.6 | 6a0e9a9 | `grillet_small`, signoff/grillet_small.toml | release 1.3, as a cost-down derivative | `SIGNOFF PASS grillet_small: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.6.rst; release notes, Release 1.6 |
 | 1.5 | 7998c74 | `grillet`, `grillet_eco1` and `grillet_fast` (`make signoff`); the release run on signoff/grillet_fast.toml | releases 1.2 to 1.4, with a new testbench and their layouts unchanged | `SIGNOFF PASS grillet_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults` | runs/release-1.5.rst; release notes, Release 1.5 |
@@ -128,8 +130,9 @@ Each release is described in its own section of doc/release_notes.rst.
 
 | Erratum | Behaviour | Releases | Workaround | Fixed in |
 |---|---|---|---|---|
-| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | release 1.7, the metal change of releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`); `REVISION` reads 2 there. The grade keeps it. |
-| P1 | With `reg_req` held after `reg_ack` across a core reset, the core performs the acknowledged access again after the reset. Its second acknowledge can answer the next access before that is performed, with the old read data, and a held write can then be performed at the next access's address with its data, so a read can write. A write acknowledged before the reset stands after it (doc/design_review.rst, P1). | 1.0 to 1.6, the 1.4 grade included, and every sky130 reference before release 1.7's | once `reg_ack` is high, `reg_req` must fall at least one clk_reg cycle before a core reset ends (doc/interface.rst, Revisions) | release 1.7, the same metal change, and release 1.7's sky130 reference. The grade keeps it. |
+| B1 | The register port's held address and data load whenever the port is idle and `reg_req` is high, during a register port reset as well. A write that the reset cuts can then be applied with the address and data of a request raised during the reset (doc/design_review.rst, B1). | 1.0 to 1.6, the 1.4 grade included | `reg_req` must not rise while `rst_reg_n` is low, as the interface states from release 1.5 on (doc/interface.rst, Resets and modes) | release 1.7, the metal change of releases 1.3 and 1.6 (levels `grillet_eco2` and `grillet_small_eco1`), and release 1.8, which replaces it. The grade keeps it. |
+| P1 | With `reg_req` held after `reg_ack` across a core reset, the core performs the acknowledged access again after the reset. Its second acknowledge can answer the next access before that is performed, with the old read data, and a held write can then be performed at the next access's address with its data, so a read can write. A write acknowledged before the reset stands after it (doc/design_review.rst, P1). | 1.0 to 1.6, the 1.4 grade included, and every sky130 reference before release 1.7's | once `reg_ack` is high, `reg_req` must fall at least one clk_reg cycle before a core reset ends (doc/interface.rst, Revisions) | release 1.7, the same metal change, and release 1.7's sky130 reference, and release 1.8. The grade keeps it. |
+| A1 | A cube read that reads a macro loads its read data one clk_core edge after its acknowledge rises. A core reset that starts between the clk_reg edge that takes that acknowledge and the load stops the load, and `reg_ack` rises in the reset with the previous read's data (doc/design_review.rst, A1). | 1.0 to 1.7, the 1.4 grade included, and every sky130 reference before release 1.8's | discard the data of a cube read whose `reg_ack` rises while `rst_core_n` is low (doc/interface.rst, Revisions) | release 1.8, the metal change of releases 1.3 and 1.6 in the same levels, and release 1.8's sky130 reference; `REVISION` reads 3 there. The grade keeps it. |
 
 ## Closed and open
 
@@ -177,11 +180,25 @@ Open, not targets:
   port crossings must be masked after a capture that pulses both clocks. The gate copies
   are not in the sky130 reference, which has no layout.
 - `duplicates` lists the mutant miters' port lists, the frame buffer's macro model (the
-  cube's but for one name), the bench's two clock moves, and release 1.7's spare-cell
+  cube's but for one name), the bench's two clock moves, and release 1.8's spare-cell
   stage against release 1.3's metal change script (the spare query, the reconnection and
   the reroute), which stays as it is so that release 1.3 rebuilds bit for bit, and the
-  bench mutant lists of B1 and P1 against each other and the released ones, each a list
-  of calls of one define with its own arguments.
+  bench mutant lists of B1, P1 and A1 against each other and the released ones, each a
+  list of calls of one define with its own arguments.
+
+The release 1.8 work fixed erratum A1 in the metal layers of both parts in production,
+laid both out again from their bases with all three errata's patches, and signed them off
+in the project's checkout (runs/erratum-a1.rst): `--release` runs gave SIGNOFF PASS, 31 passed, at both levels, with the proof, every project
+check, the masks, the bench mutants and the hand-off views. Not done: release runs
+(`--release`) and `make signoff` from clean checkouts of the release commit. The grade of
+release 1.4 keeps all three errata. The mutant of B1's `REVISION` line
+(`tests/mutants/b1_revision.*`) no longer matches the sources, which set 3, and runs at
+4cfb3b1. What `cut_read` leaves out, from its own notes: resets in the first 0.4 ns
+after the acknowledge edge, clk_reg edges in the last 2.2 ns (8.68 ns) or 3.1 ns
+(13.02 ns) of that clk_core cycle, which the bench's R0 margin of 0.5 ns rules out, a
+second read cut before the clk_reg edge, `CUBE_Q` reads, reads waiting behind a busy
+engine, other reset lengths, and delays: sign-off's gate-level runs of the bench passed it
+on the synthesized and final netlists, with zero delays.
 
 The release 1.7 work fixed errata B1 and P1 in the metal layers of both parts in
 production, with a patch finder that takes the changed cones from the netlists and maps
@@ -236,7 +253,7 @@ make eq         # equivalence of the placed netlist with the RTL
 make eq-final   # equivalence of the final netlist with the RTL
 make power-breakdown  # power by group and unit, after the sign-off run
 make handoff    # hand-off views and their checks against the layout
-make signoff    # the six sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade, the 1.6 derivative, release 1.7's two changes), three at a time, and the own checks
+make signoff    # the six sign-off runs (release 1.2's block, the 1.3 change, the 1.4 grade, the 1.6 derivative, release 1.8's two changes), three at a time, and the own checks
 make eco1       # release 1.3: the metal change on release 1.2's final database, GDS, timing
 make eco1-cones # the cones of release 1.2's netlist that the patched RTL moves
 make eco1-eq-final eco1-checks eco1-masks eco1-handoff  # the change's proof, checks, masks, views
@@ -248,11 +265,11 @@ make small-final # release 1.6: the cost-down derivative from synthesis to GDS, 
 make small-signoff small-handoff  # the derivative's sign-off with its own checks and views, its views alone
 make small-RULE # any rule above, run for the derivative (small-place, small-check-utilization, small-reset-windows)
 make small-pictures  # the derivative's routed layout and congestion map for runs/
-make eco2 small_eco1 # release 1.7: the errata B1 and P1 patch and metal change on releases 1.3 and 1.6, GDS, timing, new paths
-make eco2-ref   # release 1.7's sky130 reference, from the same patched sources
+make eco2 small_eco1 # release 1.8: the errata B1, P1 and A1 patch and metal change on releases 1.3 and 1.6, GDS, timing, new paths
+make eco2-ref   # release 1.8's sky130 reference, from the same patched sources
 make eco2-signoff small_eco1-signoff  # their sign-off, proof, own checks, masks, bench mutants and hand-off views
-make b1-bench-mutants p1-bench-mutants  # mutants of the lines that each erratum's fix changes, each caught by its bench run
-make released-bench  # release 1.3's bench on release 1.7's RTL, failing only where the change acts
+make b1-bench-mutants p1-bench-mutants a1-bench-mutants  # mutants of the lines that each erratum's fix changes, each caught by its bench run
+make released-bench  # release 1.3's bench on release 1.8's RTL, failing only where the change acts
 make channel-counts  # cell area and crossing nets of the column channels (runs/derivative.rst)
 ```
 
